@@ -1,0 +1,471 @@
+Lyddite-ENC specification
+=========================
+
+Lyddite-ENC is the video encoder of a display-link serializer. It takes 10-bit RGB video at two
+pixels per core clock, compresses every slice of two lines to an exact number of bits with a
+reversible color transform, a vertical Haar step, a three-level horizontal 5/3 wavelet and a
+bit-plane coder, and hands the result to the link layer as 32-bit words on its own clock. It is
+built as one flat block, ``lyddite_enc``, in IHP SG13G2 and closes at 140 MHz at the slow corner
+(1.08 V, 125 C). It must carry a 2880x1080 panel at 60 Hz.
+
+This document is the reference for the RTL, the reference model (``model/``) and the testbench.
+Ports and their timing are listed in the interface notes. Every number that a test depends on is
+given here once.
+
+Video input
+-----------
+
+Video arrives on ``clk`` with ``vid_de``, ``vid_hs``, ``vid_vs`` and ``vid_data[59:0]``. A cycle
+with ``vid_de`` high and ``vid_vs`` low carries two pixels. Pixel 0 (the left one) is in bits
+29:0 and pixel 1 in bits 59:30. Within a pixel, red is in bits 29:20, green in 19:10 and blue in
+9:0. The input has no ready, so the encoder never stalls it.
+
+* A line is one run of ``vid_de`` high while ``vid_vs`` is low. Every line carries exactly the
+  configured line width, so a line of 2880 pixels lasts 1440 cycles.
+* Between two lines ``vid_de`` stays low for at least 64 cycles.
+* ``vid_vs`` high marks vertical blanking. A frame is the set of lines between two periods of
+  ``vid_vs`` high. Its first line has number 0. Lines 2j and 2j+1 form line pair j. A frame must
+  have an even number of lines, and a last unpaired line is not coded.
+* Vertical blanking lasts at least 512 cycles from the end of the last line of a frame to the
+  first line of the next one, and ``vid_vs`` stays high for at least 64 of them.
+* ``vid_hs`` is not used. Lines are delimited by ``vid_de`` alone.
+
+The frame starts in the cycle of the first pixel pair of line 0 (frame start). The frame ends
+256 cycles after ``vid_vs`` rises (frame end), which leaves the coding pipeline empty.
+``status_frame_active`` is high from the cycle after frame start until the cycle after
+``vid_vs`` rises. Video that arrives after a reset is ignored until ``vid_vs`` has been high
+once.
+
+Configuration packets
+---------------------
+
+While ``vid_vs`` is high, every cycle with ``vid_de`` high carries one packet word. Words pair
+up in arrival order within one blanking period, and each pair is one packet. A word left
+without a partner when ``vid_vs`` falls is a rejected packet.
+
+.. list-table:: Packet words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 59:48
+     - marker, must be 0xC0F
+   * - 0
+     - 47:36
+     - line width in pixels
+   * - 0
+     - 35:26
+     - slice width in pixels
+   * - 0
+     - 25:10
+     - bits per slice
+   * - 0
+     - 9:0
+     - ignored
+   * - 1
+     - 23:0
+     - subband weights, weight of subband k in bits 3k+2:3k
+   * - 1
+     - 59:24
+     - ignored
+
+A packet is accepted only if all of the following hold, with W the slice width:
+
+* the marker is 0xC0F,
+* W is a multiple of 32 from 32 to 960,
+* the line width is a multiple of W and at most 2880,
+* the bits per slice lie from 2W to 16W.
+
+The lower bound is the floor cost of four bits for each of the slice's W/2 steps. The upper
+bound is 8 bits per pixel, which is also below the step cap of 124 bits times the steps.
+
+An accepted packet becomes the pending configuration and clears ``status_cfg_error``. A rejected
+packet sets ``status_cfg_error`` and leaves the pending configuration as it was. The flag keeps
+its value until the next packet is judged. The pending configuration becomes the active one at
+the next frame start, so it never changes within a frame. A packet must end at least 32 cycles
+before ``vid_vs`` falls.
+
+After reset both configurations hold line width 2880, slice width 960, 15,360 bits per slice
+(8 bits per pixel) and all weights 0, and ``status_cfg_error`` is low.
+
+The encoder derives from the active configuration the steps per slice S = W/2, the share
+q = floor(bits / S) and the extra bits r = bits mod S. q lies from 4 to 32.
+
+Transform
+---------
+
+Color
+~~~~~
+
+Each pixel is turned into YCoCg by the reversible lifting form, with ``>>`` an arithmetic shift:
+
+.. code-block:: text
+
+   Co = R - B
+   t  = B + (Co >> 1)
+   Cg = G - t
+   Y  = t + (Cg >> 1)
+
+Y lies in 0 to 1023, Co and Cg in -1023 to 1023. The line buffer stores a pixel as 32 bits,
+{Y[9:0], Co[10:0], Cg[10:0]}.
+
+Vertical Haar
+~~~~~~~~~~~~~
+
+For every column and component of a line pair, with e from line 2j and o from line 2j+1:
+
+.. code-block:: text
+
+   H = o - e
+   L = e + (H >> 1)
+
+This gives two rows for each component, L (row 0) and H (row 1), so six rows in all.
+
+Horizontal 5/3
+~~~~~~~~~~~~~~
+
+Every row is cut into slices of W columns, and each slice of each row is transformed on its own.
+One level of the reversible 5/3 lifting transform maps a sequence x[0..N-1] (N even) to
+d[0..N/2-1] and s[0..N/2-1]:
+
+.. code-block:: text
+
+   d[n] = x[2n+1] - ((x[2n] + x[2n+2]) >> 1)
+   s[n] = x[2n] + ((d[n-1] + d[n] + 2) >> 2)
+
+with symmetric extension at both ends of the slice, x[N] = x[N-2] and d[-1] = d[0]. Level 1 runs
+on the W samples of the row and gives H1 = d and L1 = s. Level 2 runs on L1 and gives H2 and L2,
+and level 3 runs on L2 and gives H3 and L3. A slice row therefore holds W/2 coefficients of H1,
+W/4 of H2, and W/8 each of H3 and L3. Every coefficient fits in 16 bits signed, and every
+magnitude is below 2^15.
+
+Subbands are numbered k = 4 row + band, with band 0 for L3, 1 for H3, 2 for H2 and 3 for H1.
+
+Steps
+-----
+
+A step carries twelve coefficients: one group of four consecutive coefficients of one subband
+for each of Y (group 0), Co (group 1) and Cg (group 2), at the same positions. Coefficient i of a
+group is at position p + i. A slice is coded as W/32 blocks, and block b holds 16 steps in this
+order:
+
+.. list-table:: Steps of block b
+   :header-rows: 1
+
+   * - Steps
+     - Row
+     - Subband
+     - Positions p
+   * - 0 to 3
+     - L
+     - H1 (k = 3)
+     - 16b, 16b+4, 16b+8, 16b+12
+   * - 4, 5
+     - L
+     - H2 (k = 2)
+     - 8b, 8b+4
+   * - 6
+     - L
+     - H3 (k = 1)
+     - 4b
+   * - 7
+     - L
+     - L3 (k = 0)
+     - 4b
+   * - 8 to 15
+     - H
+     - as steps 0 to 7, with k + 4
+     - as steps 0 to 7
+
+A slice thus has exactly S = W/2 steps. The slices of a line pair are coded from left to right,
+and the line pairs of a frame in order.
+
+Coding format
+-------------
+
+Every step is coded at one truncation level L from 0 to 15. The group of subband k is truncated
+at t = min(15, L + weight k). For a group with magnitudes m0 to m3 and signs, let q_i = m_i >> t
+and let n be the bit length of the largest q_i (0 when all are 0). The group is sent as:
+
+1. n one bits, then one zero bit,
+2. n bit planes from plane n-1 down to plane 0, each plane as q_0, q_1, q_2, q_3 at that plane,
+3. one sign bit (1 for negative) for each coefficient whose q_i is not 0, in the order i = 0 to 3.
+
+A group therefore costs 5n + 1 + z bits, where z is the number of non-zero q_i.
+
+A step opens with its level. When L equals the level of the previous step of the same slice, the
+level costs one 0 bit. Otherwise it is a 1 bit followed by L in four bits, most significant first.
+Group 0, group 1 and group 2 follow, then the padding bits of the step, all zero. The first step
+of a slice compares its level with 15.
+
+Level 15 truncates every plane, so a step at level 15 costs 4 bits after a step at level 15 and 8
+bits after any other level. This is the floor cost.
+
+Candidate levels
+~~~~~~~~~~~~~~~~
+
+``LEVELS`` (8 to 16) sets the number of candidate levels. Candidate c (0 to LEVELS-1) has level
+floor(15c / (LEVELS-1)), so the last candidate is level 15. The reference model takes ``LEVELS``
+as an argument, and the stream never depends on it except through the levels that the rate loop
+can choose.
+
+The decoder reconstructs a coefficient as 0 when q is 0 and otherwise as
+±(q·2^t + 2^(t-1)), where the 2^(t-1) term is left out at t = 0. Level 0 with weight 0 is
+lossless.
+
+Rate control
+------------
+
+Every slice ends on exactly its configured bit count. The rate loop keeps the remaining budget B
+of the slice, which starts at the configured bits, and the previous level P, which starts at 15.
+Let k be the number of steps of the slice left after the current one, so k runs from S-1 down to
+0. The even schedule leaves sched(k) = q·k + min(k, r) bits after the step, and the clamp bound
+is bound(k) = min(sched(k) + 1024, 124k).
+
+For every candidate level L, with cost(L) the step's bits before padding:
+
+* it fits the step cap if cost(L) is at most 124,
+* it is feasible if cost(L) is at most B - 4k - f, where f is 4 when L is not 15 and k > 0, and
+  0 otherwise,
+* it meets the target if cost(L) is at most B - sched(k), or if L is 15.
+
+The loop picks the lowest candidate level that fits the cap, is feasible and meets the target.
+Level 15 always qualifies. After the step, with B' = B - cost(L):
+
+* the next budget is min(B', bound(k)),
+* the step is padded with B' - min(B', bound(k)) zero bits,
+* P becomes L.
+
+At the last step k is 0 and the bound is 0, so the slice ends on exactly its bits. A step with
+its padding never exceeds 124 bits, because the bound of the previous step keeps B at most 124
+times the remaining steps and at most one share above the schedule plus the bank. The 4 bits of
+f keep room for the 8-bit level change back to level 15 that the next step may need.
+
+The target lets the slice spend what earlier steps left unspent. The bank of 1,024 bits lets a
+slice run behind its schedule by that much and no more, so padding is spread over the slice and
+a black picture fills the rate buffer at the same pace as a busy one. The slice also never runs
+more than 8 bits ahead of its schedule, because a level that meets the target leaves at least
+sched(k), and the only other choice, level 15, costs at most 8 bits against a share of at least
+4.
+
+Link words and frames
+---------------------
+
+Every link word from the rate buffer has bit 31 set and carries 31 stream bits in bits 30:0,
+the earliest in bit 30. Four link words form one 128-bit buffer word, which carries 124 stream
+bits, and link word 0 of a buffer word is sent first.
+
+A frame on the link is one header word followed by the payload words of its steps:
+
+.. list-table:: Frame header (one buffer word)
+   :header-rows: 1
+
+   * - Link word
+     - Value
+   * - 0
+     - 0x4C594431 (bit 31 clear)
+   * - 1
+     - {1, 3'b000, line width[11:0], bits per slice[15:0]}
+   * - 2
+     - {1, 5'b00000, slice width[9:0], frame number[15:0]}
+   * - 3
+     - {1, 7'b0000000, weights[23:0]}
+
+The header is written at frame start with the configuration that becomes active there. The
+frame number counts frames from 0 after a core reset and wraps at 16 bits. The payload is the
+concatenation of every step of the frame. At frame end a last partial buffer word is filled
+with zero bits and written, so every frame starts on a new buffer word.
+
+Because payload words have bit 31 set, only the header word 0 has it clear, and a receiver that
+lost words finds the next frame by it. The change order's idle word is 0x00000000, which equals
+neither.
+
+Rate buffer and link
+--------------------
+
+The rate buffer is a dual-clock FIFO of 256 words of 128 bits in four two-port macros. The core
+side writes whole buffer words at one address of all four macros. The link side reads link words
+one at a time (macro = the low two bits of the read pointer). Pointers cross as Gray code through
+two-flop synchronizers. The buffer holds 1,024 link words, or 31,744 stream bits.
+
+The link reader keeps a prefetch FIFO and an output register on ``link_clk``. ``link_data`` and
+``link_valid`` come straight from flops. A word is transferred in every cycle with both
+``link_valid`` and ``link_ready`` high. Once ``link_valid`` is high it stays high with the same
+word until the transfer, unless a reset intervenes. When the buffer is empty, ``link_valid`` is
+low. With ``link_ready`` held high and data waiting, one word leaves in every link cycle.
+
+Link contract
+~~~~~~~~~~~~~
+
+The link layer must raise ``link_ready`` in at least 26 cycles of every window of 64 consecutive
+link cycles. The contract assumes the video timing of the target panel:
+
+* 2880 pixels a line, 1440 active core cycles and 634 blanking cycles (2074 in all),
+* 1125 lines a frame at 60 Hz, so 2074 x 1125 x 60 = 139.995 million core cycles a second,
+* ``clk`` at 140 MHz and ``link_clk`` at 125 MHz.
+
+At the highest rate (8 bits per pixel) a line pair carries 3 x 15,360 = 46,080 stream bits, or
+1,486.5 link words. All of them are produced while the odd line is coded, which takes 1440 core
+cycles (10.29 us, 1,285.7 link cycles), and none in the remaining 2,708 core cycles (21.66 us,
+2,418 link cycles) of the pair.
+
+* During the odd line the link takes at least 20 x 26 = 520 words, so the backlog grows by at
+  most 1,487 - 520 = 967 words.
+* In the rest of the pair the link takes at least 37 x 26 = 962 words plus 12 in the last 50
+  cycles, 974 in all, so the backlog is gone before the next odd line.
+* The peak is therefore 967 words, plus one buffer word written at once and one word of lead
+  over the schedule, 975 of 1,024. The synchronizer delay of the read pointer hides at most four
+  more words from the core side, which still leaves room.
+
+Black content gives no higher peak. The clamp lets a slice lag its schedule by at most 1,024
+bits and lead it by at most 8, so its words are produced no earlier than those of busy content,
+and the last step of every slice still lands on the slice's count. At lower rates the peak is
+lower. The link takes 26/64 = 40.6% of its cycles against the 40.2% that the average needs.
+
+If the link grants less than the contract, the buffer can fill. A buffer word that finds the
+buffer full is dropped, ``status_overflow`` is raised, and the packer drops every later word of
+the frame, the final partial word included. At the next frame start it clears
+``status_overflow`` and writes the header, so the receiver resumes there. If the header itself
+finds the buffer full, that frame is dropped in the same way.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 7.142 ns (140 MHz)
+     - video input, transforms, coder, packer, rate buffer port A
+   * - ``link_clk``
+     - 8.0 ns (125 MHz), asynchronous to ``clk``
+     - rate buffer port B, link reader
+   * - both, shift mode
+     - 40 ns (25 MHz)
+     - scan shift
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and ``link_rst_n`` for
+``link_clk``. Each is asserted asynchronously and released through a two-flop synchronizer on
+its own clock. Both clocks must run while either reset is asserted.
+
+The pointers of the rate buffer must never jump while the other side samples them, because a
+Gray pointer that changes several bits at once can be captured as a false value. The pointers
+and their Gray copies therefore have no asynchronous reset. A reset is passed to the other side
+as a flush request, and each side clears its own pointer in its own clock once the other side
+has stopped:
+
+1. A reset asserts its domain's stop at once. A stopped core side writes nothing, and a stopped
+   link side reads nothing, empties its prefetch FIFO and holds ``link_valid`` low.
+2. The stop is registered and passed to the other domain through a two-flop synchronizer, where
+   it stops that side too.
+3. Each side clears its pointer when it is stopped and sees the other side's stop, so the jump
+   happens while nobody uses the pointer.
+4. When the reset is released, each side leaves its stop when its own reset and the other
+   side's synchronized stop have both ended. The cleared pointers have crossed by then.
+
+The whole handshake takes at most four cycles of each clock, so every reset must stay asserted
+for at least 16 cycles of ``clk`` and 16 cycles of ``link_clk`` (128 ns at the nominal clocks).
+Outcomes of each reset:
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Core side
+     - Link side
+   * - ``rst_n`` alone
+     - everything returns to its reset state, the frame number to 0 and the configuration to its
+       default. Coding starts again at the first frame start after ``vid_vs`` has been high.
+     - the word in the output register and the prefetch FIFO are discarded, ``link_valid`` falls,
+       and the link side then reads an empty buffer.
+   * - ``link_rst_n`` alone
+     - the buffer is flushed. The packer drops the rest of the current frame and resumes with the
+       header at the next frame start. The configuration and the frame number are kept.
+     - everything returns to its reset state, ``link_valid`` is low.
+   * - both
+     - as ``rst_n`` alone
+     - as ``link_rst_n`` alone
+
+No port accepts a transfer while the logic behind it is in reset. Video is ignored, and
+``link_valid`` is low, so ``link_ready`` has no effect.
+
+Modes and scan
+--------------
+
+The block has two modes, ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift``
+(``scan_en`` = 1, ``scan_mode`` = 1, both clocks at 40 ns). Every flop is a scan flop
+(sg13g2_sdfrbpq_1). There are eight chains from ``scan_in[k]`` to ``scan_out[k]``, seven on
+``clk`` and one on ``link_clk``, so no chain crosses clocks and none needs a lockup latch. No
+chain ends on the first stage of a synchronizer. ``scan_mode`` takes both resets from the pins
+past their synchronizers. Clock gates are sg13g2_slgcp_1 with their test enable on ``scan_en``.
+The chains are stitched after placement, so ``scan_out`` is tied low in the RTL.
+
+Microarchitecture
+-----------------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - Input stage
+     - ``video_input``, ``config_parser``
+     - registers the video port with no logic ahead of the flops, counts lines and columns,
+       parses packets, divides the bits per slice by the steps
+   * - Color transform
+     - ``color_transform``
+     - YCoCg-R for two pixels a cycle
+   * - Line buffer
+     - ``line_buffer``
+     - six 256x64 single-port macros at one address, one write chain and one read chain of
+       64 bits for each macro
+   * - Vertical Haar
+     - ``vertical_haar``
+     - L and H for two columns and three components a cycle
+   * - Horizontal 5/3
+     - ``horizontal_53``
+     - three lifting levels on six rows, two samples a row a cycle at level 1
+   * - Step former
+     - ``step_former``
+     - collects the coefficients of each block and emits its 16 steps in order
+   * - Cost evaluator
+     - ``cost_evaluator``
+     - bit lengths of the groups and the base cost of every candidate, pipelined
+   * - Rate loop
+     - ``rate_loop``
+     - one-cycle choice of the level, padding and next budget
+   * - Packer
+     - ``packer``
+     - appends each step's bits and the header, writes 128-bit buffer words
+   * - Rate buffer
+     - ``rate_buffer``
+     - four two-port macros, Gray pointers, flush handshake
+   * - Link reader
+     - ``link_reader``
+     - prefetch FIFO and output register on ``link_clk``
+
+The line buffer is written on even lines and read on odd lines, so its single-port macros never
+see both in one cycle. Macro k holds pixels 2k and 2k+1 of each group of 12 pixels, at address
+floor(column / 12). The write chain shifts 64 bits a cycle from macro to macro and writes all
+six macros every sixth cycle. The read chain loads all six macros' outputs every sixth cycle and
+shifts them out, so no point of the layout sees more than one macro's pins and one chain
+register.
+
+Clock gates cut the clock of the write chain outside even lines, of the read chain outside odd
+lines, of the transform and coding pipeline outside odd lines and the 256 cycles after them
+(``pipe_enable``), and of the configuration registers outside accepted packets and frame starts.
+
+The rate loop closes in one cycle. For every candidate it compares both allowances with the
+candidate's cost and computes the candidate's next budget and padding in parallel, so the cycle
+holds only those subtractions, a priority pick of the lowest qualifying level and a one-hot
+multiplexer onto the registers. The cost evaluator delivers every candidate's cost without the
+level field, and the loop adds 1 or 5 with its registered previous level.
+
+The link reader refills its prefetch FIFO from its registered occupancy, never from
+``link_ready``, which drives only the FIFO's pop and the output register's enable.
