@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by reading it through
+concrete cases: ordinary operation, limits and mode changes, and budgets. A second review of the
+plan added three cases (S1 to S3). Every fault below was shown on a worked case and the plan or
+the specification now carries its fix. The last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The stream did not carry the truncation level. Magnitudes {5,0,0,0} at level 0 and
+       {10,0,0,0} at level 1 gave the same 17 bits.
+     - serious
+     - every step opens with its level, one bit when it repeats and five when it changes
+     - model decoder check of every expected stream, bench run ``levels``
+   * - R2
+     - Padding piled up at slice ends, so a black frame at 8 bpp with the link at 40% filled the
+       rate buffer to 32,725 of 32,768 bits.
+     - serious
+     - the remaining budget is clamped after each step to the schedule plus a 1,024-bit bank and to
+       124 bits a remaining step, and the step is padded by the clamped amount
+     - bench run ``contract`` (black and dark frames at the worst grant pattern), peak derivation
+       in the specification
+   * - R3
+     - A link share averaged over a line pair did not bound the buffer. 20 to 25% during the odd
+       line left 35,800 to 37,900 bits in a 32,768-bit buffer.
+     - serious
+     - the link contract is a minimum of 26 grants in every window of 64 link cycles, with the
+       video timing it assumes
+     - bench runs ``contract`` and ``overflow``, integration notes
+   * - R4
+     - The change order's idle word could occur in coded data, so a receiver that drops idle words
+       would slip by 32 bits.
+     - serious for the change order
+     - every link word from the buffer has bit 31 set and carries 31 bits, the idle word has it
+       clear
+     - bench run ``gaps`` in this revision, the change order's own bench later
+   * - R5
+     - Some configurations could not end a slice on its exact count (a 192-pixel last slice, or a
+       budget below the floor cost).
+     - serious
+     - the line width must be a multiple of the slice width, and the bits per slice must lie from
+       the floor cost to 8 bits per pixel
+     - bench run ``config``
+   * - R6
+     - Narrow slices gave more steps than cycles (a 360-wide slice needs 184 steps in 180 cycles).
+     - serious
+     - slice widths are multiples of 32
+     - bench runs ``narrow`` and ``workload``
+   * - R7
+     - Three south-facing line-buffer rows left 86 tracks for about 141 chain nets at the west
+       side.
+     - serious
+     - rows 1 and 2 face one shared channel, row 3 faces the core, the chains pass between rows at
+       the east end only
+     - global-route congestion map of the stack at the first placement
+   * - R8
+     - One reader could not sit at the east end of two rate-buffer channels 374 um apart.
+     - minor
+     - the rate buffer is a 2 x 2 block in the south-east corner with one shared channel
+     - placed layout picture, ``link_ready`` and ``link_data`` path reports
+   * - R9
+     - The change order's two flops had no clock leaf to join, because the kit's fanout limit of 8
+       binds clock nets.
+     - serious for the change order
+     - the ``link_clk`` leaves within 50 um of the reader are built with at most six sinks
+     - floorplan and scan check on the base revision's tree
+   * - R10
+     - SRAM budgets used raw datasheet figures. DIN hold at the slow corner is about 1.05 ns
+       against 0.27 to 0.39 ns of clock-to-Q.
+     - minor
+     - read budget of 5.5 ns plus the load multiplexer, macros clocked 0 to 0.3 ns early, delay
+       cells in the pin channels
+     - setup and hold reports at every SRAM pin at both corners after the clock tree
+   * - S1
+     - The floor cost left out the level change. A 32-wide slice with 80 bits could reach its
+       last step with 5 bits left, where a change back to the last level costs 8.
+     - serious
+     - every slice starts with level 15 as its previous level, a level other than 15 must leave 4
+       bits more than the floor while steps remain, and level 15 ignores the running target
+     - model self-test of that case, bench run ``narrow``
+   * - S2
+     - After lost words a receiver could lock onto payload that equals the sync value, and stay
+       there every frame.
+     - serious
+     - the header's first link word has bit 31 clear and differs from the idle word, and each
+       frame ends with a zero-filled buffer word so the header starts a new one
+     - bench runs ``overflow`` and ``link_reset``, which find every frame by that word
+   * - S3
+     - A reset of one domain alone cleared a Gray pointer asynchronously, so the other side could
+       capture a false pointer and send stale words.
+     - serious
+     - pointers have no asynchronous reset. A reset becomes a stop on both sides by a synchronized
+       handshake, and each side clears its own pointer in its own clock once both have stopped
+     - bench runs ``core_reset``, ``link_reset`` and ``reset_sweep``, and the rate buffer's
+       pointer assertion
