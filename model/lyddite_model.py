@@ -282,7 +282,7 @@ def _encode(lines, cfg, frame_number, levels, trace):
 
     stream = []
     result = {"levels": [], "quantized": [], "costs": [], "pads": [], "slice_bits": [],
-              "largest": 0, "largest_at": None}
+              "largest": 0, "largest_at": None, "lead": 0}
     for pair in range(len(lines) // 2):
         even_line = lines[2 * pair]
         odd_line = lines[2 * pair + 1]
@@ -340,6 +340,7 @@ def _encode(lines, cfg, frame_number, levels, trace):
                 else:
                     raise AssertionError("no candidate qualifies at step %d" % index)
                 budget, pad = settle_step(cfg, cost, budget, k)
+                result["lead"] = max(result["lead"], schedule(cfg, k) - budget)
 
                 # step bits
                 parts = ["0" if level == previous else "1" + format(level, "04b")]
@@ -708,10 +709,15 @@ def _edge_picture(line_width):
     return [even, odd]
 
 
-def _extreme_picture(line_width):
-    # alternating full-scale columns with opposite red and blue across the pair
-    even = [((1023, 0, 0) if col & 1 else (0, 1023, 1023)) for col in range(line_width)]
-    odd = [((0, 1023, 1023) if col & 1 else (1023, 0, 0)) for col in range(line_width)]
+def _adversarial_picture(width, band, position):
+    # drive the H row of Co with +-2046 in the sign pattern of one coefficient's response
+    response = []
+    for col in range(width):
+        impulse = [0] * width
+        impulse[col] = 1 << 20
+        response.append(wavelet_forward(impulse)[band][position])
+    even = [((0, 512, 1023) if value >= 0 else (1023, 512, 0)) for value in response]
+    odd = [((1023, 512, 0) if value >= 0 else (0, 512, 1023)) for value in response]
     return [even, odd]
 
 
@@ -763,6 +769,8 @@ def _round_trip(tally, name, lines, cfg, levels, frame_number, stats):
                                                                   cfg.bits))
     tally.check(all(cost + pad <= STEP_CAP for cost, pad in zip(detail["costs"], detail["pads"])),
                 "%s: a step exceeds %d bits" % (name, STEP_CAP))
+    tally.check(detail["lead"] <= 8, "%s: slice runs %d bits ahead of its schedule" % (name, detail["lead"]))
+    stats["lead"] = max(stats["lead"], detail["lead"])
     tally.check(len(words) % 4 == 0 and all(word >> 31 for word in words[1:]),
                 "%s: frame words not whole buffer words or bit 31 clear" % name)
     changes = sum(1 for slice_levels in detail["levels"]
@@ -840,7 +848,7 @@ def selftest_corrupt():
 def selftest(verbose=False):
     started = time.time()
     tally = _Tally()
-    stats = {"largest": 0, "steps": 0, "changes": 0}
+    stats = {"largest": 0, "steps": 0, "changes": 0, "lead": -BANK}
 
     # packet checks
     tally.check(check_config(DEFAULT_CONFIG), "default configuration rejected")
@@ -877,25 +885,41 @@ def selftest(verbose=False):
         tally.check(ok, "pattern %d: transforms not reversible" % pattern)
 
     # round trips over patterns and configurations
-    matrix = []
-    for width, line_width, line_count in ((32, 96, 4), (96, 192, 4), (960, 960, 2)):
-        for factor, offset in ((2, 0), (2, 5), (8, 0), (16, 0)):
-            for weights in ([0] * 8, [2, 0, 1, 3, 1, 0, 2, 4]):
-                matrix.append((width, line_width, line_count, factor * width + offset, weights))
-    level_choices = (8, 12, 16)
     case = 0
     for pattern in range(8):
-        for width, line_width, line_count, bits, weights in matrix:
-            levels = level_choices[case % 3]
-            case += 1
-            cfg = Config(line_width, width, bits, weights)
-            lines = pattern_frame(pattern, 11 + case, case, line_count, line_width)
-            name = "pattern %d W %d bits %d LEVELS %d weights %s" % (pattern, width, bits, levels,
-                                                                     "on" if any(weights) else "off")
-            _, _, changes = _round_trip(tally, name, lines, cfg, levels, case, stats)
-            if verbose:
-                print("ok   %s: %d level changes" % (name, changes))
+        for width, line_width, line_count in ((32, 96, 4), (96, 192, 4), (960, 960, 2)):
+            for bits in (2 * width, 2 * width + 5, 8 * width, 16 * width):
+                for levels in (8, 12, 16):
+                    for weights in ([0] * 8, [2, 0, 1, 3, 1, 0, 2, 4]):
+                        case += 1
+                        cfg = Config(line_width, width, bits, weights)
+                        lines = pattern_frame(pattern, 11 + case, case, line_count, line_width)
+                        name = "pattern %d W %d bits %d LEVELS %d weights %s" \
+                            % (pattern, width, bits, levels, "on" if any(weights) else "off")
+                        _, _, changes = _round_trip(tally, name, lines, cfg, levels, case, stats)
+                        if verbose:
+                            print("ok   %s: %d level changes" % (name, changes))
     round_trips = case
+
+    # unpaired line, frame number wrap, several frames in one file
+    cfg = Config(192, 96, 300, [0, 1, 0, 0, 0, 0, 1, 0])
+    lines = pattern_frame(3, 7, 0, 5, 192)
+    tally.check(encode_frame(lines, cfg, 65537) == encode_frame(lines[:4], cfg, 1),
+                "unpaired last line or frame number wrap")
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "build", "model")
+    path = os.path.normpath(os.path.join(folder, "selftest.exp"))
+    text = ["# frames of three configurations"]
+    for number, (frame_cfg, count) in enumerate(((cfg, 2), (Config(96, 32, 64, [0] * 8), 6),
+                                                 (Config(64, 32, 100, [7] * 8), 0))):
+        frame_lines = pattern_frame(7, 1, number, count, frame_cfg.line_width)
+        text += format_exp_frame(encode_frame(frame_lines, frame_cfg, number), ("complete", "prefix")[number % 2])
+    try:
+        os.makedirs(folder, exist_ok=True)
+        with open(path, "w") as handle:
+            handle.write("\n".join(text) + "\n")
+        tally.check(check_files([path], 16) == 0, "check of %s" % path)
+    except OSError as error:
+        tally.check(False, "cannot write %s: %s" % (path, error))
 
     # coefficient range at full scale and noise
     range_largest = 0
@@ -904,9 +928,13 @@ def selftest(verbose=False):
             lines = pattern_frame(pattern, seed, 0, 2, 2880)
             detail = encode_frame_detail(lines, DEFAULT_CONFIG, 0, 16)
             range_largest = max(range_largest, detail["largest"])
-    extreme = encode_frame_detail(_extreme_picture(960), Config(960, 960, 15360, [0] * 8), 0, 16)
-    tally.check(range_largest < 1 << 15 and extreme["largest"] < 1 << 15,
-                "coefficient range: %d and %d" % (range_largest, extreme["largest"]))
+    extreme = {}
+    for band, position in ((0, 60), (1, 60), (2, 120), (3, 240)):
+        detail = encode_frame_detail(_adversarial_picture(960, band, position),
+                                     Config(960, 960, 15360, [0] * 8), 0, 16)
+        extreme[band] = detail["largest"]
+    tally.check(range_largest < 1 << 15 and max(extreme.values()) < 1 << 15,
+                "coefficient range: %d and %r" % (range_largest, extreme))
 
     # lossless at level 0
     lossless = 0
@@ -967,11 +995,12 @@ def selftest(verbose=False):
     elapsed = time.time() - started
     print("round trips: %d cases, %d steps, %d level changes" % (round_trips, stats["steps"], stats["changes"]))
     print("largest coefficient magnitude: %d in the round trips, %d on patterns 4 and 2 at 2880, "
-          "%d on the alternating full-scale picture"
-          % (stats["largest"], range_largest, extreme["largest"]))
+          "%s on the pictures built against each band"
+          % (stats["largest"], range_largest, "/".join(str(extreme[band]) for band in range(4))))
     print("level changes on pattern 7 at 8 bpp, 960 wide: %d of %d steps"
           % (block_changes, len(block_detail["costs"])))
-    print("lossless pictures: %d, 80-bit slices: %d" % (lossless, edge_cases))
+    print("lossless pictures: %d, 80-bit slices: %d, largest lead over the schedule: %d bits"
+          % (lossless, edge_cases, stats["lead"]))
     print("selftest took %.1f s" % elapsed)
     print("%d passed, %d failed" % (tally.passed, tally.failed))
     return tally.failed == 0
