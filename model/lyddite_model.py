@@ -402,7 +402,7 @@ def header_words(cfg, frame_number):
 
 
 def payload_words(bits):
-    # the final partial buffer word is filled with zeros up to 124 bits
+    # zero fill of the last buffer word
     fill = -len(bits) % BUFFER_BITS
     bits = bits + "0" * fill
     return [0x80000000 | int(bits[start:start + LINK_BITS], 2)
@@ -870,6 +870,33 @@ def selftest(verbose=False):
     tally.check(candidate_levels(8) == [0, 2, 4, 6, 8, 10, 12, 15], "8 candidates")
     tally.check(candidate_levels(12)[-1] == 15 and len(set(candidate_levels(12))) == 12, "12 candidates")
 
+    # known answers worked by hand from the formulas
+    tally.check(color_forward(1023, 0, 0) == (255, 1023, -511), "color of pure red")
+    tally.check(haar_forward(10, 3) == (6, -7), "haar of 10 and 3")
+    tally.check(lift_forward([4, 8, 2, 6, 10, 0, 0, 12]) == ([7, 3, 9, 2], [5, 0, -5, 12]), "5/3 lifting")
+    tally.check(_group_bits([5, 0, 3, 1], [True, False, False, True], 0)[0] == "1110100000101011101"
+                and _group_bits([5, 0, 3, 1], [True, False, False, True], 1)[0] == "1101000001010",
+                "group bits")
+    tally.check(header_words(DEFAULT_CONFIG, 5) == [HEADER_SYNC, 0x8B403C00, 0x83C00005, 0x80000000],
+                "header of the default configuration")
+    tally.check(payload_words("1" + "0" * 30 + "1") == [0xC0000000, 0xC0000000, 0x80000000, 0x80000000],
+                "link words of 32 bits")
+    expected_layout = []
+    for block in range(2):
+        for row in (0, 1):
+            expected_layout += [(row, 3, 16 * block), (row, 3, 16 * block + 4), (row, 3, 16 * block + 8),
+                                (row, 3, 16 * block + 12), (row, 2, 8 * block), (row, 2, 8 * block + 4),
+                                (row, 1, 4 * block), (row, 0, 4 * block)]
+    tally.check(step_layout(64) == expected_layout, "step order of a 64-wide slice")
+    narrow = Config(32, 32, 80, [0] * 8)
+    wide = Config(960, 960, 1920, [0] * 8)
+    tally.check(not level_qualifies(narrow, 0, 9, 80, 15) and level_qualifies(narrow, 15, 4, 80, 15)
+                and settle_step(narrow, 4, 80, 15) == (76, 0)
+                and level_qualifies(narrow, 3, 9, 9, 0) and not level_qualifies(narrow, 3, 10, 9, 0)
+                and settle_step(narrow, 8, 20, 0) == (0, 12)
+                and not level_qualifies(narrow, 2, 15, 30, 3) and level_qualifies(narrow, 2, 14, 30, 3)
+                and settle_step(wide, 4, 240, 1) == (124, 112), "rate loop rules")
+
     # transform reversibility on every pattern
     for pattern in range(8):
         lines = pattern_frame(pattern, 3, 1, 2, 192)
@@ -912,7 +939,8 @@ def selftest(verbose=False):
     for number, (frame_cfg, count) in enumerate(((cfg, 2), (Config(96, 32, 64, [0] * 8), 6),
                                                  (Config(64, 32, 100, [7] * 8), 0))):
         frame_lines = pattern_frame(7, 1, number, count, frame_cfg.line_width)
-        text += format_exp_frame(encode_frame(frame_lines, frame_cfg, number), ("complete", "prefix")[number % 2])
+        kind = "prefix" if number % 2 else "complete"
+        text += format_exp_frame(encode_frame(frame_lines, frame_cfg, number), kind)
     try:
         os.makedirs(folder, exist_ok=True)
         with open(path, "w") as handle:
@@ -993,7 +1021,8 @@ def selftest(verbose=False):
         tally.check([len(field) for field in fields] == expected, "%s trace line %r" % (kind, fields))
 
     elapsed = time.time() - started
-    print("round trips: %d cases, %d steps, %d level changes" % (round_trips, stats["steps"], stats["changes"]))
+    print("round trips: %d cases, %d steps, %d level changes"
+          % (round_trips, stats["steps"], stats["changes"]))
     print("largest coefficient magnitude: %d in the round trips, %d on patterns 4 and 2 at 2880, "
           "%s on the pictures built against each band"
           % (stats["largest"], range_largest, "/".join(str(extreme[band]) for band in range(4))))
