@@ -88,7 +88,8 @@ the next frame start, so it never changes within a frame. A packet must end at l
 before ``vid_vs`` falls.
 
 After reset both configurations hold line width 2880, slice width 960, 15,360 bits per slice
-(8 bits per pixel) and all weights 0, and ``status_cfg_error`` is low.
+(8 bits per pixel) and the weights 0, 1, 3, 5, 2, 3, 5, 7 for subbands 0 to 7 (0xF5AAC8 in
+word 1), and ``status_cfg_error`` is low.
 
 The encoder derives from the active configuration the steps per slice S = W/2, the share
 q = floor(bits / S) and the extra bits r = bits mod S. q lies from 4 to 32.
@@ -249,6 +250,16 @@ a black picture fills the rate buffer at the same pace as a busy one. The slice 
 more than 8 bits ahead of its schedule, because a level that meets the target leaves at least
 sched(k), and the only other choice, level 15, costs at most 8 bits against a share of at least
 4.
+
+Weights
+~~~~~~~
+
+The loop is greedy within each step's allowance, so the steps that come first in a block spend
+what the schedule gives them, and the L3 steps, whose large values cost the most, are left with
+little. The subband weights move bits to the low subbands by truncating the high ones harder.
+With all weights 0 the natural test picture reconstructs at 17.4 dB at 8 bits per pixel, and
+with the reset weights at 40.8 dB (``model/quality.py``, 960x4 pictures). Lower rates want
+steeper weights, which the host sets by packet.
 
 Link words and frames
 ---------------------

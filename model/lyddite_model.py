@@ -55,7 +55,7 @@ class Config:
         return "Config(%d, %d, %d, %r)" % (self.line_width, self.slice_width, self.bits, self.weights)
 
 
-DEFAULT_CONFIG = Config(2880, 960, 15360, [0] * 8)
+DEFAULT_CONFIG = Config(2880, 960, 15360, [0, 1, 3, 5, 2, 3, 5, 7])
 
 
 def check_config(cfg):
@@ -863,7 +863,7 @@ def selftest(verbose=False):
                           (Config(0, 32, 64, [0] * 8), False)):
         tally.check(check_config(cfg) == expected, "check_config(%r) is not %s" % (cfg, expected))
     word0, word1 = packet_words(DEFAULT_CONFIG)
-    tally.check(word0 == 0xC0FB40F00F00000 and word1 == 0, "packet words %x %x" % (word0, word1))
+    tally.check(word0 == 0xC0FB40F00F00000 and word1 == 0xF5AAC8, "packet words %x %x" % (word0, word1))
 
     # candidate levels
     tally.check(candidate_levels(16) == list(range(16)), "16 candidates")
@@ -877,7 +877,7 @@ def selftest(verbose=False):
     tally.check(_group_bits([5, 0, 3, 1], [True, False, False, True], 0)[0] == "1110100000101011101"
                 and _group_bits([5, 0, 3, 1], [True, False, False, True], 1)[0] == "1101000001010",
                 "group bits")
-    tally.check(header_words(DEFAULT_CONFIG, 5) == [HEADER_SYNC, 0x8B403C00, 0x83C00005, 0x80000000],
+    tally.check(header_words(DEFAULT_CONFIG, 5) == [HEADER_SYNC, 0x8B403C00, 0x83C00005, 0x80F5AAC8],
                 "header of the default configuration")
     tally.check(payload_words("1" + "0" * 30 + "1") == [0xC0000000, 0xC0000000, 0x80000000, 0x80000000],
                 "link words of 32 bits")
