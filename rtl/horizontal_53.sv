@@ -18,11 +18,11 @@ module horizontal_53 (
   output logic [2:0][4:0][14:0] coarse
 );
 
-  // The pipeline runs on every cycle of its clock and keeps a fixed schedule. Column pair m of
-  // a slice enters in cycle m. The high rows start seven cycles after the low rows, which puts
-  // them on the other cycles of the shared level-2 and level-3 hardware and lets their results
-  // wait as raw samples instead of as wider coefficients, since their steps come eight cycles
-  // later. Flags of the pair follow it through the delay lines below.
+  // The pipeline advances on every cycle of its clock, so every value has a fixed place in the
+  // schedule, and column pair m of a slice enters in cycle m. The high rows enter seven cycles
+  // after the low rows. That puts them on the other cycles of the shared level-2 and level-3
+  // hardware, and because their steps come eight cycles later they wait as 12-bit samples
+  // rather than as wider coefficients.
 
   // SCHEDULE
   logic [18:1] valid_delay;

@@ -20,7 +20,7 @@ module step_former (
 
   // Each stream runs through a delay line that shifts every cycle, and step s of a block is
   // taken from fixed taps in the cycle whose phase is s + 2. A tap number counts the cycles
-  // since the coefficient was computed.
+  // since the coefficient left its lifting step.
 
   // DELAY LINES
   logic signed [12:0] low_line [3][2:16];
@@ -139,7 +139,7 @@ module step_former (
   // OUTPUT REGISTER
   // Coefficients are held at 15 bits, since every magnitude is below 2^15, and bit 15 repeats
   // the sign.
-  logic [2:0][3:0][14:0] coef;
+  logic [2:0][3:0][14:0] coefficient;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,7 +147,7 @@ module step_former (
       step_first <= 1'b0;
       step_last <= 1'b0;
       step_band <= '0;
-      coef <= '0;
+      coefficient <= '0;
     end else begin
       step_valid <= slot_valid;
       step_first <= slot_first;
@@ -155,15 +155,15 @@ module step_former (
       step_band <= band;
       for (int c = 0; c < 3; c++) begin
         for (int i = 0; i < 4; i++) begin
-          coef[c][i] <= choice[c][i];
+          coefficient[c][i] <= choice[c][i];
         end
       end
     end
   end
 
   for (genvar c = 0; c < 3; c++) begin : g_group
-    for (genvar i = 0; i < 4; i++) begin : g_coef
-      assign step_coef[16*(4*c+i) +: 16] = {coef[c][i][14], coef[c][i]};
+    for (genvar i = 0; i < 4; i++) begin : g_coefficient
+      assign step_coef[16*(4*c+i) +: 16] = {coefficient[c][i][14], coefficient[c][i]};
     end
   end
 
