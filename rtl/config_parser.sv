@@ -71,7 +71,7 @@ module config_parser (
   logic [6:0]  word_line_units;
   logic [4:0]  word_slice_units;
   logic [13:0] word_bits;
-  logic [6:0]  word_remainder;
+  logic [3:0]  word_remainder;   // the low three bits equal those of the line units
 
   clock_gate u_word_gate (
     .clk         (clk),
@@ -92,7 +92,7 @@ module config_parser (
       word_line_units  <= line_units;
       word_slice_units <= slice_units;
       word_bits        <= bits[13:0];
-      word_remainder   <= upper_remainder;
+      word_remainder   <= upper_remainder[6:3];
     end
   end
 
@@ -110,7 +110,7 @@ module config_parser (
   assign triple         = single + {single[6:0], 1'b0};
   assign fivefold       = single + {single[5:0], 2'b0};
   assign sevenfold      = {single[4:0], 3'b0} - single;
-  assign line_remainder = {1'b0, word_remainder};
+  assign line_remainder = {1'b0, word_remainder, word_line_units[2:0]};
   assign divides        = (line_remainder == 8'd0)
                         | (line_remainder == single)
                         | (line_remainder == {single[6:0], 1'b0})
