@@ -30,11 +30,12 @@ with ``vid_de`` high and ``vid_vs`` low carries two pixels. Pixel 0 (the left on
   first line of the next one, and ``vid_vs`` stays high for at least 64 of them.
 * ``vid_hs`` is not used. Lines are delimited by ``vid_de`` alone.
 
-The frame starts in the cycle of the first pixel pair of line 0 (frame start). The frame ends
-256 cycles after ``vid_vs`` rises (frame end), which leaves the coding pipeline empty.
-``status_frame_active`` is high from the cycle after frame start until the cycle after
-``vid_vs`` rises. Video that arrives after a reset is ignored until ``vid_vs`` has been high
-once.
+The frame starts with the first pixel pair of line 0 (frame start). The frame ends 258 cycles
+after ``vid_vs`` rises (frame end), which leaves the coding pipeline empty. Both events are
+taken two cycles after the port, once the inputs are registered, so ``status_frame_active``
+rises two cycles after the first pixel pair of a frame is on the port and falls two cycles after
+``vid_vs`` rises. ``status_cfg_error`` also changes two cycles after the word that decides it.
+Video that arrives after a reset is ignored until ``vid_vs`` has been high once.
 
 Configuration packets
 ---------------------
