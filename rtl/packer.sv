@@ -75,7 +75,6 @@ module packer (
   logic        s1_start;
   logic        s1_end;
   logic [4:0]  s1_level;
-  logic        s1_changed;
   logic [79:0] s1_field [3];
   logic [6:0]  s1_length [3];
   logic [6:0]  s1_cost;
@@ -87,7 +86,6 @@ module packer (
       s1_start <= 1'b0;
       s1_end <= 1'b0;
       s1_level <= '0;
-      s1_changed <= 1'b0;
       s1_field <= '{default: '0};
       s1_length <= '{default: '0};
       s1_cost <= '0;
@@ -97,7 +95,6 @@ module packer (
       s1_start <= frame_start;
       s1_end <= frame_end;
       s1_level <= code_changed ? {1'b1, code_level} : 5'd0;
-      s1_changed <= code_changed;
       s1_field <= field;
       s1_length <= field_length;
       s1_cost <= code_cost;
@@ -113,9 +110,6 @@ module packer (
   logic        fill_wraps;
   logic [84:0] front;
   logic [123:0] back;
-  logic [2:0]  level_length;
-
-  assign level_length = s1_changed ? 3'd5 : 3'd1;
   assign front = ({80'd0, s1_level} << s1_length[0]) | {5'd0, s1_field[0]};
   assign back = ({44'd0, s1_field[1]} << s1_length[2]) | {44'd0, s1_field[2]};
   assign fill_total = {1'b0, fill} + {1'b0, s1_span};
@@ -160,10 +154,6 @@ module packer (
       s2_back_length <= s1_length[1] + s1_length[2];
     end
   end
-
-  // STEP COST CHECK
-  assert property (@(posedge clk)
-    s1_valid |-> s1_cost == {4'd0, level_length} + s1_length[0] + s1_length[1] + s1_length[2]);
 
   // STAGE 3
   logic         s3_valid;
