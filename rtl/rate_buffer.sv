@@ -183,11 +183,12 @@ module rate_buffer (
   // POINTER CROSSING CHECKS
   // Outside a stop a synchronized pointer may only hold or advance. Bits of a pointer may take
   // up to 7.0 ns to cross, which can bring two read steps into one core cycle and three write
-  // steps into one link cycle, so those are the limits.
+  // steps into one link cycle, so those are the limits. The first clock tick is skipped, since
+  // the registers may hold any value before the reset has been clocked in.
   assert property (@(posedge clk)
-    !core_stop && !$past(core_stop) |-> 11'(read_binary_seen - $past(read_binary_seen)) <= 11'd2);
+    $past(1'b1) && !core_stop && !$past(core_stop) |-> 11'(read_binary_seen - $past(read_binary_seen)) <= 11'd2);
 
   assert property (@(posedge link_clk)
-    !link_stop && !$past(link_stop) |-> 9'(write_pointer_seen - $past(write_pointer_seen)) <= 9'd3);
+    $past(1'b1) && !link_stop && !$past(link_stop) |-> 9'(write_pointer_seen - $past(write_pointer_seen)) <= 9'd3);
 
 endmodule
