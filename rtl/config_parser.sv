@@ -75,6 +75,7 @@ module config_parser (
 
   clock_gate u_word_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (packet_valid & ~have_word),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
@@ -152,6 +153,7 @@ module config_parser (
 
   clock_gate u_pending_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
@@ -184,6 +186,7 @@ module config_parser (
 
   clock_gate u_divide_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (accept | (divide_step != 6'd0)),
     .test_enable (scan_en),
     .gated_clk   (divide_clk)
@@ -225,6 +228,7 @@ module config_parser (
 
   clock_gate u_active_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (frame_opening),
     .test_enable (scan_en),
     .gated_clk   (active_clk)

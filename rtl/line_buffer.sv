@@ -74,6 +74,7 @@ module line_buffer (
 
   clock_gate u_write_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (shift),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
@@ -110,6 +111,7 @@ module line_buffer (
 
   clock_gate u_read_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (load | match_valid),
     .test_enable (scan_en),
     .gated_clk   (read_clk)

@@ -32,6 +32,7 @@ module rate_control #(
 
   clock_gate u_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (pipe_enable),
     .test_enable (scan_en),
     .gated_clk   (coding_clk)

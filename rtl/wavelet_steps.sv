@@ -27,6 +27,7 @@ module wavelet_steps (
 
   clock_gate u_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (pipe_enable),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
