@@ -1,0 +1,63 @@
+# CLOCKS
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name link_clk -period 40.0 [get_ports link_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks {clk link_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk link_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift mode holds both scan controls high, so every flop takes its scan input and the resets
+# come from the pins past their synchronizers.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# CORE CLOCK PORTS
+# vid_hs reads nothing, since lines are delimited by vid_de, so it takes no delay.
+set core [at_mean_arrival clk]
+set core_inputs [get_ports {vid_de vid_vs vid_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {status_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 10.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 10.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+
+# LINK CLOCK PORTS
+set link [at_mean_arrival link_clk]
+set link_inputs [get_ports {link_ready scan_in[7]}]
+set link_outputs [get_ports {link_data[*] link_valid scan_out[7]}]
+set_input_delay {*}$link -max 10.0 $link_inputs
+set_input_delay {*}$link -min 0.0 $link_inputs
+set_output_delay {*}$link -max 10.0 $link_outputs
+set_output_delay {*}$link -min 0.0 $link_outputs
+
+# RESET INPUTS
+# In shift mode the reset pins reach every flop directly. They stay asynchronous, so they are
+# bounded in delay.
+set_max_delay -ignore_clock_latency 7.0 -from [get_ports {rst_n link_rst_n}]
+# An asynchronous reset pin has no hold relation to either clock.
+set_false_path -hold -from [get_ports {rst_n link_rst_n}]
+
+# CROSSINGS
+# Write pointer in Gray code and the core reset request, into link_clk synchronizers. The bound
+# keeps the bits of a pointer within one period of the faster clock.
+set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk] -to [get_clocks link_clk]
+# Read pointer in Gray code and the link reset request, into clk synchronizers, bounded alike.
+set_max_delay -ignore_clock_latency 7.0 -from [get_clocks link_clk] -to [get_clocks clk]
+# The clocks are asynchronous, so no hold check applies between them.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks link_clk]
+# Likewise in the other direction.
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks clk]

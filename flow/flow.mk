@@ -1,0 +1,108 @@
+DESIGN_TOP ?= lyddite_enc
+BUILD ?= build/$(DESIGN_TOP)
+FLOW_THREADS ?= 8
+
+# SOURCES
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+
+# KIT
+# The views are those that sign-off reads: the flow platform's where it has them, else the kit's.
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(KIT_REF)/$(2)/$(1))
+MACRO_LEFS := $(foreach m,$(MACROS),$(call view,lef/$(m).lef,sg13g2_sram))
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach m,$(MACROS),$(call view,lib/$(m)_slow_1p08V_125C.lib,sg13g2_sram))
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(foreach m,$(MACROS),$(call view,lib/$(m)_fast_1p32V_m55C.lib,sg13g2_sram))
+SYNTH_LIBS := $(SLOW_LIBS)
+RC_FILE ?= $(PLATFORM_DIR)/setRC.tcl
+
+# CELLS
+# One flop kind (sg13g2_dfrbpq_1) for a one-to-one scan swap; no inferred clock gates or latches.
+DONT_USE_CELLS := sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* \
+                  sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+
+# CONSTRAINTS
+FUNC_SDC := constraints/$(DESIGN_TOP)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN_TOP)_shift.sdc
+SYNTH_SDC := $(FUNC_SDC)
+FLOW_SDC := $(FUNC_SDC)
+
+# OUTLINE
+CORE_WIDTH ?= 2190
+CORE_HEIGHT ?= 1460
+
+SYNTH_OUT := $(BUILD)
+SYNTH_NETLIST := $(BUILD)/1_synth.v
+LAST_NETLIST := 5_place.v
+
+export DESIGN_TOP BUILD FLOW_THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS \
+       SYNTH_LIBS RC_FILE DONT_USE_CELLS SYNTH_SDC FLOW_SDC SYNTH_OUT SYNTH_NETLIST CORE_WIDTH CORE_HEIGHT
+
+include tools/tools.mk
+
+STAGE := flow/stage.sh $(BUILD)
+FLOW_TCL := flow/setup.tcl flow/checks.tcl $(FLOW_SDC)
+
+.PHONY: synth floorplan scan pdn place clock picture check_floorplan check_floorplan_fails clean_flow
+
+synth:
+	@mkdir -p $(BUILD)
+	@$(STAGE) 1_synth "$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBS)" "$(DONT_USE_CELLS)" -- \
+	    $(SYNTH_CMD)
+
+floorplan: synth
+	@$(STAGE) 2_floorplan "$(BUILD)/1_synth.v $(FLOW_TCL) flow/floorplan.tcl" "$(CORE_WIDTH) $(CORE_HEIGHT)" -- \
+	    $(PNR_CMD) flow/floorplan.tcl
+
+scan: floorplan
+	@$(STAGE) 3_scan "$(BUILD)/2_floorplan.odb $(FLOW_TCL) flow/scan.tcl" "swap" -- \
+	    $(PNR_CMD) flow/scan.tcl
+
+pdn: scan
+	@$(STAGE) 4_pdn "$(BUILD)/3_scan.odb $(FLOW_TCL) flow/pdn.tcl" "" -- \
+	    $(PNR_CMD) flow/pdn.tcl
+
+place: pdn
+	@$(STAGE) 5_place "$(BUILD)/4_pdn.odb $(FLOW_TCL) flow/place.tcl flow/scan.tcl" "" -- \
+	    $(PNR_CMD) flow/place.tcl
+
+# The clock tree is not part of the placement target that CI runs.
+clock: place
+	@$(STAGE) 6_clock "$(BUILD)/5_place.odb $(FLOW_TCL) flow/clock.tcl" "" -- \
+	    $(PNR_CMD) flow/clock.tcl
+
+# PICTURE
+# The layout tool draws nothing, so OpenROAD renders the placed DEF.
+picture: place
+	@$(STAGE) 7_picture "$(BUILD)/placed.def flow/picture.tcl" "" -- \
+	    env QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl
+
+# FLOORPLAN AND SCAN CHECK
+CHECK_FLOORPLAN = python3 flow/check_floorplan.py --start $(BUILD)/4_pdn.def --settings flow/place.tcl \
+    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
+
+check_floorplan: place
+	$(CHECK_FLOORPLAN) --placed $(BUILD)/placed.def
+
+# The same check on a copy of the placed layout with one macro turned by 90 degrees and one
+# video pin moved to the east edge. It passes only if the check finds both.
+check_floorplan_fails: place
+	sed -e '0,/RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( \([0-9]*\) \([0-9]*\) ) [A-Z]* ;/s//RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( \1 \2 ) W ;/' \
+	    -e '/^    - vid_de /,/PLACED/s/+ PLACED ( [0-9]* \([0-9]*\) )/+ PLACED ( 99999999 \1 )/' \
+	    $(BUILD)/placed.def > $(BUILD)/bad_placed.def
+	! $(CHECK_FLOORPLAN) --placed $(BUILD)/bad_placed.def > $(BUILD)/bad_placed_check.txt
+	grep -q 'MISS macro .* has orientation W' $(BUILD)/bad_placed_check.txt
+	grep -q 'MISS pin vid_de is on the east edge' $(BUILD)/bad_placed_check.txt
+	@echo "floorplan check fails on the bad layout, as it must"
+
+clean_flow:
+	rm -rf $(BUILD)

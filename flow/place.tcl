@@ -1,0 +1,66 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+load_stage 4_pdn
+
+# LAYERS
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# GLOBAL PLACEMENT
+set placement_density 0.62
+global_placement -density $placement_density -timing_driven -random_seed 1
+
+# The pin face regions have done their work once the registers sit at the faces. They are
+# removed here, because the detailed placer keeps every other cell out of a region and then
+# finds no room for the channel's other cells.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
+# SCAN CHAINS
+stitch_scan_chains $build/scan_chains.txt
+check_constraints
+
+# ELECTRICAL REPAIR
+# Buffer trees for scan_en, the resets and other wide nets, then legal places for all cells.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $build/5_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast > $build/5_place_hold.rpt
+# Worst slack, worst and total negative slack of each clock at the slow corner.
+set channel [open $build/5_place_summary.rpt w]
+foreach clock {clk link_clk} {
+    set paths [find_timing_paths -path_group $clock -path_delay max -corner slow \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set worst 1e9
+    set total 0.0
+    set failing 0
+    foreach path $paths {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    puts $channel [format "%-9s worst %7.3f ns  WNS %7.3f ns  TNS %9.3f ns  failing %d of %d endpoints" \
+        $clock $worst [expr {min(0.0, $worst)}] $total $failing [llength $paths]]
+}
+close $channel
+report_tns
+report_wns
+report_design_area
+
+save_stage 5_place
+file copy -force $build/5_place.def $build/placed.def
