@@ -4,12 +4,15 @@ module lyddite_enc_tb;
 
   localparam logic [31:0] HEADER_SYNC = 32'h4C594431;
   localparam int RESET_EDGES = 16;
-  localparam int SETTLE_CYCLES = 40;
+  localparam int STATUS_DELAY = 2;
   localparam int STATUS_LATENCY = 4;
   localparam int CORE_STOP_LINK_CYCLES = 8;
   localparam int OVERFLOW_CLEAR_CYCLES = 8;
   localparam int STALL_LIMIT = 20000;
   localparam int IDLE_LINK_CYCLES = 512;
+  // Inputs change this long after the clock edge, so no simulator can let a flop behind a
+  // clock gate see the new value on the same edge.
+  localparam real INPUT_DELAY = 1.0;
 
   // PORTS
   logic        clk = 1'b0;
@@ -189,40 +192,78 @@ module lyddite_enc_tb;
   int     core_quiet = 0;
   bit     started = 1'b0;
 
+  longint watchdog_cycle = 0;
+
   always @(posedge clk) begin
+    if (watchdog_cycle != 0 && clk_cycle > watchdog_cycle) fail("watchdog expired");
     clk_cycle <= clk_cycle + 1;
     core_quiet <= rst_n ? core_quiet + 1 : 0;
     if (vid_de && !vid_vs) active_cycles <= active_cycles + 1;
   end
 
   // LINK READY
-  string ready_mode = "high";
-  int    ready_low = 0;
-  int    ready_high = 64;
-  int    ready_percent = 100;
+  // window and burst patterns repeat ready_mask, bit 0 first, every ready_period cycles
+  // Tracing these stops Verilator 5.046 with an internal error in V3Localize, so waveforms
+  // leave them out.
+  // verilator tracing_off
+  logic [63:0] ready_mask = '1;
+  int          ready_period = 64;
+  int          ready_percent = 100;
+  // verilator tracing_on
   logic [31:0] ready_seed = 32'd1;
-  int    ready_phase = 0;
-  bit    ready_stall = 1'b0;
+  int          ready_phase = 0;
+  bit          ready_stall = 1'b0;
+  bit          link_reset_edge = 1'b0;
 
   always @(posedge link_clk) begin
-    logic next;
-    ready_phase = (ready_phase + 1) % (ready_low + ready_high);
-    case (ready_mode)
-      "window": next = ready_phase >= ready_low;
-      "burst":  next = ready_phase < ready_high;
-      "random": next = int'(ready_seed[30:16]) % 100 < ready_percent;
-      default:  next = 1'b1;
-    endcase
+    ready_phase = ready_phase + 1 < ready_period ? ready_phase + 1 : 0;
     ready_seed = ready_seed * 32'd1103515245 + 32'd12345;
-    if (ready_stall) next = 1'b0;
+    link_reset_edge = !link_rst_n;
+    #(INPUT_DELAY);
     // held high during a link reset, so the first cycle after it offers a transfer
-    if (!link_rst_n) next = 1'b1;
-    link_ready <= next;
+    if (link_reset_edge || !link_rst_n)
+      link_ready = 1'b1;
+    else if (ready_stall)
+      link_ready = 1'b0;
+    else
+      link_ready = ready_mask[ready_phase] && ready_seed[30:16] % 100 < ready_percent;
   end
 
+  task automatic set_ready(input string mode, input int first, input int second);
+    ready_phase = 0;
+    ready_mask = '1;
+    ready_period = 64;
+    ready_percent = 100;
+    if (mode == "window") begin
+      ready_period = first + second;
+      ready_mask = ~((64'd1 << first) - 64'd1);
+    end
+    if (mode == "burst") begin
+      ready_period = first + second;
+      ready_mask = (64'd1 << first) - 64'd1;
+    end
+    if (mode == "random") begin
+      ready_percent = first;
+      ready_seed = 32'(second);
+    end
+  endtask
+
   // RESETS
-  task automatic reset_pulse(input string kind, input int delay, input int phase_ps);
-    repeat (delay) @(posedge clk);
+  string  reset_kinds[$];
+  longint reset_cycles[$];
+  int     reset_phases[$];
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (reset_cycles.size() != 0 && clk_cycle >= reset_cycles[0]) begin
+        void'(reset_cycles.pop_front());
+        reset_pulse(reset_kinds.pop_front(), reset_phases.pop_front());
+      end
+    end
+  end
+
+  task automatic reset_pulse(input string kind, input int phase_ps);
     #(phase_ps / 1000.0);
     assert_reset(kind);
     fork
@@ -244,16 +285,28 @@ module lyddite_enc_tb;
   endtask
 
   // EXPECTED STATUS
+  // the status outputs follow the port exactly STATUS_DELAY cycles after the deciding input
   bit     expected_cfg_error = 1'b0;
+  bit     expected_active = 1'b0;
+  bit     cfg_next = 1'b0;
+  bit     active_next = 1'b0;
+  longint cfg_change = -1;
+  longint active_change = -1;
   int     pending_cfg_error = -1;
-  longint cfg_settle = 0;
   bit     overflow_allowed = 1'b0;
+
+  task automatic expect_cfg_error(input bit value);
+    cfg_next = value;
+    cfg_change = clk_cycle + STATUS_DELAY;
+  endtask
+
+  task automatic expect_active(input bit value);
+    active_next = value;
+    active_change = clk_cycle + STATUS_DELAY;
+  endtask
 
   // VIDEO DRIVER
   bit    video_armed = 1'b0;
-  bit    in_frame = 1'b0;
-  bit    expect_active = 1'b0;
-  longint active_changed = 0;
   string held_reset = "";
   longint held_since = 0;
   bit    frame_started = 1'b0;
@@ -266,19 +319,18 @@ module lyddite_enc_tb;
 
   task automatic drive(input logic de, input logic vs, input logic [59:0] data);
     @(posedge clk);
-    vid_de <= de;
-    vid_vs <= vs;
-    vid_data <= data;
+    #(INPUT_DELAY);
+    vid_de = de;
+    vid_vs = vs;
+    vid_data = data;
   endtask
 
   task automatic send_frame(input int index, input int pattern, input int seed, input int lines,
                             input int width, input int hblank, input int lead);
-    if (pending_cfg_error >= 0) begin
-      expected_cfg_error = pending_cfg_error[0];
-      pending_cfg_error = -1;
-      cfg_settle = clk_cycle + SETTLE_CYCLES;
-    end
-    repeat (lead) drive(1'b0, 1'b0, '0);
+    drive(1'b0, 1'b0, '0);
+    if (pending_cfg_error >= 0) expect_cfg_error(pending_cfg_error[0]);
+    pending_cfg_error = -1;
+    repeat (lead - 1) drive(1'b0, 1'b0, '0);
     for (int line = 0; line < lines; line++) begin
       for (int pair = 0; pair < width / 2; pair++) begin
         drive(1'b1, 1'b0, {pattern_pixel(pattern, seed, index, line, 2 * pair + 1),
@@ -291,7 +343,7 @@ module lyddite_enc_tb;
             release_reset(held_reset);
             held_reset = "";
           end
-          in_frame = video_armed && rst_n;
+          if (video_armed && rst_n) expect_active(1'b1);
           -> frame_start_event;
         end
       end
@@ -300,7 +352,7 @@ module lyddite_enc_tb;
       end
     end
     drive(1'b0, 1'b1, '0);
-    in_frame = 1'b0;
+    expect_active(1'b0);
   endtask
 
   // STATUS CHECKS
@@ -309,29 +361,38 @@ module lyddite_enc_tb;
       if ($isunknown({status_frame_active, status_overflow, status_cfg_error, scan_out}))
         fail("status output unknown after reset");
       if (!rst_n) begin
-        in_frame = 1'b0;
         expected_cfg_error = 1'b0;
-        cfg_settle = clk_cycle + STATUS_LATENCY;
+        expected_active = 1'b0;
+        cfg_change = -1;
+        active_change = -1;
       end
-      if (clk_cycle >= cfg_settle && status_cfg_error != expected_cfg_error)
+      if (clk_cycle == cfg_change) expected_cfg_error = cfg_next;
+      if (clk_cycle == active_change) expected_active = active_next;
+      if (status_cfg_error != expected_cfg_error)
         fail($sformatf("status_cfg_error is %b, expected %b", status_cfg_error, expected_cfg_error));
+      if (status_frame_active != expected_active)
+        fail($sformatf("status_frame_active is %b, expected %b", status_frame_active,
+                       expected_active));
       if (core_quiet >= STATUS_LATENCY && status_overflow && !overflow_allowed)
         fail("status_overflow raised where the run expects none");
-      if ((in_frame && rst_n) != expect_active) begin
-        expect_active = in_frame && rst_n;
-        active_changed = clk_cycle;
-      end
-      if (clk_cycle - active_changed >= STATUS_LATENCY && core_quiet >= STATUS_LATENCY
-          && status_frame_active != expect_active)
-        fail($sformatf("status_frame_active is %b, expected %b", status_frame_active,
-                       expect_active));
     end
   end
 
   // OVERFLOW STALL
-  task automatic stall_link(input int delay);
+  longint stall_cycles[$];
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (stall_cycles.size() != 0 && clk_cycle >= stall_cycles[0]) begin
+        void'(stall_cycles.pop_front());
+        stall_link();
+      end
+    end
+  end
+
+  task automatic stall_link();
     int waited;
-    repeat (delay) @(posedge clk);
     overflow_allowed = 1'b1;
     ready_stall = 1'b1;
     waited = 0;
@@ -480,85 +541,55 @@ module lyddite_enc_tb;
     int    value_f;
     int    value_g;
     logic [59:0] packet_word;
+    bit    done;
     handle = $fopen(path, "r");
     if (handle == 0) fail({"cannot open ", path});
-    while ($fgets(text, handle) > 0) begin
+    done = 1'b0;
+    while (!done && $fgets(text, handle) > 0) begin
       if (text.len() == 0 || text[0] == "#" || text[0] == "\n") continue;
       void'($sscanf(text, "%s", command));
-      case (command)
-        "watchdog": begin
-          void'($sscanf(text, "watchdog %d", value_a));
-          fork
-            automatic int limit = value_a;
-            begin
-              repeat (limit) @(posedge clk);
-              fail("watchdog expired");
-            end
-          join_none
+      if (command == "watchdog") begin
+        void'($sscanf(text, "watchdog %d", value_a));
+        watchdog_cycle = clk_cycle + value_a;
+      end else if (command == "ready") begin
+        void'($sscanf(text, "ready %s %d %d", word_a, value_a, value_b));
+        set_ready(word_a, value_a, value_b);
+      end else if (command == "vsync") begin
+        void'($sscanf(text, "vsync %d", value_a));
+        repeat (value_a) drive(1'b0, 1'b1, '0);
+      end else if (command == "word") begin
+        void'($sscanf(text, "word %h", packet_word));
+        drive(1'b1, 1'b1, packet_word);
+      end else if (command == "cfg_error") begin
+        void'($sscanf(text, "cfg_error %d %s", value_a, word_a));
+        if (word_a == "now") begin
+          expect_cfg_error(value_a[0]);
+        end else begin
+          pending_cfg_error = value_a;
         end
-        "ready": begin
-          void'($sscanf(text, "ready %s %d %d", word_a, value_a, value_b));
-          ready_mode = word_a;
-          ready_phase = 0;
-          if (word_a == "window") begin
-            ready_low = value_a;
-            ready_high = value_b;
-          end else if (word_a == "burst") begin
-            ready_high = value_a;
-            ready_low = value_b;
-          end else if (word_a == "random") begin
-            ready_percent = value_a;
-            ready_seed = 32'(value_b);
-          end
-        end
-        "vsync": begin
-          void'($sscanf(text, "vsync %d", value_a));
-          repeat (value_a) drive(1'b0, 1'b1, '0);
-        end
-        "word": begin
-          void'($sscanf(text, "word %h", packet_word));
-          drive(1'b1, 1'b1, packet_word);
-        end
-        "cfg_error": begin
-          void'($sscanf(text, "cfg_error %d %s", value_a, word_a));
-          if (word_a == "now") begin
-            expected_cfg_error = value_a[0];
-            cfg_settle = clk_cycle + SETTLE_CYCLES;
-          end else begin
-            pending_cfg_error = value_a;
-          end
-        end
-        "frame": begin
-          void'($sscanf(text, "frame %d %d %d %d %d %d %d", value_a, value_b, value_c, value_d,
-                        value_e, value_f, value_g));
-          send_frame(value_a, value_b, value_c, value_d, value_e, value_f, value_g);
-        end
-        "reset": begin
-          void'($sscanf(text, "reset %s %d %d", word_a, value_a, value_b));
-          fork
-            automatic string kind = word_a;
-            automatic int delay = value_a;
-            automatic int phase = value_b;
-            reset_pulse(kind, delay, phase);
-          join_none
-        end
-        "hold": begin
-          void'($sscanf(text, "hold %s", word_a));
-          #0.5;
-          assert_reset(word_a);
-          held_reset = word_a;
-          held_since = clk_cycle;
-        end
-        "stall": begin
-          void'($sscanf(text, "stall %d", value_a));
-          fork
-            automatic int delay = value_a;
-            stall_link(delay);
-          join_none
-        end
-        "end": break;
-        default: fail({"unknown command: ", text});
-      endcase
+      end else if (command == "frame") begin
+        void'($sscanf(text, "frame %d %d %d %d %d %d %d", value_a, value_b, value_c, value_d,
+                      value_e, value_f, value_g));
+        send_frame(value_a, value_b, value_c, value_d, value_e, value_f, value_g);
+      end else if (command == "reset") begin
+        void'($sscanf(text, "reset %s %d %d", word_a, value_a, value_b));
+        reset_kinds.push_back(word_a);
+        reset_cycles.push_back(clk_cycle + value_a);
+        reset_phases.push_back(value_b);
+      end else if (command == "hold") begin
+        void'($sscanf(text, "hold %s", word_a));
+        #0.5;
+        assert_reset(word_a);
+        held_reset = word_a;
+        held_since = clk_cycle;
+      end else if (command == "stall") begin
+        void'($sscanf(text, "stall %d", value_a));
+        stall_cycles.push_back(clk_cycle + value_a);
+      end else if (command == "end") begin
+        done = 1'b1;
+      end else begin
+        fail({"unknown command: ", text});
+      end
     end
     $fclose(handle);
   endtask

@@ -18,6 +18,7 @@ PACKET_MARGIN = 32
 LEAD = 16
 RESET_CYCLES = 19       # 16 cycles of the slower link clock, counted in core cycles
 SETTLE = 40
+FRAME_END = 256
 
 
 class Run:
@@ -324,6 +325,8 @@ def link_reset():
 
 
 def reset_sweep():
+    # offsets span the header's buffer write, the pointer crossing and the header's link read at
+    # frame start, and the same for the last buffer word at frame end
     run = Run("reset_sweep")
     run.ready("high")
     run.vsync(100)
@@ -332,7 +335,7 @@ def reset_sweep():
     run.vsync(MIN_VBLANK)
     run.frame(2, 22, 2)
     for kind in ("core", "link", "both"):
-        for offset in range(12):
+        for offset in range(16):
             run.vsync(MIN_VBLANK)
             run.reset(kind, LEAD + offset, 150 + 587 * offset % 7000)
             run.frame(2, 23 + offset, 2, output="prefix")
@@ -340,6 +343,12 @@ def reset_sweep():
             run.packet(*small)
             run.vsync(MIN_VBLANK)
             run.frame(4, 40 + offset, 2)
+        for offset in range(16):
+            run.reset(kind, FRAME_END + offset, 150 + 587 * offset % 7000, cuts="last")
+            run.vsync(400)
+            run.packet(*small)
+            run.vsync(MIN_VBLANK)
+            run.frame(3, 60 + offset, 2)
     return run
 
 
