@@ -9,10 +9,12 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set placement_density 0.62
 global_placement -density $placement_density -timing_driven -random_seed 1
 
-# The pin face regions have done their work once the registers sit at the faces. They are
-# removed here, because the detailed placer keeps every other cell out of a region and then
-# finds no room for the channel's other cells.
-foreach region [[ord::get_db_block] getRegions] {
+# The pin face regions and the partial blockages of the channels have done their work once
+# global placement has spread the cells. Both are removed before legalization, because the
+# detailed placer keeps every other cell out of a region and treats a partial blockage as a
+# full one, which would empty the channels.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
     foreach group [$region getGroups] {
         foreach inst [$group getInsts] {
             $group removeInst $inst
@@ -20,6 +22,11 @@ foreach region [[ord::get_db_block] getRegions] {
         odb::dbGroup_destroy $group
     }
     odb::dbRegion_destroy $region
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
 }
 
 # SCAN CHAINS
