@@ -52,7 +52,7 @@ include tools/tools.mk
 STAGE := flow/stage.sh $(BUILD)
 FLOW_TCL := flow/setup.tcl flow/checks.tcl $(FLOW_SDC)
 
-.PHONY: synth floorplan scan pdn place clock picture check_floorplan check_floorplan_fails clean_flow
+.PHONY: synth floorplan scan pdn place clock congestion picture check_floorplan check_floorplan_fails clean_flow
 
 synth:
 	@mkdir -p $(BUILD)
@@ -74,6 +74,11 @@ pdn: scan
 place: pdn
 	@$(STAGE) 5_place "$(BUILD)/4_pdn.odb $(FLOW_TCL) flow/place.tcl flow/scan.tcl" "" -- \
 	    $(PNR_CMD) flow/place.tcl
+
+# A trial global route of the placed design for its congestion map.
+congestion: place
+	@$(STAGE) 5_congestion "$(BUILD)/5_place.odb $(FLOW_TCL) flow/congestion.tcl" "" -- \
+	    $(PNR_CMD) flow/congestion.tcl
 
 # The clock tree is not part of the placement target that CI runs.
 clock: place
