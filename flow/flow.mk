@@ -50,13 +50,14 @@ export DESIGN_TOP BUILD FLOW_THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW
 include tools/tools.mk
 
 STAGE := flow/stage.sh $(BUILD)
-FLOW_TCL := flow/setup.tcl flow/checks.tcl $(FLOW_SDC)
+KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(RC_FILE)
+FLOW_TCL := flow/setup.tcl flow/checks.tcl $(FLOW_SDC) $(KIT_FILES)
 
 .PHONY: synth floorplan scan pdn place clock congestion picture check_floorplan check_floorplan_fails clean_flow
 
 synth:
 	@mkdir -p $(BUILD)
-	@$(STAGE) 1_synth "$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBS)" "$(DONT_USE_CELLS)" -- \
+	@$(STAGE) 1_synth "$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(KIT_FILES)" "$(DONT_USE_CELLS)" -- \
 	    $(SYNTH_CMD)
 
 floorplan: synth
