@@ -10,8 +10,11 @@ set core_rows [expr {round($::env(CORE_HEIGHT) / $row_height)}]
 set core_sites [expr {round($::env(CORE_WIDTH) / $site_width)}]
 set margin_x [expr {15 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-initialize_floorplan -site CoreSite -rows $core_rows -sites $core_sites \
-    -core_space [list $margin_y $margin_y $margin_x $margin_x]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,13 +26,13 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 puts "core [format %.2f [expr {$core_right - $core_left}]] x [format %.2f [expr {$core_top - $core_bottom}]] um"
 
 # TRACKS
-# Tracks on Metal1 to Metal5 follow the cells' pin grid, 0.48 um across and 0.42 um up.
+# Tracks on Metal1 to Metal5 follow the cells' pin grid, 0.48 um across and 0.42 um up. The core
+# margins are whole multiples of both, so the tracks stay in step with the rows.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
 make_tracks TopMetal1
 make_tracks TopMetal2
-align_tracks
 
 # MACROS
 # Macros of one kind, ordered by the index in their instance names (macro k of the line buffer
@@ -158,7 +161,7 @@ proc neighbour_registers {macro} {
     set found {}
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         if {[string match *CLK* [[$iterm getMTerm] getName]]} continue
         if {[$iterm isOutputSignal]} {
             set front [list $net]
@@ -259,8 +262,8 @@ place_pins -hor_layers Metal3 -ver_layers Metal2
 
 # TIE CELLS
 # Constant macro pins get tie cells of their own, each driving at most eight neighbouring pins,
-# so that placement puts them at the pin face. They are marked dont_touch, or repair would put
-# a buffer behind nearly every pin. Constant pins of logic keep the tie cells of synthesis.
+# so that placement puts them at the pin face. Constant pins of logic keep the tie cells of
+# synthesis.
 set tie_fanout 8
 set tie_kinds {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set tie_count 0
@@ -292,8 +295,6 @@ foreach tie [[ord::get_db_block] getInsts] {
                 $iterm disconnect
                 $iterm connect $new_net
             }
-            $new_tie setDoNotTouch 1
-            $new_net setDoNotTouch 1
         }
     }
     if {[llength [$net getITerms]] == 1} {

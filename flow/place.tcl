@@ -5,15 +5,31 @@ load_stage 4_pdn
 # LAYERS
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# MACRO TIE CELLS
+# Tie cells that drive only macro pins are kept as they are, or repair would put a buffer behind
+# nearly every pin.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set loads [lsearch -all -inline -not [$net getITerms] $iterm]
+        if {[llength $loads] && [llength [lsearch -all -inline -not [lmap load $loads { [[$load getInst] getMaster] isBlock }] 1]] == 0} {
+            $inst setDoNotTouch 1
+            $net setDoNotTouch 1
+        }
+    }
+}
+
 # GLOBAL PLACEMENT
 set placement_density 0.62
-global_placement -density $placement_density -timing_driven -random_seed 1
+global_placement -density $placement_density -timing_driven
 
 # The pin face regions and the partial blockages of the channels have done their work once
 # global placement has spread the cells. Both are removed before legalization, because the
 # detailed placer keeps every other cell out of a region and treats a partial blockage as a
 # full one, which would empty the channels.
-set block [ord::get_db_block]
 foreach region [$block getRegions] {
     foreach group [$region getGroups] {
         foreach inst [$group getInsts] {
