@@ -10,6 +10,7 @@ module lyddite_enc_tb;
   localparam int OVERFLOW_CLEAR_CYCLES = 8;
   localparam int STALL_LIMIT = 20000;
   localparam int IDLE_LINK_CYCLES = 512;
+  localparam int FRAME_END_CYCLES = 256;
   // Inputs change this long after the clock edge, so no simulator can let a flop behind a
   // clock gate see the new value on the same edge.
   localparam real INPUT_DELAY = 1.0;
@@ -311,6 +312,7 @@ module lyddite_enc_tb;
   longint held_since = 0;
   bit    frame_started = 1'b0;
   event  frame_start_event;
+  longint vs_rise_cycle = 0;
 
   always @(posedge clk) begin
     if (!rst_n) video_armed <= 1'b0;
@@ -353,6 +355,7 @@ module lyddite_enc_tb;
     end
     drive(1'b0, 1'b1, '0);
     expect_active(1'b0);
+    vs_rise_cycle = clk_cycle;
   endtask
 
   // STATUS CHECKS
@@ -425,6 +428,9 @@ module lyddite_enc_tb;
   bit          reset_seen = 1'b0;
   int          core_reset_cycles = 0;
   int          idle_cycles = 0;
+  longint      header_cycle = 0;
+  longint      last_word_cycle = 0;
+  longint      last_word_vs_rise = 0;
 
   function automatic bit frame_agrees(input int index, input bit whole);
     if (frame_words.size() > frame_length[index]) return 1'b0;
@@ -465,6 +471,23 @@ module lyddite_enc_tb;
     end
   endtask
 
+  // the final partial buffer word is written at frame end, never earlier
+  task automatic check_frame_end(input int index);
+    int bits;
+    int pair_bits;
+    int pairs;
+    int payload_bits;
+    bits = int'(expected_words[frame_offset[index] + 1] & 32'hFFFF);
+    pair_bits = int'((expected_words[frame_offset[index] + 1] >> 16) & 32'hFFF)
+                / int'((expected_words[frame_offset[index] + 2] >> 16) & 32'h3FF) * bits;
+    payload_bits = (frame_length[index] - 4) * 31;
+    if (pair_bits < 124) return;
+    pairs = payload_bits / pair_bits;
+    if (pairs * pair_bits % 124 == 0) return;
+    if (last_word_vs_rise < header_cycle || last_word_cycle < last_word_vs_rise + FRAME_END_CYCLES)
+      fail($sformatf("last word of expected frame %0d left before the frame end", index));
+  endtask
+
   task automatic close_frame();
     if (frame_words.size() == 0) return;
     forever begin
@@ -479,6 +502,7 @@ module lyddite_enc_tb;
         break;
       next_frame++;
     end
+    if (frame_complete[next_frame]) check_frame_end(next_frame);
     count_exact_pixels(next_frame);
     next_frame++;
     frames_matched++;
@@ -490,6 +514,7 @@ module lyddite_enc_tb;
     if (word == HEADER_SYNC) begin
       close_frame();
       reset_seen = 1'b0;
+      header_cycle = clk_cycle;
     end else if (!word[31]) begin
       fail($sformatf("link word %08h has bit 31 clear", word));
     end else if (reset_seen) begin
@@ -498,6 +523,8 @@ module lyddite_enc_tb;
       fail($sformatf("word %08h before the first frame header", word));
     end
     frame_words.push_back(word);
+    last_word_cycle = clk_cycle;
+    last_word_vs_rise = vs_rise_cycle;
   endtask
 
   always @(posedge link_clk) begin

@@ -50,7 +50,7 @@ class Run:
         self.vs_high += cycles
         self.blank += cycles
 
-    def word(self, value):
+    def word(self, value, settle=True):
         self.commands.append("word %015x" % value)
         self.cycles += 1
         self.vs_high += 1
@@ -60,7 +60,8 @@ class Run:
         if len(self.blanking_words) % 2 == 0:
             accepted = self._judge(*self.blanking_words[-2:])
             self.commands.append("cfg_error %d now" % (0 if accepted else 1))
-            self.vsync(SETTLE)
+            if settle:
+                self.vsync(SETTLE)
 
     def packet(self, line_width, slice_width, bits, weights=None, marker=model.PACKET_MARKER):
         cfg = model.Config(line_width, slice_width, bits, weights or [0] * 8)
@@ -75,7 +76,8 @@ class Run:
         if cuts == "next":
             self.cut_by = kind
             return
-        self.frames[-1] = ("prefix", self.frames[-1][1])
+        if cuts == "last":
+            self.frames[-1] = ("prefix", self.frames[-1][1])
         if kind in ("core", "both"):
             self._core_reset()
 
@@ -220,6 +222,25 @@ def levels():
     run.frame(7, 5, 4)
     run.vsync(MIN_VBLANK)
     run.frame(3, 6, 4)
+
+    # vid_vs high for its minimum only, and budgets with a remainder
+    run.packet(960, 960, 4321, [7, 0, 3, 5, 1, 2, 6, 4])
+    run.vsync(MIN_VS_HIGH - run.vs_high)
+    run.frame(2, 7, 4, lead=MIN_VBLANK)
+    run.packet(960, 320, 2263, [1, 1, 1, 1, 2, 2, 2, 2])
+    run.vsync(MIN_VS_HIGH - run.vs_high)
+    run.frame(4, 8, 4, lead=MIN_VBLANK)
+    run.packet(960, 480, 7003)
+    run.vsync(MIN_VS_HIGH - run.vs_high)
+    run.frame(5, 9, 4, lead=MIN_VBLANK)
+
+    # budgets a little above the floor, with large weights
+    run.packet(160, 160, 354, [0, 0, 0, 7, 0, 5, 6, 0])
+    run.vsync(MIN_VBLANK)
+    run.frame(7, 13, 2)
+    run.packet(288, 96, 215, [4, 4, 5, 5, 0, 0, 2, 0])
+    run.vsync(MIN_VBLANK)
+    run.frame(7, 46, 2)
     return run
 
 
@@ -233,6 +254,9 @@ def narrow():
     run.packet(2880, 32, 512)
     run.vsync(MIN_VBLANK)
     run.frame(2, 7, 4)
+    run.packet(2880, 64, 129, [0, 0, 0, 0, 3, 3, 3, 3])
+    run.vsync(MIN_VBLANK)
+    run.frame(3, 8, 2)
     return run
 
 
@@ -296,6 +320,15 @@ def core_reset():
     run.vsync(MIN_VBLANK)
     run.frame(3, 14, 2)
 
+    # reset while the accepted packet's share is being divided
+    run.vsync(1500)
+    word0, word1 = model.packet_words(model.Config(2880, 960, 9001, [1] * 8))
+    run.word(word0)
+    run.word(word1, settle=False)
+    run.reset("core", 3, 900, cuts=None)
+    run.vsync(600)
+    run.frame(4, 24, 2)
+
     # frame in the first cycle after the reset ends, ignored until vid_vs
     run.vsync(2000)
     run.hold("core")
@@ -356,19 +389,19 @@ def gaps():
     run = Run("gaps")
     run.vsync(100)
     run.ready("random", 25, 41)
-    run.packet(960, 320, 640)
+    run.packet(960, 320, 641)
     run.vsync(MIN_VBLANK)
     run.frame(1, 0, 4)
 
     run.ready("burst", 16, 16)
-    run.packet(960, 320, 1920)
-    run.vsync(MIN_VBLANK)
-    run.frame(2, 42, 4)
+    run.packet(960, 320, 1925)
+    run.vsync(MIN_VS_HIGH - run.vs_high)
+    run.frame(2, 42, 4, lead=MIN_VBLANK)
 
     run.ready("random", 50, 43)
-    run.packet(960, 320, 1920)
-    run.vsync(MIN_VBLANK)
-    run.frame(4, 44, 4)
+    run.packet(960, 320, 1930)
+    run.vsync(MIN_VS_HIGH - run.vs_high)
+    run.frame(4, 44, 4, lead=MIN_VBLANK)
     return run
 
 
