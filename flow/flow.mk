@@ -75,6 +75,8 @@ pdn: scan
 place: pdn
 	@$(STAGE) 5_place "$(BUILD)/4_pdn.odb $(FLOW_TCL) flow/place.tcl flow/scan.tcl" "" -- \
 	    $(PNR_CMD) flow/place.tcl
+	@$(STAGE) 5_shift "$(BUILD)/5_place.odb $(KIT_FILES) flow/setup.tcl flow/checks.tcl flow/modes.tcl $(SHIFT_SDC)" "" -- \
+	    env FLOW_SDC=$(SHIFT_SDC) $(PNR_CMD) flow/modes.tcl
 
 # A trial global route of the placed design for its congestion map.
 congestion: place
