@@ -26,9 +26,12 @@ SYNTH_LIBS := $(SLOW_LIBS)
 RC_FILE ?= $(PLATFORM_DIR)/setRC.tcl
 
 # CELLS
-# One flop kind (sg13g2_dfrbpq_1) for a one-to-one scan swap; no inferred clock gates or latches.
-DONT_USE_CELLS := sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* \
+# Synthesis leaves one flop kind (sg13g2_dfrbpq_1) for a one-to-one scan swap and makes no clock
+# gates or latches of its own. Layout keeps off the kit's probe, hold and gating cells.
+DONT_USE_CELLS := sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* \
                   sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+LAYOUT_DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* \
+                         sg13g2_dlh* sg13g2_dll*
 
 # CONSTRAINTS
 FUNC_SDC := constraints/$(DESIGN_TOP)_func.sdc
@@ -45,13 +48,14 @@ SYNTH_NETLIST := $(BUILD)/1_synth.v
 LAST_NETLIST := 5_place.v
 
 export DESIGN_TOP BUILD FLOW_THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS \
-       SYNTH_LIBS RC_FILE DONT_USE_CELLS SYNTH_SDC FLOW_SDC SYNTH_OUT SYNTH_NETLIST CORE_WIDTH CORE_HEIGHT
+       SYNTH_LIBS RC_FILE DONT_USE_CELLS LAYOUT_DONT_USE_CELLS SYNTH_SDC FLOW_SDC SYNTH_OUT SYNTH_NETLIST CORE_WIDTH CORE_HEIGHT
 
 include tools/tools.mk
 
 STAGE := flow/stage.sh $(BUILD)
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(RC_FILE)
 FLOW_TCL := flow/setup.tcl flow/checks.tcl $(FLOW_SDC) $(KIT_FILES)
+LAYOUT_SETTINGS := $(LAYOUT_DONT_USE_CELLS)
 
 .PHONY: synth floorplan scan pdn place clock congestion picture check_floorplan check_floorplan_fails clean_flow
 
@@ -69,11 +73,11 @@ scan: floorplan
 	    $(PNR_CMD) flow/scan.tcl
 
 pdn: scan
-	@$(STAGE) 4_pdn "$(BUILD)/3_scan.odb $(FLOW_TCL) flow/pdn.tcl" "" -- \
+	@$(STAGE) 4_pdn "$(BUILD)/3_scan.odb $(FLOW_TCL) flow/pdn.tcl" "$(LAYOUT_SETTINGS)" -- \
 	    $(PNR_CMD) flow/pdn.tcl
 
 place: pdn
-	@$(STAGE) 5_place "$(BUILD)/4_pdn.odb $(FLOW_TCL) flow/place.tcl flow/scan.tcl" "" -- \
+	@$(STAGE) 5_place "$(BUILD)/4_pdn.odb $(FLOW_TCL) flow/place.tcl flow/scan.tcl" "$(LAYOUT_SETTINGS)" -- \
 	    $(PNR_CMD) flow/place.tcl
 	@$(STAGE) 5_shift "$(BUILD)/5_place.odb $(KIT_FILES) flow/setup.tcl flow/checks.tcl flow/modes.tcl $(SHIFT_SDC)" "" -- \
 	    env FLOW_SDC=$(SHIFT_SDC) $(PNR_CMD) flow/modes.tcl
@@ -85,7 +89,7 @@ congestion: place
 
 # The clock tree is not part of the placement target that CI runs.
 clock: place
-	@$(STAGE) 6_clock "$(BUILD)/5_place.odb $(FLOW_TCL) flow/clock.tcl" "" -- \
+	@$(STAGE) 6_clock "$(BUILD)/5_place.odb $(FLOW_TCL) flow/clock.tcl" "$(LAYOUT_SETTINGS)" -- \
 	    $(PNR_CMD) flow/clock.tcl
 
 # PICTURE

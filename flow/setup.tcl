@@ -15,6 +15,7 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
+set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
 
 # Saved stages hold the design; the first stage reads the synthesized netlist.
 proc load_stage {name} {
