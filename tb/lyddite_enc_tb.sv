@@ -10,7 +10,7 @@ module lyddite_enc_tb;
   localparam int OVERFLOW_CLEAR_CYCLES = 8;
   localparam int STALL_LIMIT = 20000;
   localparam int IDLE_LINK_CYCLES = 512;
-  localparam int FRAME_END_CYCLES = 256;
+  localparam int FRAME_END_CYCLES = 258;
   // Inputs change this long after the clock edge, so no simulator can let a flop behind a
   // clock gate see the new value on the same edge.
   localparam real INPUT_DELAY = 1.0;
@@ -52,6 +52,10 @@ module lyddite_enc_tb;
     .scan_in             (8'h00),
     .scan_out            (scan_out)
   );
+
+  // Waveforms hold the ports and the design only, because tracing the bench's own variables
+  // makes Verilator 5.046 stop with an internal error in V3Localize.
+  // verilator tracing_off
 
   // RUN SETTINGS
   string test_name = "workload";
@@ -204,13 +208,9 @@ module lyddite_enc_tb;
 
   // LINK READY
   // window and burst patterns repeat ready_mask, bit 0 first, every ready_period cycles
-  // Tracing these stops Verilator 5.046 with an internal error in V3Localize, so waveforms
-  // leave them out.
-  // verilator tracing_off
   logic [63:0] ready_mask = '1;
   int          ready_period = 64;
   int          ready_percent = 100;
-  // verilator tracing_on
   logic [31:0] ready_seed = 32'd1;
   int          ready_phase = 0;
   bit          ready_stall = 1'b0;

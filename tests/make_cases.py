@@ -18,7 +18,7 @@ PACKET_MARGIN = 32
 LEAD = 16
 RESET_CYCLES = 19       # 16 cycles of the slower link clock, counted in core cycles
 SETTLE = 40
-FRAME_END = 256
+FRAME_END = 258
 
 
 class Run:
@@ -27,6 +27,7 @@ class Run:
         self.levels = levels
         self.commands = []
         self.frames = []
+        self.coded = []
         self.cycles = 0
         self.sent = 0
         self.number = 0
@@ -82,7 +83,7 @@ class Run:
             self._core_reset()
 
     def hold(self, kind):
-        # asserted now, released in the cycle before the next frame's first pixel
+        # asserted now, released as the next frame's first pixel goes onto the port
         self.commands.append("hold %s" % kind)
         self.held = (kind, self.cycles)
         if kind in ("core", "both"):
@@ -113,6 +114,7 @@ class Run:
             picture = model.pattern_frame(pattern, seed, self.sent, lines, self.active.line_width)
             words = model.encode_frame(picture, self.active, self.number, self.levels)
             self.frames.append((output, words))
+            self.coded.append((self.active, self.number, lines))
             self.number = (self.number + 1) & 0xFFFF
         if self.cut_by in ("core", "both"):
             self._core_reset()
@@ -165,8 +167,10 @@ class Run:
     def check(self):
         changes = 0
         steps = 0
-        for index, (kind, words) in enumerate(self.frames):
+        for (kind, words), (cfg, number, lines) in zip(self.frames, self.coded):
             decoded = model.decode_frame(words, self.levels)
+            assert decoded["config"] == cfg and decoded["frame_number"] == number
+            assert decoded["line_pairs"] == lines // 2
             for slice_levels in decoded["levels"]:
                 previous = [model.TOP_LEVEL] + slice_levels[:-1]
                 changes += sum(1 for before, after in zip(previous, slice_levels) if before != after)
