@@ -157,6 +157,57 @@ proc net_driver {net} {
     return ""
 }
 
+# Registers that a net reaches forward through at most the given number of gates.
+proc registers_reached {net levels} {
+    set found {}
+    set front [list $net]
+    for {set level 0} {$level <= $levels && [llength $front]} {incr level} {
+        set next_front {}
+        foreach front_net $front {
+            foreach load [$front_net getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                if {[is_register $inst]} {
+                    lappend found $inst
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next_front [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next_front
+    }
+    return $found
+}
+
+# Registers that drive a net backward through at most the given number of gates.
+proc registers_driving {net levels} {
+    set found {}
+    set front [list $net]
+    for {set level 0} {$level <= $levels && [llength $front]} {incr level} {
+        set next_front {}
+        foreach front_net $front {
+            set driver [net_driver $front_net]
+            if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+            if {[is_register $driver]} {
+                lappend found $driver
+                continue
+            }
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend next_front [$input getNet]
+                }
+            }
+        }
+        set front $next_front
+    }
+    return $found
+}
+
 proc neighbour_registers {macro} {
     set found {}
     foreach iterm [$macro getITerms] {
@@ -164,39 +215,9 @@ proc neighbour_registers {macro} {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         if {[string match *CLK* [[$iterm getMTerm] getName]]} continue
         if {[$iterm isOutputSignal]} {
-            set front [list $net]
-            for {set level 0} {$level < 3 && [llength $front]} {incr level} {
-                set next_front {}
-                foreach front_net $front {
-                    foreach load [$front_net getITerms] {
-                        if {![$load isInputSignal]} continue
-                        set inst [$load getInst]
-                        if {[[$inst getMaster] isBlock]} continue
-                        if {[is_register $inst]} {
-                            lappend found $inst
-                            continue
-                        }
-                        foreach output [$inst getITerms] {
-                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                                lappend next_front [$output getNet]
-                            }
-                        }
-                    }
-                }
-                set front $next_front
-            }
+            lappend found {*}[registers_reached $net 2]
         } else {
-            set driver [net_driver $net]
-            if {$driver eq "" || [[$driver getMaster] isBlock]} continue
-            if {[is_register $driver]} {
-                lappend found $driver
-                continue
-            }
-            foreach input [$driver getITerms] {
-                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-                set source [net_driver [$input getNet]]
-                if {$source ne "" && [is_register $source]} { lappend found $source }
-            }
+            lappend found {*}[registers_driving $net 1]
         }
     }
     lsort -unique $found
@@ -241,6 +262,43 @@ foreach macro [concat $line_macros $rate_macros] {
     puts "pin face of [$macro getName]: [llength $members] registers, [format %.1f $depth] um deep"
     incr face_index
 }
+
+# LINK READER
+# The registers that link_ready reaches through at most three gates, and those that drive the
+# link outputs, are held at the east end of the rate-buffer channel next to the link pins.
+# West of them a hard blockage keeps room for the change order's reader logic (about 80 gates
+# and two flops). The change order removes it.
+set reader_registers {}
+lappend reader_registers {*}[registers_reached [[$block findBTerm link_ready] getNet] 3]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match link_* [$bterm getName]]} {
+        lappend reader_registers {*}[registers_driving [$bterm getNet] 1]
+    }
+}
+set reader_registers [lsort -unique $reader_registers]
+set reader_area 0
+foreach register $reader_registers {
+    set master [$register getMaster]
+    incr reader_area [expr {[$master getWidth] * [$master getHeight]}]
+}
+set reader_height 40.0
+set reader_width [expr {max(40.0, double($reader_area) / $dbu / $dbu / $reader_height / $face_fill)}]
+set reader_bottom [expr {($rate_channel_bottom + $rate_channel_top - $reader_height) / 2}]
+set reader_left [expr {$core_right - $reader_width}]
+set region [odb::dbRegion_create $block link_reader]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($reader_left * $dbu)}] [expr {round($reader_bottom * $dbu)}] \
+    [expr {round($core_right * $dbu)}] [expr {round(($reader_bottom + $reader_height) * $dbu)}]
+set group [odb::dbGroup_create $region link_reader]
+foreach register $reader_registers {
+    if {[$register getGroup] eq "NULL"} {
+        $group addInst $register
+    }
+}
+puts "link reader: [llength $reader_registers] registers, [format %.1f $reader_width] um wide"
+
+set change_width 30.0
+create_blockage -region [list [expr {$reader_left - $change_width}] $reader_bottom $reader_left [expr {$reader_bottom + $reader_height}]]
 
 # PINS
 # Video, clock and reset go on the west edge below the line buffer, the link port on the east
