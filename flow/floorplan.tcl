@@ -139,13 +139,15 @@ create_blockage -max_density $channel_density -region [list $core_left [expr {$r
 create_blockage -max_density $channel_density -region [list $rate_west_x [expr {$rate_channel_bottom + $pin_gap}] $core_right [expr {$rate_channel_top - $pin_gap}]]
 
 # PIN FACE REGISTERS
-# Registers that read a macro's outputs through at most two gates, or drive its inputs through
+# Registers that read a macro's outputs through at most three gates, or drive its inputs through
 # at most one, are held in a region along its pin face during global placement. Otherwise
 # placement pulls them towards their neighbours in the chain, and the read data, which arrives
 # late in the cycle, loses its margin to wire. Registers that several macros share (address,
 # enables) stay free. Each region is only as deep as its registers need, because other cells
-# are kept out of it.
+# are kept out of it. Its depth counts the registers as scan flops, a third larger, and one row
+# more, since the macro edges do not fall on row boundaries.
 set face_fill 0.35
+set scan_growth 1.3
 proc is_register {inst} {
     string match sg13g2_*df* [[$inst getMaster] getName]
 }
@@ -215,7 +217,7 @@ proc neighbour_registers {macro} {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         if {[string match *CLK* [[$iterm getMTerm] getName]]} continue
         if {[$iterm isOutputSignal]} {
-            lappend found {*}[registers_reached $net 2]
+            lappend found {*}[registers_reached $net 3]
         } else {
             lappend found {*}[registers_driving $net 1]
         }
@@ -243,8 +245,8 @@ foreach macro [concat $line_macros $rate_macros] {
     set box [$macro getBBox]
     set x1 [$box xMin]
     set x2 [$box xMax]
-    set depth [expr {double($member_area) / ($x2 - $x1) / $face_fill / $dbu}]
-    set depth [expr {$pin_gap + $row_height * ceil($depth / $row_height)}]
+    set depth [expr {$scan_growth * $member_area / ($x2 - $x1) / $face_fill / $dbu}]
+    set depth [expr {$pin_gap + $row_height * (ceil($depth / $row_height) + 1)}]
     if {[$macro getOrient] eq "MX"} {
         set y1 [expr {[$box yMax] + round($pin_gap * $dbu)}]
         set y2 [expr {[$box yMax] + round($depth * $dbu)}]
