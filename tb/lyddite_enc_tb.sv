@@ -69,7 +69,7 @@ module lyddite_enc_tb;
   end
 
   // CLOCKS
-  // link_clk starts at an odd offset so that the two clocks never share an edge
+  // link_clk starts at an unrelated phase, as the clocks are asynchronous
   initial begin
     #0.1;
     forever #(clk_period / 2.0) clk = ~clk;
