@@ -319,9 +319,11 @@ module lyddite_enc_tb;
     else if (vid_vs && core_quiet >= STATUS_LATENCY) video_armed <= 1'b1;
   end
 
-  task automatic drive(input logic de, input logic vs, input logic [59:0] data);
+  task automatic drive(input logic de, input logic vs, input logic [59:0] data,
+                       input logic hs = 1'b0);
     @(posedge clk);
     #(INPUT_DELAY);
+    vid_hs = hs;
     vid_de = de;
     vid_vs = vs;
     vid_data = data;
@@ -350,7 +352,8 @@ module lyddite_enc_tb;
         end
       end
       if (line < lines - 1) begin
-        repeat (hblank) drive(1'b0, 1'b0, '0);
+        // vid_hs carries a sync pulse, which the design must ignore
+        for (int cycle = 0; cycle < hblank; cycle++) drive(1'b0, 1'b0, '0, cycle >= 8 && cycle < 40);
       end
     end
     drive(1'b0, 1'b1, '0);
