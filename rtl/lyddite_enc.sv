@@ -1,6 +1,6 @@
 // Fixed-rate wavelet video encoder for the display-link serializer.
 module lyddite_enc #(
-  parameter int LEVELS = 16
+  parameter int LEVELS = 9            // nearest the planned 31,000 cells
 ) (
   input  logic        clk,
   input  logic        rst_n,
