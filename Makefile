@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: help model cases function early signoff ci
 
 help:
-	@echo "make ci       checks of every landing: model, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make ci       checks of every landing: model, bench, coverage, mutants, flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make model    reference model self-test and decoding of every expected stream"
 	@echo "make cases    regenerate tests/cases from the reference model"
 	@echo "make place    synthesis, floorplan, scan, power grid and global placement"
@@ -26,7 +26,7 @@ cases:
 
 # SIGN-OFF
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/function --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/function --only lock,design,bench,coverage,mutants
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/early --early $(BUILD)/placed.def
@@ -35,4 +35,4 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
 
 # CONTINUOUS INTEGRATION
-ci: model function place eqcheck early check_floorplan
+ci: model function place eqcheck early check_floorplan check_floorplan_fails
