@@ -1,0 +1,39 @@
+Runs
+====
+
+One line for each run that decided something. Timing is at the slow corner for setup and the
+fast corner for hold, with 5% OCV and the locked uncertainty. Before the clock tree the clocks
+are ideal. Area is the standard-cell area after the stage, without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk / link_clk (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`synth_levels`
+     - 017fb2f
+     - synthesis
+     - -0.99 (estimate)
+     - -102.7 (estimate)
+     - not run
+     - not run
+     - not run
+     - 650,777 at LEVELS 16
+   * - :doc:`place_first`
+     - b175388
+     - global placement, trial global route
+     - +0.32 / +0.63
+     - 0
+     - see record
+     - 0
+     - not run
+     - 753,039
+
+Layout picture of the placed design (run ``place_first``): ``runs/placed.png``.
