@@ -34,6 +34,6 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - see record
      - 0
      - not run
-     - 753,039
+     - 767,972
 
 Layout picture of the placed design (run ``place_first``): ``runs/placed.png``.
