@@ -369,16 +369,19 @@ The pointers of the rate buffer must never jump while the other side samples the
 Gray pointer that changes several bits at once can be captured as a false value. The pointers
 and their Gray copies therefore have no asynchronous reset. A reset is passed to the other side
 as a flush request, and each side clears its own pointer in its own clock once the other side
-has stopped:
+has stopped.
 
-1. A reset asserts its domain's stop at once. A stopped core side writes nothing, and a stopped
+Each side keeps two registered flags that cross to the other side through two-flop
+synchronizers: live, which is low while its own reset is asserted, and stop.
+
+1. A side is stopped while its own reset is asserted or while it sees the other side not live.
+   A reset raises its own side's stop at once. A stopped core side writes nothing, and a stopped
    link side reads nothing, empties its prefetch FIFO and holds ``link_valid`` low.
-2. The stop is registered and passed to the other domain through a two-flop synchronizer, where
-   it stops that side too.
-3. Each side clears its pointer when it is stopped and sees the other side's stop, so the jump
+2. Each side clears its pointer when it is stopped and sees the other side's stop, so the jump
    happens while nobody uses the pointer.
-4. When the reset is released, each side leaves its stop when its own reset and the other
-   side's synchronized stop have both ended. The cleared pointers have crossed by then.
+3. When the reset is released, its side becomes live and leaves its stop, and the other side
+   leaves its stop once it sees that. Neither side waits for the other's stop to fall, so the
+   handshake cannot hold itself. The cleared pointers crossed while the reset was asserted.
 
 The whole handshake takes at most four cycles of each clock, so every reset must stay asserted
 for at least 16 cycles of ``clk`` and 16 cycles of ``link_clk`` (128 ns at the nominal clocks).
