@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include tools/sim.mk
 
 SIGNOFF_CONFIG := signoff/lyddite_enc.toml
 SIGNOFF_CORES ?= 8
@@ -14,6 +15,7 @@ help:
 	@echo "make model    reference model self-test and decoding of every expected stream"
 	@echo "make cases    regenerate tests/cases from the reference model"
 	@echo "make place    synthesis, floorplan, scan, power grid and global placement"
+	@echo "make own_sims scan shift through every chain and reset from unknown values, on the netlist"
 	@echo "make signoff  the whole sign-off"
 
 # MODEL AND CASES
@@ -35,4 +37,4 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
 
 # CONTINUOUS INTEGRATION
-ci: model function place eqcheck early check_floorplan check_floorplan_fails
+ci: model function place eqcheck early check_floorplan check_floorplan_fails own_sims
