@@ -68,3 +68,72 @@ proc check_supplies {} {
         check_power_grid -net $net
     }
 }
+
+# The kit's fanout limit holds on every net of the clock trees. The leaves of a clock near the
+# instances named by a pattern keep room for more sinks.
+proc check_clock_tree {fanout_limit near_clock near_pattern near_reach near_limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set near_cells {}
+    foreach inst [$block getInsts] {
+        if {[string match $near_pattern [$inst getName]]} {
+            lappend near_cells [$inst getBBox]
+        }
+    }
+    if {![llength $near_cells]} {
+        error "clock tree: no instance matches $near_pattern"
+    }
+    set near_leaves 0
+    foreach clock {clk link_clk} {
+        set pending [list [$block findNet $clock]]
+        set seen {}
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            set loads {}
+            set leaf 0
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                    continue
+                }
+                lappend loads $iterm
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [[$iterm getMTerm] getName] eq "CLK" && ![string match *gcp* [$master getName]]} {
+                    set leaf 1
+                    continue
+                }
+                if {![regexp {_(buf|inv|slgcp|lgcp)_} [$master getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+            if {[llength $loads] > $fanout_limit} {
+                error "clock tree: [$net getName] drives [llength $loads] pins, over $fanout_limit"
+            }
+            if {$clock ne $near_clock || !$leaf || $driver eq ""} continue
+            set box [$driver getBBox]
+            set near 0
+            foreach cell $near_cells {
+                set dx [expr {max(0, max([$cell xMin] - [$box xMax], [$box xMin] - [$cell xMax]))}]
+                set dy [expr {max(0, max([$cell yMin] - [$box yMax], [$box yMin] - [$cell yMax]))}]
+                if {hypot($dx, $dy) <= $near_reach * $dbu} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} continue
+            incr near_leaves
+            if {[llength $loads] > $near_limit} {
+                error "clock tree: leaf [$net getName] near $near_pattern drives [llength $loads] pins, over $near_limit"
+            }
+        }
+    }
+    puts "clock tree: every net within $fanout_limit pins, $near_leaves $near_clock leaves near $near_pattern within $near_limit"
+}

@@ -90,7 +90,7 @@ congestion: place
 
 # The clock tree is not part of the placement target that CI runs.
 clock: place
-	@$(STAGE) 6_clock "$(BUILD)/5_place.odb $(FLOW_TCL) flow/clock.tcl" "$(LAYOUT_SETTINGS)" -- \
+	@$(STAGE) 6_clock "$(BUILD)/5_place.odb $(FLOW_TCL) flow/clock.tcl flow/tree.tcl" "$(LAYOUT_SETTINGS)" -- \
 	    $(PNR_CMD) flow/clock.tcl
 
 # PICTURE
