@@ -64,6 +64,8 @@ set macro_reach 200.0
 set macro_tries 20
 set macro_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set buffer_delay 0.12
+# A buffered pin has a longer wire to the net, which reads up to 0.1 ns later once routed.
+set buffered_margin 0.08
 set leaf_room [dict create clk 8 link_clk 6]
 set tree_nets {}
 foreach root {clk link_clk} {
@@ -128,7 +130,8 @@ foreach entry $macro_pins {
         }
         estimate_parasitics -placement
         set lead [expr {$chain_arrival - [clock_arrival $pin]}]
-        if {$lead >= [lindex $macro_lead_range 0] && $lead <= [lindex $macro_lead_range 1]} {
+        set least [expr {[lindex $macro_lead_range 0] + ($buffered ? $buffered_margin : 0.0)}]
+        if {$lead >= $least && $lead <= [lindex $macro_lead_range 1]} {
             puts [format "macro clock: %s on %s%s, %.3f ns ahead of %d chain registers" $pin [$net getName] \
                 [expr {$buffered ? " through [$buffer getName]" : ""}] $lead [llength $chain]]
             set placed 1
