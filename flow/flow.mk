@@ -24,6 +24,7 @@ FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(foreach m,$(MACROS),$(call view,lib/$(m)_fast_1p32V_m55C.lib,sg13g2_sram))
 SYNTH_LIBS := $(SLOW_LIBS)
 RC_FILE ?= $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 # CELLS
 # Synthesis leaves one flop kind (sg13g2_dfrbpq_1) for a one-to-one scan swap and makes no clock
@@ -49,7 +50,7 @@ LAST_NETLIST := 5_place.v
 
 export DESIGN_TOP BUILD FLOW_THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS \
        SYNTH_LIBS RC_FILE DONT_USE_CELLS LAYOUT_DONT_USE_CELLS SYNTH_SDC FLOW_SDC SYNTH_OUT \
-       SYNTH_NETLIST CORE_WIDTH CORE_HEIGHT
+       SYNTH_NETLIST CORE_WIDTH CORE_HEIGHT RCX_RULES
 
 include tools/tools.mk
 
@@ -58,7 +59,7 @@ KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(R
 FLOW_TCL := flow/setup.tcl flow/checks.tcl $(FLOW_SDC) $(KIT_FILES)
 LAYOUT_SETTINGS := $(LAYOUT_DONT_USE_CELLS)
 
-.PHONY: synth floorplan scan pdn place clock congestion picture check_floorplan check_floorplan_fails clean_flow
+.PHONY: synth floorplan scan pdn place clock route final gds congestion picture check_floorplan check_floorplan_fails clean_flow
 
 synth:
 	@mkdir -p $(BUILD)
@@ -92,6 +93,31 @@ congestion: place
 clock: place
 	@$(STAGE) 6_clock "$(BUILD)/5_place.odb $(FLOW_TCL) flow/clock.tcl flow/tree.tcl" "$(LAYOUT_SETTINGS)" -- \
 	    $(PNR_CMD) flow/clock.tcl
+
+# ROUTING
+route: clock
+	@$(STAGE) 7_route "$(BUILD)/6_clock.odb $(FLOW_TCL) flow/route.tcl" "$(LAYOUT_SETTINGS)" -- \
+	    $(PNR_CMD) flow/route.tcl
+
+# Final database, DEF and netlist for sign-off, and the extracted timing.
+final: route
+	@$(STAGE) 8_final "$(BUILD)/7_route.odb $(FLOW_TCL) $(RCX_RULES) flow/finish.tcl flow/tree.tcl" "" -- \
+	    $(PNR_CMD) flow/finish.tcl
+
+# GDS
+# KLayout puts the cells' and macros' layouts into the routed DEF. The macros' GDS holds some
+# empty placeholder cells of the bit cell kit, which may stay empty.
+KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+KLAYOUT_MAP := $(PLATFORM_DIR)/sg13g2.map
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(call view,gds/$(m).gds,sg13g2_sram))
+GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+gds: final
+	@$(STAGE) 9_gds "$(BUILD)/final.def flow/gds.py $(GDS_FILES) $(KLAYOUT_TECH) $(KLAYOUT_MAP) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" "$(GDS_ALLOW_EMPTY)" -- \
+	    klayout -zz -r flow/gds.py -rd tech=$(KLAYOUT_TECH) -rd layer_map=$(KLAYOUT_MAP) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd def_file=$(abspath $(BUILD)/final.def) \
+	    -rd gds_files="$(GDS_FILES)" -rd top=$(DESIGN_TOP) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	    -rd out=$(abspath $(BUILD)/final.gds)
 
 # PICTURE
 # The layout tool draws nothing, so OpenROAD renders the placed DEF.

@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] tree.tcl]
+set ::clock_tree_built 1
+load_stage 7_route
+
+# FINAL FILES
+# Written ahead of extraction, which drops the router's patches.
+file copy -force $build/7_route.odb $build/final.odb
+file copy -force $build/7_route.def $build/final.def
+file copy -force $build/7_route.v $build/final.v
+
+# CHECKS
+check_placement
+check_supplies
+set opens [check_wiring]
+if {$opens ne "" && $opens > 0} {
+    error "wiring: $opens faults"
+}
+
+# EXTRACTION
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+
+# REPORTS
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $build/8_final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast > $build/8_final_hold.rpt
+report_checks -path_delay min -group_path_count 5 -corner slow > $build/8_final_hold_slow.rpt
+report_clock_skew > $build/8_final_skew.rpt
+report_clock_latency $build/8_final_latency.rpt
+macro_clock_offsets $build/8_final_macros.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/8_final_limits.rpt
+
+# Worst and total negative slack of each clock, setup and hold, at each corner.
+set channel [open $build/8_final_summary.rpt w]
+foreach corner {slow fast} {
+    foreach delay {max min} {
+        foreach clock {clk link_clk} {
+            set paths [find_timing_paths -path_group $clock -path_delay $delay -corner $corner \
+                -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+            set worst 1e9
+            set total 0.0
+            set failing 0
+            foreach path $paths {
+                set slack [get_property $path slack]
+                set worst [expr {min($worst, $slack)}]
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                    incr failing
+                }
+            }
+            puts $channel [format "%-5s %-5s %-9s worst %7.3f ns  TNS %9.3f ns  failing %d of %d endpoints" \
+                $corner [expr {$delay eq "max" ? "setup" : "hold"}] $clock $worst $total $failing [llength $paths]]
+        }
+    }
+}
+close $channel
+report_tns
+report_wns
+report_design_area

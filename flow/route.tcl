@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_stage 6_clock
+set block [ord::get_db_block]
+
+# LAYERS
+# Small cuts on the lower layers. Larger ones (0.65 on Metal2, 0.5 on Metal3) overflowed the
+# adjusted capacity at the rate-buffer and packer area, though tracks stayed free.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.1
+
+# GLOBAL ROUTE
+# The route keeps to the tracks, and any overflow stops the stage before detailed routing.
+file delete -force $build/7_route_congestion.rpt
+tee -variable messages [list global_route -allow_congestion -keep_to_tracks -congestion_iterations 100 -verbose \
+    -congestion_report_file $build/7_route_congestion.rpt]
+if {[regexp -line {^\[INFO GRT-9010\].*$} $messages overflow]} {
+    error "global route: $overflow"
+}
+estimate_parasitics -global_routing
+report_tns
+report_wns
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_placement
+check_placement
+
+# FILL
+# Plain fill cells only: decap cells break the kit's Metal1 spacing rule.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_supplies
+
+# DETAILED ROUTE
+set route_drc $build/7_route_drc.rpt
+detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
+
+# ROUTED TIMING
+# Hold and the load limits are repaired again on extracted wires, with the changed nets routed anew.
+repair_routed_timing -hold_margin 0.03 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -route_args [list -output_drc $route_drc]
+set violations [finish_route]
+if {$violations ne "" && $violations > 0} {
+    error "detailed route: $violations violations left, see $route_drc"
+}
+check_antennas -report_file $build/7_route_antennas.rpt
+
+save_stage 7_route
