@@ -150,6 +150,12 @@ module lyddite_enc_tb;
         green = ((col >> 5) & 1) != 0 ? h[19:10] : 10'd0;
         blue = ((col >> 5) & 1) != 0 ? h[29:20] : 10'd0;
       end
+      // Co swings fully from line to line, signed by the seed's bit for the column
+      8: begin
+        red = (seed[col % 32] ^ line[0]) != 0 ? 10'd1023 : 10'd0;
+        green = 10'd512;
+        blue = 10'd1023 - red;
+      end
       default: begin
         red = 10'd0;
         green = 10'd0;

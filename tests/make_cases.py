@@ -23,6 +23,33 @@ RESET_CYCLES = 19       # 16 cycles of the slower link clock, counted in core cy
 SETTLE = 40
 FRAME_END = 258
 
+# PICTURES
+DETAIL_PATTERN = 8      # beyond the model's own patterns
+
+
+def detail_signs():
+    # columns of a 32-column block where L3 at position 0 has a negative tap
+    signs = 0
+    for col in range(32):
+        impulse = [0] * 32
+        impulse[col] = 1 << 20
+        if model.wavelet_forward(impulse)[0][0] < 0:
+            signs |= 1 << col
+    return signs
+
+
+def pattern_pixel(pattern, seed, frame, line, col):
+    if pattern != DETAIL_PATTERN:
+        return model.pattern_pixel(pattern, seed, frame, line, col)
+    # Co swings fully from line to line, so its Haar detail is +-2046 with the signs in seed
+    red = 1023 if ((seed >> (col % 32)) ^ line) & 1 else 0
+    return (red, 512, 1023 - red)
+
+
+def pattern_frame(pattern, seed, frame, lines, line_width):
+    return [[pattern_pixel(pattern, seed, frame, line, col) for col in range(line_width)]
+            for line in range(lines)]
+
 
 class Run:
     def __init__(self, name, levels=LEVELS):
@@ -114,7 +141,7 @@ class Run:
                                                             hblank, lead))
         if output != "none":
             self.active = self.pending
-            picture = model.pattern_frame(pattern, seed, self.sent, lines, self.active.line_width)
+            picture = pattern_frame(pattern, seed, self.sent, lines, self.active.line_width)
             words = model.encode_frame(picture, self.active, self.number, self.levels)
             self.frames.append((output, words))
             self.coded.append((self.active, self.number, lines))
@@ -248,6 +275,18 @@ def levels():
     run.packet(288, 96, 215, [4, 4, 5, 5, 0, 0, 2, 0])
     run.vsync(MIN_VBLANK)
     run.frame(7, 46, 2)
+
+    # the last step of every slice clamped at level 13
+    detail = model.Config(256, 64, 230, [0, 1, 3, 5, 0, 3, 5, 7])
+    signs = detail_signs()
+    run.packet(detail.line_width, detail.slice_width, detail.bits, detail.weights)
+    run.vsync(MIN_VBLANK)
+    run.frame(DETAIL_PATTERN, signs, 2)
+    picture = pattern_frame(DETAIL_PATTERN, signs, 0, 2, detail.line_width)
+    coded = model.encode_frame_detail(picture, detail, 0, LEVELS)
+    for index, slice_levels in enumerate(coded["levels"]):
+        padding = coded["pads"][(index + 1) * detail.steps - 1]
+        assert slice_levels[-1] == 13 and padding > 0, "levels: a last step not clamped at level 13"
     return run
 
 
