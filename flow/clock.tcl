@@ -4,6 +4,12 @@ load_stage 5_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# PORT BUFFERS
+# Every port that switches meets a buffer first, so that its own load and slew stay apart from the
+# logic behind it. The clock and constant ports are left out.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+detailed_placement
+
 # MACRO CLOCK PINS
 # A macro must be clocked ahead of its chain registers, which covers part of the hold time of its
 # data inputs. Where those registers sit behind a clock gate, the macro stays on the tree and the
@@ -59,13 +65,13 @@ dict for {name gate} $delayed_gates {
 # registers. Only nets with room for one more pin count, and the leaves of the link clock keep
 # room for two more.
 set macro_lead 0.15
-set macro_lead_range {0.02 0.28}
+set macro_lead_range {0.06 0.26}
 set macro_reach 200.0
 set macro_tries 20
 set macro_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set buffer_delay 0.12
 # A buffered pin has a longer wire to the net, which reads up to 0.1 ns later once routed.
-set buffered_margin 0.08
+set buffered_margin 0.06
 set leaf_room [dict create clk 8 link_clk 6]
 set tree_nets {}
 foreach root {clk link_clk} {
@@ -158,10 +164,11 @@ read_constraints
 check_constraints
 
 # TIMING REPAIR
-# Hold at the macro inputs is given 0.07 ns more margin by a pin uncertainty that only the repair
-# sees, because the macros' hold reads worse at sign-off than here.
+# The setup margin covers what sign-off adds to these estimates (12% more wire capacitance at the
+# slow corner, and coupling). Hold at the macro inputs is given 0.07 ns more margin by a pin
+# uncertainty that only the repair sees, because the macros' hold reads worse at sign-off.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.5
 foreach entry $macro_pins {
     set_clock_uncertainty -hold 0.12 [get_pins "[[[lindex $entry 0] getInst] getName]/[lindex $entry 1]_CLK"]
 }

@@ -29,11 +29,11 @@ report_clock_latency $build/8_final_latency.rpt
 macro_clock_offsets $build/8_final_macros.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/8_final_limits.rpt
 
-# Worst and total negative slack of each clock, setup and hold, at each corner.
+# Worst and total negative slack of each clock and of the reset pins, setup and hold, at each corner.
 set channel [open $build/8_final_summary.rpt w]
 foreach corner {slow fast} {
     foreach delay {max min} {
-        foreach clock {clk link_clk} {
+        foreach clock {clk link_clk asynchronous} {
             set paths [find_timing_paths -path_group $clock -path_delay $delay -corner $corner \
                 -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
             set worst 1e9

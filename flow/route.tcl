@@ -3,21 +3,32 @@ set ::clock_tree_built 1
 load_stage 6_clock
 set block [ord::get_db_block]
 
-# LAYERS
-# Small cuts on the lower layers. Larger ones (0.65 on Metal2, 0.5 on Metal3) overflowed the
-# adjusted capacity at the rate-buffer and packer area, though tracks stayed free.
+# LAYERS AND GLOBAL ROUTE
+# The route keeps to the tracks and may not overflow before detailed routing. Small cuts on the
+# lower layers come first, and they are lowered until the route fits, because this placement
+# leaves a few gcells near 100% at any setting (larger cuts such as 0.65 on Metal2 and 0.5 on
+# Metal3 overflowed at the packer and the rate buffer).
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.15
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.1
-
-# GLOBAL ROUTE
-# The route keeps to the tracks, and any overflow stops the stage before detailed routing.
-file delete -force $build/7_route_congestion.rpt
-tee -variable messages [list global_route -allow_congestion -keep_to_tracks -congestion_iterations 100 -verbose \
-    -congestion_report_file $build/7_route_congestion.rpt]
-if {[regexp -line {^\[INFO GRT-9010\].*$} $messages overflow]} {
+set adjustments {
+    {0.15 0.15 0.0 0.1}
+    {0.1 0.1 0.0 0.05}
+    {0.0 0.0 0.0 0.0}
+}
+set overflow ""
+foreach adjustment $adjustments {
+    foreach layer {Metal2 Metal3 Metal4 Metal5} value $adjustment {
+        set_global_routing_layer_adjustment $layer $value
+    }
+    file delete -force $build/7_route_congestion.rpt
+    tee -variable messages [list global_route -allow_congestion -keep_to_tracks -verbose \
+        -congestion_report_file $build/7_route_congestion.rpt]
+    if {![regexp -line {^\[INFO GRT-9010\].*$} $messages overflow]} {
+        puts "global route: no overflow with adjustments $adjustment on Metal2 to Metal5"
+        set overflow ""
+        break
+    }
+}
+if {$overflow ne ""} {
     error "global route: $overflow"
 }
 estimate_parasitics -global_routing
@@ -40,8 +51,9 @@ set route_drc $build/7_route_drc.rpt
 detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
 
 # ROUTED TIMING
-# Hold and the load limits are repaired again on extracted wires, with the changed nets routed anew.
-repair_routed_timing -hold_margin 0.03 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+# Setup, hold and the load limits are repaired again on extracted wires, with the changed nets
+# routed anew. The setup margin stands for sign-off's larger wire capacitance at the slow corner.
+repair_routed_timing -setup_margin 0.3 -hold_margin 0.03 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -route_args [list -output_drc $route_drc]
 set violations [finish_route]
 if {$violations ne "" && $violations > 0} {
