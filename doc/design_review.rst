@@ -102,3 +102,11 @@ the specification now carries its fix. The last column names the test or run tha
        handshake, and each side clears its own pointer in its own clock once both have stopped
      - bench runs ``core_reset``, ``link_reset`` and ``reset_sweep``, and the rate buffer's
        pointer assertion
+   * - S4
+     - A probe of the input timing found that ``vid_vs`` could rise as late as 64 cycles before the
+       next frame's first line. The frame end, 258 cycles after the rise, then came after the next
+       frame start, which cleared the last partial word (28 of 32 words arrived).
+     - moderate
+     - the specification requires ``vid_vs`` to rise at least 320 cycles before the next frame's
+       first line, which every panel timing meets with lines to spare
+     - the bench's timing rules in ``tests/make_cases.py``

@@ -43,6 +43,7 @@ Video source
 
 * Two pixels a cycle on ``clk``, lines delimited by ``vid_de``, at least 64 cycles between lines
   and 512 cycles of vertical blanking, an even number of lines a frame. ``vid_hs`` is not used.
+* ``vid_vs`` must rise at least 320 cycles before the first line of the next frame.
 * Configuration packets ride in vertical blanking and must end at least 32 cycles before
   ``vid_vs`` falls. ``status_cfg_error`` reports a rejected packet.
 

@@ -28,6 +28,9 @@ with ``vid_de`` high and ``vid_vs`` low carries two pixels. Pixel 0 (the left on
   have an even number of lines, and a last unpaired line is not coded.
 * Vertical blanking lasts at least 512 cycles from the end of the last line of a frame to the
   first line of the next one, and ``vid_vs`` stays high for at least 64 of them.
+* ``vid_vs`` rises at least 320 cycles before the first line of the next frame. The frame ends
+  258 cycles after the rise, and a frame start before that would discard the frame's last
+  partial word.
 * ``vid_hs`` is not used. Lines are delimited by ``vid_de`` alone.
 
 The frame starts with the first pixel pair of line 0 (frame start). The frame ends 258 cycles

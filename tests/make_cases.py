@@ -17,6 +17,7 @@ LEVELS = 9              # the top's LEVELS parameter
 MIN_HBLANK = 64
 MIN_VBLANK = 512
 MIN_VS_HIGH = 64
+MIN_VS_LEAD = 320        # vid_vs rises this long before the next frame's first line
 PACKET_MARGIN = 32
 LEAD = 16
 RESET_CYCLES = 19       # 16 cycles of the slower link clock, counted in core cycles
@@ -127,6 +128,7 @@ class Run:
         assert lines % 2 == 0 and hblank >= MIN_HBLANK
         assert self.blank + lead >= MIN_VBLANK, "%s: vertical blanking too short" % self.name
         assert self.vs_high >= MIN_VS_HIGH, "%s: vid_vs high too short" % self.name
+        assert self.vs_high + lead >= MIN_VS_LEAD, "%s: vid_vs rises too late" % self.name
         if self.last_word is not None:
             assert self.vs_high - self.last_word >= PACKET_MARGIN
         if self.held:
