@@ -30,3 +30,28 @@ reason = "scan chains are stitched after global placement, so only the layout ha
 what = "unread_input"
 names = ["vid_hs"]
 reason = "lines are delimited by vid_de alone, so horizontal sync carries nothing the encoder needs"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset pin, asserted at once and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_link_reset.stage1", "u_link_reset.stage2"]
+modes = ["func"]
+reason = "the link reset pin, asserted at once and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.write_gray", "u_buffer.u_reader.read_gray"]
+reason = "Gray pointers of the rate buffer, which move one bit at a time outside a flush"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.core_live", "u_buffer.core_stop", "u_buffer.link_live", "u_buffer.link_stop"]
+reason = "levels of the flush handshake, each held for at least 16 cycles of both clocks"
