@@ -59,7 +59,7 @@ KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(R
 FLOW_TCL := flow/setup.tcl flow/checks.tcl $(FLOW_SDC) $(KIT_FILES)
 LAYOUT_SETTINGS := $(LAYOUT_DONT_USE_CELLS)
 
-.PHONY: synth floorplan scan pdn place clock route final gds congestion picture check_floorplan check_floorplan_fails clean_flow
+.PHONY: synth floorplan scan pdn place clock route final gds pictures congestion picture check_floorplan check_floorplan_fails clean_flow
 
 synth:
 	@mkdir -p $(BUILD)
@@ -124,6 +124,13 @@ gds: final
 picture: place
 	@$(STAGE) 7_picture "$(BUILD)/placed.def flow/picture.tcl" "" -- \
 	    env QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl
+
+# The routed layout, and the congestion of a global route of the line-buffer stack after the clock
+# tree. The heat map is drawn only with the GUI started.
+pictures: final
+	@$(STAGE) 9_pictures "$(BUILD)/final.def $(BUILD)/6_clock.def flow/routed_picture.tcl flow/congestion_picture.tcl" "" -- \
+	    sh -c 'QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/routed_picture.tcl && \
+	           QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init flow/congestion_picture.tcl'
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py --start $(BUILD)/4_pdn.def --settings flow/place.tcl \
