@@ -53,6 +53,31 @@ foreach corner {slow fast} {
     }
 }
 close $channel
+
+# MACRO BOUNDARY
+# Worst slack into each macro's inputs and out of its outputs, setup and hold, at each corner.
+proc worst_slack {delay corner args} {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 {*}$args]
+    if {![llength $paths]} {
+        return "-"
+    }
+    format %.3f [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+}
+set channel [open $build/8_final_macro_slack.rpt w]
+puts $channel [format "%-48s %-5s %10s %10s %10s %10s" macro corner in_setup in_hold out_setup out_hold]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set inputs [get_pins -quiet "$name/*" -filter "direction == input"]
+    set cell [get_cells $name]
+    foreach corner {slow fast} {
+        puts $channel [format "%-48s %-5s %10s %10s %10s %10s" $name $corner \
+            [worst_slack max $corner -to $inputs] [worst_slack min $corner -to $inputs] \
+            [worst_slack max $corner -from $cell] [worst_slack min $corner -from $cell]]
+    }
+}
+close $channel
+
 report_tns
 report_wns
 report_design_area
