@@ -13,6 +13,10 @@ SYNTH_CMD = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # LAYOUT
 # The layout tool takes OpenROAD's command line and runs the flow/ scripts unchanged.
 PNR_CMD = $(PNR_TOOL) -exit -no_splash -no_init -threads $(FLOW_THREADS)
+# Steps that the layout scripts call by name, written in the tool's own commands (setup.tcl
+# sources them).
+PNR_HOOKS := tools/layout_hooks.tcl
+export PNR_HOOKS
 
 # EQUIVALENCE
 # Proves the flow's last netlist equal to the RTL. The reference is the RTL without the scan

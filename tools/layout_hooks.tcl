@@ -1,0 +1,31 @@
+# Steps that the flow's scripts call by these names, written with the layout tool's own commands.
+# Another tool can take them over by its own version of this file.
+
+# Global route on the tracks alone. Returns the overflow message, or nothing when the route fits.
+# Without -keep_to_tracks the tool routes upper layers off their tracks on overflow, and tells it
+# only as a warning (GRT-9013).
+proc route_within_tracks {args} {
+    tee -variable messages [list global_route -allow_congestion -keep_to_tracks {*}$args]
+    if {[regexp -line {^\[INFO GRT-9010\].*$} $messages overflow]} {
+        return $overflow
+    }
+    return ""
+}
+
+# Setup, hold and load limits repaired on extracted wires, with the changed nets routed anew.
+proc repair_on_routes {rules setup_margin hold_margin route_drc} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $route_drc]
+}
+
+# Markers left by the router after a last cleanup, as a count.
+proc route_markers {} {
+    set count [finish_route]
+    expr {$count eq "" ? 0 : $count}
+}
+
+# Opens, dead ends and loose joints of the wiring, as a count.
+proc wiring_faults {} {
+    set count [check_wiring]
+    expr {$count eq "" ? 0 : $count}
+}
