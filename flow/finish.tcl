@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] tree.tcl]
+source $::env(PNR_HOOKS)
 set ::clock_tree_built 1
 load_stage 7_route
 
@@ -12,13 +13,15 @@ file copy -force $build/7_route.v $build/final.v
 # CHECKS
 check_placement
 check_supplies
-set opens [check_wiring]
-if {$opens ne "" && $opens > 0} {
-    error "wiring: $opens faults"
+set faults [wiring_faults]
+if {$faults > 0} {
+    error "wiring: $faults faults"
 }
 
 # EXTRACTION
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/8_final.spef
+read_spef $build/8_final.spef
 
 # REPORTS
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $build/8_final_setup.rpt

@@ -96,12 +96,12 @@ clock: place
 
 # ROUTING
 route: clock
-	@$(STAGE) 7_route "$(BUILD)/6_clock.odb $(FLOW_TCL) flow/route.tcl" "$(LAYOUT_SETTINGS)" -- \
+	@$(STAGE) 7_route "$(BUILD)/6_clock.odb $(FLOW_TCL) $(RCX_RULES) $(PNR_HOOKS) flow/route.tcl" "$(LAYOUT_SETTINGS)" -- \
 	    $(PNR_CMD) flow/route.tcl
 
 # Final database, DEF and netlist for sign-off, and the extracted timing.
 final: route
-	@$(STAGE) 8_final "$(BUILD)/7_route.odb $(FLOW_TCL) $(RCX_RULES) flow/finish.tcl flow/tree.tcl" "" -- \
+	@$(STAGE) 8_final "$(BUILD)/7_route.odb $(FLOW_TCL) $(RCX_RULES) $(PNR_HOOKS) flow/finish.tcl flow/tree.tcl" "" -- \
 	    $(PNR_CMD) flow/finish.tcl
 
 # GDS

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(PNR_HOOKS)
 set ::clock_tree_built 1
 load_stage 6_clock
 set block [ord::get_db_block]
@@ -20,11 +21,9 @@ foreach adjustment $adjustments {
         set_global_routing_layer_adjustment $layer $value
     }
     file delete -force $build/7_route_congestion.rpt
-    tee -variable messages [list global_route -allow_congestion -keep_to_tracks -verbose \
-        -congestion_report_file $build/7_route_congestion.rpt]
-    if {![regexp -line {^\[INFO GRT-9010\].*$} $messages overflow]} {
+    set overflow [route_within_tracks -verbose -congestion_report_file $build/7_route_congestion.rpt]
+    if {$overflow eq ""} {
         puts "global route: no overflow with adjustments $adjustment on Metal2 to Metal5"
-        set overflow ""
         break
     }
 }
@@ -53,10 +52,9 @@ detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
 # ROUTED TIMING
 # Setup, hold and the load limits are repaired again on extracted wires, with the changed nets
 # routed anew. The setup margin stands for sign-off's larger wire capacitance at the slow corner.
-repair_routed_timing -setup_margin 0.3 -hold_margin 0.03 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -route_args [list -output_drc $route_drc]
-set violations [finish_route]
-if {$violations ne "" && $violations > 0} {
+repair_on_routes $::env(RCX_RULES) 0.3 0.03 $route_drc
+set violations [route_markers]
+if {$violations > 0} {
     error "detailed route: $violations violations left, see $route_drc"
 }
 check_antennas -report_file $build/7_route_antennas.rpt
