@@ -26,6 +26,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so only the layout has them"
 
+[decks]
+extra_rules = false
+
 [[allow]]
 what = "unread_input"
 names = ["vid_hs"]
