@@ -33,5 +33,5 @@ foreach inst [$block getInsts] {
 }
 set area [lmap value $area sign {-1 -1 1 1} { expr {double($value) / $dbu + $sign * $margin} }]
 gui::set_heatmap Routing rebuild
-save_image -area $area -width 1200 -display_option {{Heat Maps/Routing Congestion} true} \
+save_image -area $area -width 900 -display_option {{Heat Maps/Routing Congestion} true} \
     -display_option {Nets/* false} $::env(BUILD)/line_buffer_congestion.png
