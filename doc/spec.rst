@@ -423,6 +423,46 @@ chain ends on the first stage of a synchronizer. ``scan_mode`` takes both resets
 past their synchronizers. Clock gates are sg13g2_slgcp_1 with their test enable on ``scan_en``.
 The chains are stitched after placement, so ``scan_out`` is tied low in the RTL.
 
+Floorplan
+---------
+
+The outline was fixed at RTL freeze (commit named in the README). We measured the starting
+utilization as the standard-cell area of the scan netlist, before the clock tree and repair,
+plus the macro area: 1,676,962 um2, of which the ten macros take 944,150 um2. At 50% this needs
+a core of 3,353,924 um2. The die is 3:2, and its margin around the core is 15 sites (7.2 um) on
+each side and 2 rows (7.56 um) at the top and bottom, so with a core of h rows the core width is
+1.5 h + 8.28 um. Rounded to whole rows (3.78 um) and sites (0.48 um) this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - core
+     - 2247.84 x 1493.10 um (4683 sites by 395 rows), 3,356,249 um2
+   * - die
+     - 2262.24 x 1508.22 um, ratio 1.4999
+   * - starting utilization
+     - 49.97%
+
+* The line buffer stands in the north-west corner, flush with the north and west core edges, as
+  three rows of two macros (1,569 um wide). Rows 1 and 2 face one shared channel, and row 3
+  stands back to back with row 2 and faces the open core. Each macro's chain registers sit at its
+  own pin face, and the chains pass between rows at the east end of the stack only.
+* The rate buffer is a 2 x 2 block in the south-east corner, flush with the south and east edges.
+  All four macros face one channel that holds the write and read capture registers, and the link
+  reader sits at its east end next to the link pins, with space beside it for the change order.
+* Logic follows the data flow in the L-shaped rest: input stage and color transform near the
+  west pins, transforms under the line buffer, cost evaluator and rate loop in the centre, packer
+  beside the rate buffer.
+* Video pins, ``clk`` and ``rst_n`` are on the west edge, the link port, its clock and reset and
+  the status outputs on the east edge, scan on the south edge. Signals use Metal1 to Metal5.
+* The power grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, which
+  are the block's supply pins. Each macro has Metal5 straps across its Metal4 supply stripes.
+
+The RTL is frozen from that commit on. A later RTL change needs a reason from a sign-off report,
+a review finding or a failing test, and its commit message gives it.
+
 Microarchitecture
 -----------------
 

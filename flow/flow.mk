@@ -41,8 +41,9 @@ SYNTH_SDC := $(FUNC_SDC)
 FLOW_SDC := $(FUNC_SDC)
 
 # OUTLINE
-CORE_WIDTH ?= 2190
-CORE_HEIGHT ?= 1460
+# Fixed at RTL freeze: 4683 sites by 395 rows, 50.0% starting utilization, die 3:2.
+CORE_WIDTH ?= 2247.84
+CORE_HEIGHT ?= 1493.1
 
 SYNTH_OUT := $(BUILD)
 SYNTH_NETLIST := $(BUILD)/1_synth.v
