@@ -11,12 +11,13 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 detailed_placement
 
 # MACRO CLOCK PINS
-# A macro must be clocked ahead of its chain registers, which covers part of the hold time of its
-# data inputs. Where those registers sit behind a clock gate, the macro stays on the tree and the
-# gated branch is delayed after the gate. Elsewhere the macro leaves the tree while it is built and
+# A macro must be clocked 0 to 0.3 ns ahead of its chain registers at the slow corner, which
+# covers part of the hold time of its data inputs. Where those registers sit behind a clock gate,
+# the macro stays on the tree and the gated branch is delayed after the gate. Elsewhere the macro leaves the tree while it is built and
 # joins it afterwards on an earlier net.
 set gate_pattern {_(slgcp|lgcp)_}
 set delayed_gates {}
+set gated_macros {}
 set macro_pins {}
 foreach entry [macro_clock_pins] {
     lassign $entry iterm port
@@ -30,6 +31,7 @@ foreach entry [macro_clock_pins] {
     }
     if {[dict size $gates]} {
         set delayed_gates [dict merge $delayed_gates $gates]
+        lappend gated_macros [list $iterm $port]
         continue
     }
     lappend macro_pins [list $iterm $port [$iterm getNet]]
@@ -46,17 +48,31 @@ clock_tree_synthesis -clk_nets link_clk -sink_clustering_size 6 -max_skew 0.15 -
     -root_buf sg13g2_buf_16
 
 # CHAIN DELAY
-# Two buffers after each such gate put its registers later than the macros beside them.
+# A buffer after each such gate puts its registers later than the macros beside them. Routing
+# adds 0.03 to 0.17 ns more to these gated branches than the estimate shows, so a macro that
+# already leads by over 0.14 ns gets a buffer of its own at its clock pin, which takes about
+# 0.1 ns back.
 set delay_cell sg13g2_buf_8
-set delay_stages 2
 set delay_index 0
 dict for {name gate} $delayed_gates {
-    for {set stage 0} {$stage < $delay_stages} {incr stage} {
-        insert_buffer -buffer_cell $delay_cell -net [[[$gate findITerm GCLK] getNet] getName] \
-            -buffer_name clkbuf_chain_$delay_index -net_name clknet_chain_$delay_index
-        incr delay_index
-    }
-    puts "chain delay: $delay_stages buffers after $name"
+    insert_buffer -buffer_cell $delay_cell -net [[[$gate findITerm GCLK] getNet] getName] \
+        -buffer_name clkbuf_chain_$delay_index -net_name clknet_chain_$delay_index
+    puts "chain delay: buffer after $name"
+    incr delay_index
+}
+set trim_above 0.14
+set trim_index 0
+estimate_parasitics -placement
+foreach entry $gated_macros {
+    lassign $entry iterm port
+    set pin "[[$iterm getInst] getName]/${port}_CLK"
+    set chain [chain_clock_pins [$iterm getInst] $port]
+    set lead [expr {[mean [lmap other $chain { clock_arrival $other }]] - [clock_arrival $pin]}]
+    if {$lead <= $trim_above} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -buffer_name clkbuf_trim_$trim_index \
+        -net_name clknet_trim_$trim_index
+    puts [format "macro clock: %s led by %.3f ns, buffered at its pin" $pin $lead]
+    incr trim_index
 }
 
 # MACRO CLOCKS
