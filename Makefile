@@ -8,7 +8,7 @@ include tools/sim.mk
 SIGNOFF_CONFIG := signoff/lyddite_enc.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: help model cases function early signoff ci
+.PHONY: help model cases power_sources function early signoff ci
 
 help:
 	@echo "make ci       checks of every landing: model, bench, coverage, mutants, flow to placement, equivalence, early sign-off, floorplan check"
@@ -27,13 +27,21 @@ cases:
 	python3 tests/make_cases.py
 
 # SIGN-OFF
+# Feed points of the supplies, committed as signoff/lyddite_enc.sources.toml and compared by the
+# sign-off run with this rebuilt copy.
+power_sources: pdn
+	python3 flow/power_sources.py $(BUILD)/4_pdn.def --out $(BUILD)/sources.toml
+
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/function --only lock,design,bench,coverage,mutants
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/early --early $(BUILD)/placed.def
 
-signoff:
+# The whole sign-off of the routed layout, with the project's own netlist simulations on the
+# final netlist.
+signoff: gds power_sources
+	$(MAKE) own_sims SIM_NETLIST=$(BUILD)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
 
 # CONTINUOUS INTEGRATION

@@ -1,4 +1,4 @@
-include = "signoff/lyddite_enc.limits.toml"
+include = ["signoff/lyddite_enc.limits.toml", "signoff/lyddite_enc.sources.toml"]
 design = "design.json"
 
 [files]
@@ -25,6 +25,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so only the layout has them"
+
+# POWER
+# The chip feeds each rail where its TopMetal2 straps, 150 um apart for each rail, cross the
+# block's TopMetal1 straps. flow/power_sources.py writes those points from the power grid.
+[[rebuilt]]
+committed = "signoff/lyddite_enc.sources.toml"
+built = "build/lyddite_enc/sources.toml"
 
 [decks]
 extra_rules = false
