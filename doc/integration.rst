@@ -53,7 +53,10 @@ Physical
 * Signal pins: video, ``clk`` and ``rst_n`` on the west edge, the link port, ``link_clk``,
   ``link_rst_n`` and the status outputs on the east edge, scan on the south edge. The pin order is
   written by the floorplan script and listed in the hand-off LEF.
-* Signals use Metal1 to Metal5. The block's supply pins are its TopMetal1 straps. TopMetal2
-  belongs to the chip, which feeds the block where its TopMetal2 straps cross ours.
+* Signals use Metal1 to Metal5. The block's supply pins are its TopMetal1 straps, vertical and
+  75.6 um apart for each rail. TopMetal2 belongs to the chip, which feeds the block where its
+  TopMetal2 straps cross ours. The static drop figure of the block assumes horizontal TopMetal2
+  straps at most 150 um apart for each rail, with a via stack at every crossing, and counts only
+  the block's own share of the drop.
 * Scan has eight chains, seven on ``clk`` and one on ``link_clk``, shifted at 25 MHz with
   ``scan_en`` and ``scan_mode`` high.
