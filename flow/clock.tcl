@@ -4,6 +4,12 @@ load_stage 5_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# MACRO EDGE ROWS
+# On this outline the last row under the north line-buffer macros ends 2.18 um below them, with
+# its n-well at the top, which comes within 1.8 um of the macros' own n-well (rule NW.b1). Rows
+# within 2.6 um of a macro are cut, and their cells move off at the next legalization.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.6
+
 # PORT BUFFERS
 # Every port that switches meets a buffer first, so that its own load and slew stay apart from the
 # logic behind it. The clock and constant ports are left out.
