@@ -47,7 +47,7 @@ foreach entry [macro_clock_pins] {
 # CLOCK TREES
 # The kit's fanout limit of 8 binds clock nets too. The link clock is built again with six sinks a
 # leaf, so that two more flops can join any leaf near the link reader.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -buf_list $tree_cells -root_buf sg13g2_buf_16
 clock_tree_synthesis -clk_nets link_clk -sink_clustering_size 6 -max_skew 0.15 -buf_list $tree_cells \

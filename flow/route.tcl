@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # lower layers come first, and they are lowered until the route fits, because this placement
 # leaves a few gcells near 100% at any setting (larger cuts such as 0.65 on Metal2 and 0.5 on
 # Metal3 overflowed at the packer and the rate buffer).
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set adjustments {
     {0.15 0.15 0.0 0.1}
     {0.1 0.1 0.0 0.05}
