@@ -7,6 +7,8 @@ include tools/sim.mk
 
 SIGNOFF_CONFIG := signoff/lyddite_enc.toml
 SIGNOFF_CORES ?= 8
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv, which is then committed
+SIGNOFF_FLAGS ?=
 
 .PHONY: help model cases power_sources function early signoff ci
 
@@ -42,7 +44,7 @@ early: place
 # final netlist.
 signoff: gds power_sources
 	$(MAKE) own_sims SIM_NETLIST=$(BUILD)/final.v
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_FLAGS)
 
 # CONTINUOUS INTEGRATION
 ci: model function place eqcheck early check_floorplan check_floorplan_fails own_sims

@@ -36,4 +36,33 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - not run
      - 767,972
 
-Layout picture of the placed design (run ``place_first``): ``runs/placed.png``.
+   * - :doc:`route_first`
+     - 6eeb83b
+     - GDS, full sign-off
+     - +0.328 (sign-off, slow corner, worst of both clocks)
+     - 0
+     - +0.053
+     - 0
+     - 0 (main rules, macros as black boxes)
+     - 812,113
+   * - :doc:`signoff_frozen`
+     - 6eeb83b layout, configuration of this record's commit
+     - full sign-off with ``--record``
+     - +0.328
+     - 0
+     - +0.053
+     - 0
+     - 0 (main rules, macros as black boxes)
+     - 812,113
+   * - :doc:`macro_gap`
+     - 6eeb83b with a 2 um macro gap
+     - clock tree stage fails its macro-lead check
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+
+Layout pictures: ``runs/placed.png`` (run ``place_first``) and ``runs/routed.png`` (run
+``route_first``).
