@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 8
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv, which is then committed
 SIGNOFF_FLAGS ?=
 
-.PHONY: help model cases power_sources function early signoff ci
+.PHONY: help model cases power_sources function early signoff run_pictures ci
 
 help:
 	@echo "make ci       checks of every landing: model, bench, coverage, mutants, flow to placement, equivalence, early sign-off, floorplan check"
@@ -45,6 +45,15 @@ early: place
 signoff: gds power_sources
 	$(MAKE) own_sims SIM_NETLIST=$(BUILD)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_FLAGS)
+
+# RUN PICTURES
+# The layout pictures of the run records, cut to a 32-colour palette so that they stay small.
+RUN_PICTURES := placed routed line_buffer_congestion
+
+run_pictures: picture pictures
+	for name in $(RUN_PICTURES); do \
+	    convert $(BUILD)/$$name.png -resize '700x>' -colors 32 -strip PNG8:runs/$$name.png || exit 1; \
+	done
 
 # CONTINUOUS INTEGRATION
 ci: model function place eqcheck early check_floorplan check_floorplan_fails own_sims
