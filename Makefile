@@ -42,7 +42,7 @@ early: place
 
 # The whole sign-off of the routed layout, with the project's own netlist simulations on the
 # final netlist.
-signoff: gds power_sources
+signoff: gds power_sources check_floorplan
 	$(MAKE) own_sims SIM_NETLIST=$(BUILD)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_FLAGS)
 
