@@ -55,8 +55,9 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - 0 (main rules, macros as black boxes)
      - 812,113
    * - :doc:`macro_gap`
-     - 6eeb83b with a 2 um macro gap
-     - clock tree stage fails its macro-lead check
+     - 6eeb83b with a 2 um macro gap, two clocking schemes
+     - final stage fails its macro-lead check; the second scheme reached GDS and failed sign-off's
+       setup (-0.137 ns), capacitance and port skew
      - not reached
      - not reached
      - not reached
