@@ -42,3 +42,14 @@ eqcheck: place
 	    -e "s|@LIBS@|$$(for lib in $(SYNTH_LIBS); do printf "'%s', " $$(realpath $$lib); done | sed 's/, $$//')|" \
 	    $(EQUIV_TEMPLATE) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml
+
+# CHECKS OF THE MACHINE
+# The continuous integration stops at once when a tool of the flow is missing.
+.PHONY: tools_present equivalence
+tools_present:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	    command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# The flow-neutral name of the equivalence proof.
+equivalence: eqcheck
