@@ -56,4 +56,4 @@ run_pictures: picture pictures
 	done
 
 # CONTINUOUS INTEGRATION
-ci: model function place eqcheck early check_floorplan check_floorplan_fails own_sims
+ci: tools_present model function place equivalence early check_floorplan check_floorplan_fails own_sims
