@@ -72,7 +72,8 @@ the specification now carries its fix. The last column names the test or run tha
        binds clock nets.
      - serious for the change order
      - the ``link_clk`` leaves within 50 um of the reader are built with at most six sinks
-     - floorplan and scan check on the base revision's tree
+     - the clock stage's own check, which stops the flow if a ``link_clk`` leaf within 50 um of
+       the reader drives more than six sinks
    * - R10
      - SRAM budgets used raw datasheet figures. DIN hold at the slow corner is about 1.05 ns
        against 0.27 to 0.39 ns of clock-to-Q.
