@@ -58,3 +58,10 @@ load_ff = 15
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 2.0
+
+# OUTLINE
+# Fixed at RTL freeze: die 2262.24 x 1508.22 um, 3:2, 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3411900
+max = 3412000
