@@ -247,3 +247,35 @@ The link layer must raise ``link_ready`` in at least 26 cycles of every window o
 lines a frame at 60 Hz) the rate buffer then never overflows at any legal configuration, for
 busy and for black content. The derivation is in the specification, under Link contract. A word
 offered on the link is withdrawn only by a reset.
+
+Idle-word revision
+------------------
+
+The idle-word revision has the same ports and timing. Only what is seen on the link port
+changes, as listed below. Every other row above holds for both revisions. The specification
+gives the rule and the reset timing under Idle-word revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events
+     - Outcome in the idle-word revision
+   * - buffer empty while the link side runs
+     - ``link_valid`` high with the idle word 0x00000000 on ``link_data``
+   * - ``link_ready`` low with the idle word presented
+     - the idle word is held, also when a link word arrives behind it
+   * - ``link_ready`` high with the idle word presented
+     - the idle word is taken, and the next waiting link word, or another idle word, follows
+   * - idle word on the link
+     - the receiver drops it by its code, at any place in the stream
+   * - first cycle after ``link_rst_n`` ends
+     - ``link_valid`` is low. It rises with the idle word on the third ``link_clk`` edge after
+       ``link_rst_n`` rises
+   * - first cycles after ``rst_n`` ends
+     - ``link_valid`` is low. It rises with the idle word within 8 ``link_clk`` cycles after
+       ``rst_n`` rises
+   * - ``rst_n`` while an idle word is presented
+     - the idle word is withdrawn (``link_valid`` falls) as a link word would be
+
+Note that ``link_valid`` is high in every cycle outside a reset, so the link layer must not take
+it alone as a sign of data.

@@ -527,3 +527,86 @@ level field, and the loop adds 1 or 5 with its registered previous level.
 
 The link reader refills its prefetch FIFO from its registered occupancy, never from
 ``link_ready``, which drives only the FIFO's pop and the output register's enable.
+
+Idle-word revision
+------------------
+
+The idle-word revision changes only the link reader. Where the base revision lowers
+``link_valid`` when no link word is waiting, the revision keeps ``link_valid`` high and presents
+the idle word 0x00000000. The rest of this specification holds for both revisions. The revision
+is the frozen RTL with the patch in ``eco/`` applied, and both revisions are delivered.
+
+* The idle word is 0x00000000. Its bit 31 is clear, so it differs from every payload word, and
+  it differs from the header's first word 0x4C594431. A receiver drops every idle word wherever
+  it comes, which can be inside a slice, between two header words, before a frame end or between
+  frames. Idle words carry no stream bits and count for no frame.
+* The output register loads in every cycle with ``link_ready`` high or ``link_valid`` low, as in
+  the base revision. It takes the oldest waiting link word, and the idle word when none is
+  waiting.
+* A presented idle word follows the usual valid and ready rule. It stays on ``link_data`` with
+  ``link_valid`` high until a cycle with ``link_ready`` high takes it, even if a link word arrives
+  in the meantime. That word follows in the next cycle at the earliest.
+* ``link_valid`` is low while the link side is stopped, which is while ``link_rst_n`` is
+  asserted and from a few cycles into ``rst_n`` until the flush handshake ends. At every other
+  time it is high.
+
+.. list-table:: First cycles after a reset in the idle-word revision
+   :header-rows: 1
+
+   * - Reset
+     - ``link_valid``
+   * - ``link_rst_n`` alone
+     - low until the third rising edge of ``link_clk`` after ``link_rst_n`` rises, then high with
+       the idle word, which the link layer can take on the fourth edge
+   * - ``rst_n`` alone
+     - falls within 8 ``link_clk`` cycles after ``rst_n`` falls, as in the base revision, and
+       rises with the idle word within 8 ``link_clk`` cycles after ``rst_n`` rises
+   * - both
+     - as the later of the two releases
+
+The link side leaves reset on the second edge of its synchronizer, and the output register loads
+the idle word on the next edge. After ``rst_n`` the core synchronizer releases on the second
+``clk`` edge and the core side becomes live on the third. That level crosses two ``link_clk``
+flops, and the reader loads the idle word on the next edge. This takes at most three ``clk``
+cycles and four ``link_clk`` cycles, or 53.4 ns against the 64 ns of the bound. The first word
+after either reset is always the idle word, because the buffer is empty then.
+
+An idle word that waits for ``link_ready`` can take one grant that the base revision would have
+given to a link word. This happens at most once each time the buffer runs empty, so the peak of
+the buffer under the link contract rises by at most one word, to 976 of 1,024. The contract
+itself is unchanged. With ``link_ready`` held high the link still takes one word in every cycle
+while words are waiting.
+
+The change adds no port and no flop. The output register's data input gains the idle word as a
+third choice, selected from ``landed`` alone, and ``link_valid`` becomes the inverse of the flush
+request. ``link_ready`` still reaches only the prefetch FIFO's pop and the output register's
+enable.
+
+Tests of the revision
+~~~~~~~~~~~~~~~~~~~~~
+
+The revision's testbench is the base testbench with the patch in ``eco/`` applied. Its receiver
+drops idle words by their code before it compares frames, and it adds these checks:
+
+* ``link_valid`` is high in every ``link_clk`` cycle from the ninth after both resets are high.
+* A word with bit 31 clear is either the header's first word or the idle word.
+* After ``link_rst_n`` alone, ``link_valid`` is low up to the third edge and carries the idle word
+  after it.
+* The first word after ``rst_n`` alone is the idle word.
+
+The base runs keep their cases and are checked by these rules too. Two runs are added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - ``idle``
+     - 4 bits per pixel with ``link_ready`` high, so the buffer runs empty inside slices, before the
+       frame end and in blanking, then ``link_ready`` in bursts of 16 cycles and at random in 45%
+       of cycles, so that link words arrive behind a held idle word. The run fails unless each of
+       these cases occurred.
+   * - ``idle_reset``
+     - two link resets and two core resets in blanking while idle words are sent, once with
+       ``link_ready`` high and once with an idle word held. The run fails unless the first cycle
+       after at least two resets of each kind was checked.
