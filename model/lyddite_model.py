@@ -7,6 +7,7 @@ import time
 # FORMAT CONSTANTS
 
 HEADER_SYNC = 0x4C594431
+IDLE_WORD = 0x00000000   # idle-word revision only
 PACKET_MARKER = 0xC0F
 STEP_CAP = 124
 BANK = 1024
@@ -589,6 +590,26 @@ def decode_frame(words, levels=16, line_pairs=None, reconstruct=True):
     return result
 
 
+# LINK RECEIVER
+
+def split_link(words, idle_word=False):
+    # The base revision sends no word with bit 31 clear but the header's first. The idle-word
+    # revision adds IDLE_WORD, which the receiver drops wherever it comes.
+    frames = []
+    for index, word in enumerate(words):
+        if idle_word and word == IDLE_WORD:
+            continue
+        if word == HEADER_SYNC:
+            frames.append([word])
+        elif not word & 0x80000000:
+            raise StreamError("link word %d (%08x) has bit 31 clear" % (index, word))
+        elif not frames:
+            raise StreamError("link word %d (%08x) comes before the first header" % (index, word))
+        else:
+            frames[-1].append(word)
+    return frames
+
+
 # TRACE LINES
 
 def _pack(values, width):
@@ -845,6 +866,44 @@ def selftest_corrupt():
     return caught == total
 
 
+def selftest_idle_word():
+    tally = _Tally()
+    tally.check(IDLE_WORD != HEADER_SYNC and not IDLE_WORD & 0x80000000,
+                "idle word %08x equals the header or has bit 31 set" % IDLE_WORD)
+
+    # idle words at the start, inside frames and between them
+    frames = [encode_frame(pattern_frame(pattern, 9, number, 2, 192),
+                           Config(192, 96, bits, [0, 1, 2, 3, 0, 1, 2, 3]), number, 9)
+              for number, (pattern, bits) in enumerate(((3, 500), (0, 192), (2, 1536)))]
+    tally.check(all(word != IDLE_WORD for words in frames for word in words),
+                "a frame word equals the idle word")
+    stream = []
+    for number, words in enumerate(frames):
+        for index, word in enumerate(words):
+            gap = mix(0x1D1E + 131 * number + index) % 5 if index % 7 == 3 else 0
+            stream += [IDLE_WORD] * gap + [word]
+        stream += [IDLE_WORD] * (number + 1)
+    stream = [IDLE_WORD] * 3 + stream
+    tally.check(stream.count(IDLE_WORD) > 3 * len(frames), "too few idle words in the stream")
+    try:
+        received = split_link(stream, idle_word=True)
+        tally.check(received == frames, "frames differ after dropping idle words")
+        for words in received:
+            decode_frame(words, 9, reconstruct=False)
+    except StreamError as error:
+        tally.check(False, "idle-word stream: %s" % error)
+    try:
+        split_link(stream)
+        rejected = False
+    except StreamError:
+        rejected = True
+    tally.check(rejected, "the base receiver takes idle words")
+    print("idle-word revision: %d frames, %d link words, %d idle words"
+          % (len(frames), len(stream), stream.count(IDLE_WORD)))
+    print("%d passed, %d failed" % (tally.passed, tally.failed))
+    return tally.failed == 0
+
+
 def selftest(verbose=False):
     started = time.time()
     tally = _Tally()
@@ -1086,6 +1145,8 @@ def main(argv=None):
     selftest_parser.add_argument("--corrupt", action="store_true",
                                  help="flip bits of a stream and require the checks to catch each")
     selftest_parser.add_argument("--verbose", action="store_true")
+    selftest_parser.add_argument("--idle-word", action="store_true",
+                                 help="checks of the idle-word revision's link receiver")
 
     check_parser = commands.add_parser("check", help="decode every frame of expected-output files")
     check_parser.add_argument("files", nargs="+")
@@ -1102,6 +1163,8 @@ def main(argv=None):
     if args.command == "selftest":
         if args.corrupt:
             return 0 if selftest_corrupt() else 1
+        if args.idle_word:
+            return 0 if selftest_idle_word() else 1
         return 0 if selftest(args.verbose) else 1
     if args.command == "check":
         failures = check_files(args.files, args.levels)
