@@ -4,6 +4,7 @@
 
 include flow/flow.mk
 include tools/sim.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/lyddite_enc.toml
 SIGNOFF_CORES ?= 8

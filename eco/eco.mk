@@ -1,0 +1,64 @@
+# IDLE-WORD REVISION
+# The revision is the frozen RTL and bench with two patches applied, in a copy under $(ECO_SRC).
+# eco/design.json lists that copy.
+ECO_BUILD := build/lyddite_enc_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCH := eco/idle_word.patch
+ECO_BENCH_PATCH := eco/idle_word_bench.patch
+ECO_CONFIG := signoff/lyddite_enc_eco.toml
+ECO_CORES ?= 2
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_RUNS = $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("eco/design.json"))["bench"]["plusargs"]))')
+ECO_TOP := --top lyddite_enc_tb +period_ns=7.142
+ECO_BENCH = $(ECO_SRC)/tb/lyddite_enc_tb.sv $(ECO_TOP)
+ECO_SIM_DIR := $(ECO_BUILD)/sim
+# no fuzz, so a change in the frozen lines around a hunk stops the build
+ECO_APPLY = patch -p1 --batch --fuzz=0 --no-backup-if-mismatch
+
+.PHONY: eco_sources eco_patches eco_model eco_bench eco_function
+
+# SOURCES
+eco_sources: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_BENCH_PATCH) $(wildcard rtl/*.sv) tb/lyddite_enc_tb.sv
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	$(ECO_APPLY) -d $(ECO_SRC) < $(ECO_PATCH)
+	$(ECO_APPLY) -d $(ECO_SRC) < $(ECO_BENCH_PATCH)
+	touch $@
+
+# The revision is changed in the copy and written back as patches.
+eco_patches:
+	for file in rtl/*.sv; do \
+	    diff -u --label a/$$file --label b/$$file $$file $(ECO_SRC)/$$file; test $$? -le 1 || exit 1; \
+	done > $(ECO_PATCH)
+	for file in tb/lyddite_enc_tb.sv; do \
+	    diff -u --label a/$$file --label b/$$file $$file $(ECO_SRC)/$$file; test $$? -le 1 || exit 1; \
+	done > $(ECO_BENCH_PATCH)
+
+# MODEL
+# The receiver's check is also run with the idle word set to the header's first word, where it
+# must fail.
+eco_model:
+	@mkdir -p $(ECO_BUILD)
+	python3 model/lyddite_model.py selftest --idle-word
+	! python3 -c 'import sys; sys.path.insert(0, "model"); import lyddite_model as model; \
+	    model.IDLE_WORD = model.HEADER_SYNC; sys.exit(0 if model.selftest_idle_word() else 1)' \
+	    > $(ECO_BUILD)/model_bad.log
+	grep -q '^FAIL idle word 4c594431 equals the header' $(ECO_BUILD)/model_bad.log
+	@echo "the receiver's check fails on an idle word equal to the header, as it must"
+
+# BENCH
+eco_bench: eco_sources
+	@mkdir -p $(ECO_SIM_DIR)
+	@for run in $(ECO_RUNS); do \
+	    $(SIM_CMD) $(ECO_RTL) $(ECO_BENCH) +test=$$run > $(ECO_SIM_DIR)/$$run.log 2>&1; \
+	    grep -q '^BENCH PASS' $(ECO_SIM_DIR)/$$run.log || { tail -5 $(ECO_SIM_DIR)/$$run.log; exit 1; }; \
+	    grep "^$$run: " $(ECO_SIM_DIR)/$$run.log; \
+	done
+
+# SIGN-OFF
+# The function checks of the revision. Its layout checks follow the revision's layout.
+eco_function: eco_model eco_bench
+	signoff run $(ECO_CONFIG) -j $(ECO_CORES) --out build/signoff/eco-function --only lock,design,bench,coverage
