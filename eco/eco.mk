@@ -15,7 +15,7 @@ ECO_SIM_DIR := $(ECO_BUILD)/sim
 # no fuzz, so a change in the frozen lines around a hunk stops the build
 ECO_APPLY = patch -p1 --batch --fuzz=0 --no-backup-if-mismatch
 
-.PHONY: eco_sources eco_patches eco_model eco_bench eco_function
+.PHONY: eco_sources eco_patches eco_model eco_bench eco_bench_fails eco_function
 
 # SOURCES
 eco_sources: $(ECO_SRC)/applied
@@ -58,7 +58,53 @@ eco_bench: eco_sources
 	    grep "^$$run: " $(ECO_SIM_DIR)/$$run.log; \
 	done
 
+# BAD INPUTS
+# Every new check of the bench is seen to fail once. The base RTL fails every run. Each bug in
+# eco/faults/ fails one run with the message given. The idle run with link_ready held high, and
+# the reset run on the idle run's stimulus, fail their own case checks.
+ECO_FAIL_DIR := $(ECO_BUILD)/fails
+
+define eco_fault
+mkdir -p $(ECO_FAIL_DIR)/$(1)
+cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_FAIL_DIR)/$(1)/
+$(ECO_APPLY) -d $(ECO_FAIL_DIR)/$(1) < eco/faults/$(1).patch
+@$(SIM_CMD) $(subst $(ECO_SRC),$(ECO_FAIL_DIR)/$(1),$(ECO_RTL) $(ECO_BENCH)) +test=$(2) \
+    > $(ECO_FAIL_DIR)/$(1)/$(2).log 2>&1 || true
+grep '^BENCH FAIL $(2): $(3)' $(ECO_FAIL_DIR)/$(1)/$(2).log
+
+endef
+
+# runs a copy of the cases in a folder of its own, since the bench reads them from tests/cases
+define eco_case_fault
+mkdir -p $(ECO_FAIL_DIR)/$(1)/tests/cases
+cp tests/cases/$(3).exp $(ECO_FAIL_DIR)/$(1)/tests/cases/$(2).exp
+sed '$(4)' tests/cases/$(3).stim > $(ECO_FAIL_DIR)/$(1)/tests/cases/$(2).stim
+@cd $(ECO_FAIL_DIR)/$(1) && $(SIM_CMD) $(abspath $(ECO_RTL) $(ECO_SRC)/tb/lyddite_enc_tb.sv) $(ECO_TOP) \
+    +test=$(2) > $(2).log 2>&1 || true
+grep '^BENCH FAIL $(2): $(5)' $(ECO_FAIL_DIR)/$(1)/$(2).log
+
+endef
+
+eco_bench_fails: eco_sources
+	rm -rf $(ECO_FAIL_DIR)
+	mkdir -p $(ECO_FAIL_DIR)/base
+	cp -r rtl $(ECO_SRC)/tb $(ECO_FAIL_DIR)/base/
+	@for run in $(ECO_RUNS); do \
+	    $(SIM_CMD) $(subst $(ECO_SRC),$(ECO_FAIL_DIR)/base,$(ECO_RTL) $(ECO_BENCH)) +test=$$run \
+	        > $(ECO_FAIL_DIR)/base/$$run.log 2>&1; \
+	    grep "^BENCH FAIL $$run: link_valid low while the link side runs" $(ECO_FAIL_DIR)/base/$$run.log \
+	        || { echo "$$run: no idle check failed on the base RTL"; exit 1; }; \
+	done
+	$(call eco_fault,idle_word_value,idle,link word 00000001 is neither)
+	$(call eco_fault,idle_word_replaced,idle,link_data changed from 00000000)
+	$(call eco_fault,idle_word_late,idle_reset,no idle word in the first cycle after the link reset)
+	$(call eco_fault,stale_word_after_flush,core_reset,first word after the core reset is not the idle word)
+	$(call eco_fault,link_reset_one_stage,idle_reset,link_valid high before the first cycle after the link reset)
+	$(call eco_case_fault,ready_high,idle,idle,s/^ready .*/ready high/,the idle run missed a case)
+	$(call eco_case_fault,no_resets,idle_reset,idle,,the reset run checked too few resets)
+	@echo "every check of the idle word fails on its bad input, as it must"
+
 # SIGN-OFF
 # The function checks of the revision. Its layout checks follow the revision's layout.
-eco_function: eco_model eco_bench
+eco_function: eco_model eco_bench eco_bench_fails
 	signoff run $(ECO_CONFIG) -j $(ECO_CORES) --out build/signoff/eco-function --only lock,design,bench,coverage
