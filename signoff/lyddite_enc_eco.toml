@@ -1,0 +1,70 @@
+include = ["signoff/lyddite_enc.limits.toml", "signoff/lyddite_enc.sources.toml"]
+design = "eco/design.json"
+
+# LAYOUT
+# The revision's layout is an ECO on the base's routed database, so its views and the [frozen]
+# table that compares them with the base follow with that ECO.
+[files]
+synth = "build/lyddite_enc_eco/1_synth.v"
+def = "build/lyddite_enc_eco/final.def"
+gds = "build/lyddite_enc_eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lyddite_enc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lyddite_enc_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, so only the layout has them"
+
+# POWER
+# The chip feeds each rail where its TopMetal2 straps, 150 um apart for each rail, cross the
+# block's TopMetal1 straps. flow/power_sources.py writes those points from the power grid.
+[[rebuilt]]
+committed = "signoff/lyddite_enc.sources.toml"
+built = "build/lyddite_enc/sources.toml"
+
+[decks]
+extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["vid_hs"]
+reason = "lines are delimited by vid_de alone, so horizontal sync carries nothing the encoder needs"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset pin, asserted at once and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_link_reset.stage1", "u_link_reset.stage2"]
+modes = ["func"]
+reason = "the link reset pin, asserted at once and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.write_gray", "u_buffer.u_reader.read_gray"]
+reason = "Gray pointers of the rate buffer, which move one bit at a time outside a flush"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.core_live", "u_buffer.core_stop", "u_buffer.link_live", "u_buffer.link_stop"]
+reason = "levels of the flush handshake, each held for at least 16 cycles of both clocks"
