@@ -106,5 +106,7 @@ eco_bench_fails: eco_sources
 
 # SIGN-OFF
 # The function checks of the revision. Its layout checks follow the revision's layout.
+ECO_SIGNOFF_OUT ?= build/signoff/eco-function
+
 eco_function: eco_model eco_bench eco_bench_fails
-	signoff run $(ECO_CONFIG) -j $(ECO_CORES) --out build/signoff/eco-function --only lock,design,bench,coverage
+	signoff run $(ECO_CONFIG) -j $(ECO_CORES) --out $(ECO_SIGNOFF_OUT) --only lock,design,bench,coverage,mutants
