@@ -446,7 +446,7 @@ each side and 2 rows (7.56 um) at the top and bottom, so with a core of h rows t
      - 49.97%
 
 * The line buffer stands in the north-west corner, flush with the north and west core edges, as
-  three rows of two macros (1,569 um wide). Rows 1 and 2 face one shared channel, and row 3
+  three rows of two macros (1,571 um wide). Rows 1 and 2 face one shared channel, and row 3
   stands back to back with row 2 and faces the open core. Each macro's chain registers sit at its
   own pin face, and the chains pass between rows at the east end of the stack only.
 * The rate buffer is a 2 x 2 block in the south-east corner, flush with the south and east edges.
@@ -459,6 +459,70 @@ each side and 2 rows (7.56 um) at the top and bottom, so with a core of h rows t
   the status outputs on the east edge, scan on the south edge. Signals use Metal1 to Metal5.
 * The power grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, which
   are the block's supply pins. Each macro has Metal5 straps across its Metal4 supply stripes.
+
+Macros never touch. Two macros that face each other, side by side in a row or back to back
+(line-buffer rows 2 and 3), stand 2.4 um apart. The gap follows from the macros' own edges and the
+kit's rules:
+
+* The n-well of both SRAMs reaches every edge of the macro. Wells that are not joined need
+  1.8 um between them (NW.b1), which also covers the 0.62 um between joined wells (NW.b).
+* Metal3 lines up to 0.82 um wide reach the short edges, and Metal4 strips 2.8 to 4.4 um wide
+  reach the long edge opposite the pins. Facing lines over 0.39 um wide need 0.24 um (Mn.e).
+  Metal1 and Metal2 stop 0.025 to 0.3 um inside the edge, so touching macros put them 0.05 to
+  0.12 um apart, which broke M1.b and M2.b.
+* Each macro's Metal5 straps end 1 um beyond it, so in a 2.4 um gap the straps of two macros end
+  0.4 um apart, above the 0.24 um that wide Metal5 needs.
+
+The straps set the smallest gap, 2.24 um, and we round it up to five placement sites. The
+gap holds no row, since rows within 2.6 um of a macro are cut. The router may cross it on Metal2
+to Metal5 at the usual spacing to the macros' obstructions. The channels keep their widths: the
+shared line-buffer channel stays at 140 um for its chain nets (R7), and the rate-buffer channel
+at 100 um (R8).
+
+Macro clocking
+~~~~~~~~~~~~~~
+
+Each SRAM is clocked ahead of its chain registers, the registers that drive its data inputs
+through buffers alone or take its data outputs through a few gates. The lead L is the mean
+clock arrival at those registers minus the arrival at the macro's clock pin, at the slow corner.
+A lead helps the data input hold, which the macro needs most, and the read path, and costs time
+only on paths into the macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Liberty figure
+     - Bound on L
+   * - chain register to ``DIN`` (hold, slow)
+     - hold 0.45 to 1.20 ns, flop clock-to-Q 0.27 to 0.39 ns
+     - each 0.1 ns of L saves about one delay cell per pin, so L >= 0
+   * - ``DOUT`` to capture register (hold, fast)
+     - clock-to-output at least 1.85 ns
+     - L below 1.85 ns less flop hold, derates and uncertainty (about 1.5 ns)
+   * - ``DOUT`` to capture register (setup, slow)
+     - clock-to-output up to 5.57 ns
+     - gains L
+   * - control register to ``ADDR``, ``MEN``, ``WEN``, ``REN`` (setup, slow)
+     - setup up to 0.97 ns
+     - loses L, against about 5 ns of slack
+
+The plan's window was 0 to 0.3 ns. With the macros spaced, global routes show that clock wires
+into the channels read up to 0.15 ns differently once routed, so we widen the window to 0 to
+0.5 ns. Its upper end keeps a margin of about 1 ns to the read hold limit and costs the address
+paths a tenth of their slack. The clock stage and the final stage both stop on a lead outside
+this window.
+
+Two structures deliver the lead:
+
+* A rate-buffer port has a branch of its own. A buffer placed just off the macro's clock pin
+  drives the pin and, through the leaves that the tree builder adds below it, the port's chain
+  registers. The macro therefore leads its registers by one leaf stage, and both ends lie at the
+  pin face, so the lead moves by less than 0.03 ns from placement to routing.
+* The line-buffer chains sit behind the two line-buffer clock gates, and a buffer after each gate
+  delays them. Their trees span the whole stack, so each line-buffer macro's lead is measured on
+  global routes in the clock stage. A pin that leads by more than 0.45 ns gets a buffer of its
+  own, and one that leads by less than 0.18 ns moves one level up its tree.
 
 The RTL is frozen from that commit on. A later RTL change needs a reason from a sign-off report,
 a review finding or a failing test, and its commit message gives it.

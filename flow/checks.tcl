@@ -103,7 +103,8 @@ proc check_clock_tree {fanout_limit near_clock near_pattern near_reach near_limi
                 lappend loads $iterm
                 set inst [$iterm getInst]
                 set master [$inst getMaster]
-                if {[$master isBlock] || [[$iterm getMTerm] getName] eq "CLK" && ![string match *gcp* [$master getName]]} {
+                if {[$master isBlock]} continue
+                if {[[$iterm getMTerm] getName] eq "CLK" && ![string match *gcp* [$master getName]]} {
                     set leaf 1
                     continue
                 }

@@ -17,10 +17,10 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 detailed_placement
 
 # MACRO CLOCK PINS
-# A macro must be clocked 0 to 0.3 ns ahead of its chain registers at the slow corner, which
+# A macro must be clocked 0 to 0.5 ns ahead of its chain registers at the slow corner, which
 # covers part of the hold time of its data inputs. Where those registers sit behind a clock gate,
-# the macro stays on the tree and the gated branch is delayed after the gate. Elsewhere the macro leaves the tree while it is built and
-# joins it afterwards on an earlier net.
+# the macro stays on the tree and the gated branch is delayed after the gate. Elsewhere the macro
+# port and its chain registers get a branch of their own, described below.
 set gate_pattern {_(slgcp|lgcp)_}
 set delayed_gates {}
 set gated_macros {}
@@ -44,20 +44,75 @@ foreach entry [macro_clock_pins] {
     $iterm disconnect
 }
 
+# MACRO BRANCHES
+# A buffer just off the macro's clock pin drives the pin and the chain registers of that port. The
+# tree builder adds the leaves below it while the pin is off the net, so the macro leads its
+# registers by one leaf stage and its wires. Both ends of that difference lie within the pin face,
+# which keeps the lead close to its estimate once routed.
+# Registers that several macro ports share, such as the read data behind the bank multiplexer,
+# stay on the main tree.
+set claims {}
+foreach entry $macro_pins {
+    lassign $entry iterm port
+    foreach pin [chain_clock_pins [$iterm getInst] $port] {
+        dict lappend claims $pin $iterm
+    }
+}
+set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
+set branch_offset 6.0
+set branches {}
+set branch_index 0
+foreach entry $macro_pins {
+    lassign $entry iterm port root
+    set macro [$iterm getInst]
+    set chain [lmap pin [chain_clock_pins $macro $port] {
+        expr {[llength [dict get $claims $pin]] == 1 ? $pin : [continue]}
+    }]
+    lassign [$iterm getAvgXY] found x y
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "MX"} {
+        set y [expr {[$box yMax] + round($branch_offset * $dbu)}]
+    } else {
+        set y [expr {[$box yMin] - round($branch_offset * $dbu)}]
+    }
+    set name clkbuf_branch_$branch_index
+    set buffer [odb::dbInst_create $block $branch_master $name]
+    set net [odb::dbNet_create $block clknet_branch_$branch_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm X] connect $net
+    foreach pin $chain {
+        set register [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set clock_pin [$register findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells $name]
+    lappend branches [list $iterm $net $root]
+    puts "macro branch: $name for [$macro getName]/${port}_CLK and [llength $chain] chain registers"
+    incr branch_index
+}
+detailed_placement
+
 # CLOCK TREES
 # The kit's fanout limit of 8 binds clock nets too. The link clock is built again with six sinks a
 # leaf, so that two more flops can join any leaf near the link reader.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -buf_list $tree_cells -root_buf sg13g2_buf_16
-clock_tree_synthesis -clk_nets link_clk -sink_clustering_size 6 -max_skew 0.15 -buf_list $tree_cells \
+set link_nets [list link_clk]
+foreach branch $branches {
+    if {[[lindex $branch 2] getName] eq "link_clk"} {
+        lappend link_nets [[lindex $branch 1] getName]
+    }
+}
+clock_tree_synthesis -clk_nets $link_nets -sink_clustering_size 6 -max_skew 0.15 -buf_list $tree_cells \
     -root_buf sg13g2_buf_16
 
 # CHAIN DELAY
-# A buffer after each such gate puts its registers later than the macros beside them. Routing
-# adds 0.03 to 0.17 ns more to these gated branches than the estimate shows, so a macro that
-# already leads by over 0.14 ns gets a buffer of its own at its clock pin, which takes about
-# 0.1 ns back.
+# A buffer after each such gate puts its registers later than the macros beside them.
 set delay_cell sg13g2_buf_8
 set delay_index 0
 dict for {name gate} $delayed_gates {
@@ -66,118 +121,100 @@ dict for {name gate} $delayed_gates {
     puts "chain delay: buffer after $name"
     incr delay_index
 }
-set trim_above 0.14
-set trim_index 0
-estimate_parasitics -placement
-foreach entry $gated_macros {
-    lassign $entry iterm port
-    set pin "[[$iterm getInst] getName]/${port}_CLK"
-    set chain [chain_clock_pins [$iterm getInst] $port]
-    set lead [expr {[mean [lmap other $chain { clock_arrival $other }]] - [clock_arrival $pin]}]
-    if {$lead <= $trim_above} continue
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -buffer_name clkbuf_trim_$trim_index \
-        -net_name clknet_trim_$trim_index
-    puts [format "macro clock: %s led by %.3f ns, buffered at its pin" $pin $lead]
-    incr trim_index
-}
 
 # MACRO CLOCKS
-# Each macro pin that left the tree goes on the ungated tree net, straight or behind a buffer of
-# its own beside the macro, whose arrival comes nearest to a target ahead of the mean of its chain
-# registers. Only nets with room for one more pin count, and the leaves of the link clock keep
-# room for two more.
-set macro_lead 0.15
-set macro_lead_range {0.06 0.26}
-set macro_reach 200.0
-set macro_tries 20
-set macro_buffer [[ord::get_db] findMaster sg13g2_buf_4]
-set buffer_delay 0.12
-# A buffered pin has a longer wire to the net, which reads up to 0.1 ns later once routed.
-set buffered_margin 0.06
-set leaf_room [dict create clk 8 link_clk 6]
-set tree_nets {}
-foreach root {clk link_clk} {
-    set pending [list [$block findNet $root]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
+# Each macro pin joins its branch where the leaves of its chain registers begin. Where the tree
+# builder put single buffers above the leaves (a second level, or delay for hold), the pin follows
+# them down.
+proc leaf_parent {net} {
+    while 1 {
+        set loads {}
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![regexp {_(buf|inv)_} [[$inst getMaster] getName]]} continue
-            set output [$inst findITerm X]
-            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-            lappend tree_nets [list [$output getNet] $output]
-            lappend pending [$output getNet]
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
         }
+        if {[llength $loads] != 1 || ![regexp {_buf_} [[[lindex $loads 0] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[lindex $loads 0] findITerm X] getNet]
     }
 }
 
-proc place_buffer {name master net x y} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block $master $name]
-    set output_net [odb::dbNet_create $block ${name}_net]
-    $output_net setSigType CLOCK
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output_net
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
+set branches [lmap branch $branches {
+    lassign $branch iterm net root
+    set net [leaf_parent $net]
+    $iterm connect $net
+    list $iterm $net $root
+}]
 estimate_parasitics -placement
-set macro_index 0
-foreach entry $macro_pins {
-    lassign $entry iterm port root
+foreach branch $branches {
+    lassign $branch iterm net
     set macro [$iterm getInst]
+    set port [string index [[$iterm getMTerm] getName] 0]
     set pin "[$macro getName]/${port}_CLK"
     set chain [chain_clock_pins $macro $port]
-    set chain_arrival [mean [lmap other $chain { clock_arrival $other }]]
-    set target [expr {$chain_arrival - $macro_lead}]
-    lassign [$iterm getAvgXY] found x y
-    set candidates {}
-    foreach tree_net $tree_nets {
-        lassign $tree_net net output
-        set loads [expr {[llength [$net getITerms]] - 1}]
-        if {$loads >= [dict get $leaf_room [$root getName]]} continue
-        lassign [$output getAvgXY] found output_x output_y
-        set distance [expr {hypot($x - $output_x, $y - $output_y) / $dbu}]
-        if {$distance > $macro_reach} continue
-        set source [clock_arrival "[[$output getInst] getName]/[[$output getMTerm] getName]" slow [$root getName]]
-        if {$source eq ""} continue
-        lappend candidates [list [expr {abs($target - $source)}] $net 0]
-        lappend candidates [list [expr {abs($target - $source - $buffer_delay)}] $net 1]
-    }
-    set placed 0
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$macro_tries - 1}]] {
-        lassign $candidate gap net buffered
-        if {$buffered} {
-            set buffer [place_buffer clkbuf_macro_$macro_index $macro_buffer $net $x $y]
-            $iterm connect [[$buffer findITerm X] getNet]
-        } else {
-            $iterm connect $net
-        }
-        estimate_parasitics -placement
-        set lead [expr {$chain_arrival - [clock_arrival $pin]}]
-        set least [expr {[lindex $macro_lead_range 0] + ($buffered ? $buffered_margin : 0.0)}]
-        if {$lead >= $least && $lead <= [lindex $macro_lead_range 1]} {
-            puts [format "macro clock: %s on %s%s, %.3f ns ahead of %d chain registers" $pin [$net getName] \
-                [expr {$buffered ? " through [$buffer getName]" : ""}] $lead [llength $chain]]
-            set placed 1
-            break
-        }
-        $iterm disconnect
-        if {$buffered} {
-            set output_net [[$buffer findITerm X] getNet]
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $output_net
-        }
-    }
-    if {!$placed} {
-        error "macro clock: no tree net brings $pin [join $macro_lead_range { to }] ns ahead of its chain registers"
-    }
-    incr macro_index
+    set lead [expr {[mean [lmap other $chain { clock_arrival $other }]] - [clock_arrival $pin]}]
+    puts [format "macro clock: %s on %s with %d loads, %.3f ns ahead of %d chain registers" $pin [$net getName] \
+        [expr {[llength [$net getITerms]] - 1}] $lead [llength $chain]]
 }
 detailed_placement
+
+# MACRO LEADS
+# Clock wires into the macro channels run round the macros, which the placement estimate does not
+# see, so the leads are judged on global routes. A pin that leads by more than 0.45 ns gets a
+# buffer of its own, and one that leads by too little moves up to the net above its leaf. Global
+# routes read the large gated branches up to 0.15 ns later than the detailed routes do, so their
+# macros must lead by 0.18 ns. A macro branch has its registers beside it and needs 0.05 ns.
+set lead_high 0.45
+set lead_index 0
+set lead_pins {}
+foreach entry $gated_macros {
+    lappend lead_pins [list {*}$entry 0.18]
+}
+foreach branch $branches {
+    set iterm [lindex $branch 0]
+    lappend lead_pins [list $iterm [string index [[$iterm getMTerm] getName] 0] 0.05]
+}
+foreach layer {Metal2 Metal3 Metal4 Metal5} value {0.15 0.15 0.0 0.1} {
+    set_global_routing_layer_adjustment $layer $value
+}
+for {set round 0} {$round < 4} {incr round} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    set changed 0
+    foreach entry $lead_pins {
+        lassign $entry iterm port lead_low
+        set pin "[[$iterm getInst] getName]/${port}_CLK"
+        set chain [chain_clock_pins [$iterm getInst] $port]
+        set lead [expr {[mean [lmap other $chain { clock_arrival $other }]] - [clock_arrival $pin]}]
+        if {$lead > $lead_high} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -buffer_name clkbuf_lead_$lead_index \
+                -net_name clknet_lead_$lead_index
+            puts [format "macro lead: %s %.3f ns on global routes, buffered at its pin" $pin $lead]
+            incr lead_index
+            set changed 1
+        } elseif {$lead < $lead_low} {
+            set driver [clock_driver_cell [$iterm getNet]]
+            set parent [[$driver findITerm A] getNet]
+            if {[llength [$parent getITerms]] > 8} {
+                puts [format "macro lead: %s %.3f ns on global routes, no room above its leaf" $pin $lead]
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $parent
+            if {[llength [[[$driver findITerm X] getNet] getITerms]] == 1} {
+                set orphan [[$driver findITerm X] getNet]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $orphan
+            }
+            puts [format "macro lead: %s %.3f ns on global routes, moved up to %s" $pin $lead [$parent getName]]
+            set changed 1
+        }
+    }
+    if {!$changed} break
+    detailed_placement
+}
 
 # Port budgets count from the mean clock arrival, which exists only once the trees do, so the
 # constraints are read again.
@@ -203,12 +240,13 @@ check_placement
 check_clock_tree 8 link_clk u_buffer.u_reader.* 50.0 6
 
 # REPORTS
-estimate_parasitics -placement
+global_route -allow_congestion
+estimate_parasitics -global_routing
 report_clock_skew > $build/6_clock_skew.rpt
 report_clock_latency $build/6_clock_latency.rpt
 dict for {pin lead} [macro_clock_offsets $build/6_clock_macros.rpt] {
-    if {$lead < 0.0 || $lead > 0.3} {
-        error "macro clock: $pin is [format %.3f $lead] ns ahead of its chain registers, outside 0 to 0.3 ns"
+    if {$lead < 0.0 || $lead > 0.5} {
+        error "macro clock: $pin is [format %.3f $lead] ns ahead of its chain registers, outside 0 to 0.5 ns"
     }
 }
 report_checks -path_delay max -group_path_count 5 -corner slow > $build/6_clock_setup.rpt

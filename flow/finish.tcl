@@ -30,8 +30,8 @@ report_checks -path_delay min -group_path_count 5 -corner slow > $build/8_final_
 report_clock_skew > $build/8_final_skew.rpt
 report_clock_latency $build/8_final_latency.rpt
 dict for {pin lead} [macro_clock_offsets $build/8_final_macros.rpt] {
-    if {$lead < 0.0 || $lead > 0.3} {
-        error "macro clock: $pin is [format %.3f $lead] ns ahead of its chain registers, outside 0 to 0.3 ns"
+    if {$lead < 0.0 || $lead > 0.5} {
+        error "macro clock: $pin is [format %.3f $lead] ns ahead of its chain registers, outside 0 to 0.5 ns"
     }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/8_final_limits.rpt

@@ -60,6 +60,13 @@ proc master_size {inst} {
     list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
+# MACRO GAP
+# Macros stand 2.4 um apart where they face each other. Their n-wells reach their edges, and wells
+# that are not joined need 1.8 um between them. The Metal5 straps of two macro grids end 1 um beyond
+# each macro. The gap holds no row, and the router may cross it at the usual spacing to the macros'
+# obstructions.
+set macro_gap 2.4
+
 # LINE BUFFER
 # Three rows of two in the north-west corner. Rows 1 and 2 face one shared channel and row 3
 # stands back to back with row 2, facing the open core. Every pin lies on the macro's south
@@ -76,9 +83,9 @@ lassign [master_size [lindex $line_macros 0]] line_width line_height
 set line_channel 140.0
 set row1_y [expr {$core_top - $line_height}]
 set row2_y [expr {$row1_y - $line_channel - $line_height}]
-set row3_y [expr {$row2_y - $line_height}]
+set row3_y [expr {$row2_y - $line_height - $macro_gap}]
 set west_x $core_left
-set east_x [expr {$core_left + $line_width}]
+set east_x [expr {$core_left + $line_width + $macro_gap}]
 set line_slots [list \
     [list $west_x $row3_y R0] [list $east_x $row3_y R0] \
     [list $east_x $row2_y MX] [list $west_x $row2_y MX] \
@@ -86,7 +93,7 @@ set line_slots [list \
 foreach inst $line_macros slot $line_slots {
     place_at $inst {*}$slot
 }
-set line_stack_right [expr {$core_left + 2 * $line_width}]
+set line_stack_right [expr {$east_x + $line_width}]
 set line_stack_bottom $row3_y
 
 # RATE BUFFER
@@ -101,7 +108,7 @@ set rate_channel 100.0
 set lower_y $core_bottom
 set upper_y [expr {$core_bottom + $rate_height + $rate_channel}]
 set rate_east_x [expr {$core_right - $rate_width}]
-set rate_west_x [expr {$core_right - 2 * $rate_width}]
+set rate_west_x [expr {$rate_east_x - $macro_gap - $rate_width}]
 set rate_slots [list \
     [list $rate_west_x $lower_y MX] [list $rate_west_x $upper_y R0] \
     [list $rate_east_x $lower_y MX] [list $rate_east_x $upper_y R0]]

@@ -51,8 +51,10 @@ detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
 
 # ROUTED TIMING
 # Setup, hold and the load limits are repaired again on extracted wires, with the changed nets
-# routed anew. The setup margin stands for sign-off's larger wire capacitance at the slow corner.
-repair_on_routes $::env(RCX_RULES) 0.3 0.03 $route_drc
+# routed anew. Sign-off reads 12% more wire capacitance at the slow corner than this extraction,
+# which cost long weakly driven paths up to 0.5 ns, so the setup margin is 0.5 ns and each
+# capacitance limit keeps 12% in hand.
+repair_on_routes $::env(RCX_RULES) 0.12 0.5 0.05 $route_drc
 set violations [route_markers]
 if {$violations > 0} {
     error "detailed route: $violations violations left, see $route_drc"

@@ -38,7 +38,7 @@ proc chain_clock_pins {macro port} {
     }
     set outputs [get_pins -quiet "[$macro getName]/${port}_DOUT*"]
     if {[llength $outputs]} {
-        foreach pin [get_fanout -from $outputs -endpoints_only -levels 4] {
+        foreach pin [get_fanout -from $outputs -endpoints_only -levels 6] {
             set inst [get_full_name [get_cells -of_objects $pin]]
             if {[llength [get_pins -quiet "$inst/CLK"]]} {
                 lappend found "$inst/CLK"
@@ -126,4 +126,14 @@ proc clock_driver {net} {
         set net [[$driver findITerm A] getNet]
     }
     return ""
+}
+
+# The cell that drives a net directly.
+proc clock_driver_cell {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "clock: net [$net getName] has no driver"
 }
