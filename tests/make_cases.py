@@ -28,15 +28,31 @@ FRAME_END = 258
 DETAIL_PATTERN = 8      # beyond the model's own patterns
 
 
-def detail_signs():
-    # columns of a 32-column block where L3 at position 0 has a negative tap
+def detail_signs(band=0, position=0):
+    # columns of a 32-column block where the coefficient (L3 at position 0 by default) has a
+    # negative tap
     signs = 0
     for col in range(32):
         impulse = [0] * 32
         impulse[col] = 1 << 20
-        if model.wavelet_forward(impulse)[0][0] < 0:
+        if model.wavelet_forward(impulse)[band][position] < 0:
             signs |= 1 << col
     return signs
+
+
+def largest_coefficient():
+    # full-swing Haar details (+-2046) times the largest sum of absolute taps of any coefficient
+    # of a 32-column block, which no wider slice exceeds
+    taps = 0
+    for band in range(4):
+        for position in range(len(model.wavelet_forward([0] * 32)[band])):
+            total = 0
+            for col in range(32):
+                impulse = [0] * 32
+                impulse[col] = 1 << 20
+                total += abs(model.wavelet_forward(impulse)[band][position])
+            taps = max(taps, total)
+    return 2046 * taps >> 20
 
 
 def pattern_pixel(pattern, seed, frame, line, col):
@@ -289,6 +305,16 @@ def levels():
     for index, slice_levels in enumerate(coded["levels"]):
         padding = coded["pads"][(index + 1) * detail.steps - 1]
         assert slice_levels[-1] == 13 and padding > 0, "levels: a last step not clamped at level 13"
+
+    # the largest coefficient that any picture gives, H3 of the H row at position 1
+    extreme = model.Config(256, 32, 256, [0] * 8)
+    signs = detail_signs(1, 1)
+    run.packet(extreme.line_width, extreme.slice_width, extreme.bits, extreme.weights)
+    run.vsync(MIN_VBLANK)
+    run.frame(DETAIL_PATTERN, signs, 2)
+    picture = pattern_frame(DETAIL_PATTERN, signs, 0, 2, extreme.line_width)
+    coded = model.encode_frame_detail(picture, extreme, 0, LEVELS)
+    assert coded["largest"] == largest_coefficient(), "levels: the largest coefficient not reached"
     return run
 
 
@@ -450,6 +476,7 @@ def gaps():
     run.packet(960, 320, 1930)
     run.vsync(MIN_VS_HIGH - run.vs_high)
     run.frame(4, 44, 4, lead=MIN_VBLANK)
+
     return run
 
 
