@@ -319,6 +319,7 @@ module lyddite_enc_tb;
   bit    frame_started = 1'b0;
   event  frame_start_event;
   longint vs_rise_cycle = 0;
+  int    vs_delay = 0;        // blanking cycles with vid_vs low after the next frame's last line
 
   always @(posedge clk) begin
     if (!rst_n) video_armed <= 1'b0;
@@ -362,6 +363,8 @@ module lyddite_enc_tb;
         for (int cycle = 0; cycle < hblank; cycle++) drive(1'b0, 1'b0, '0, cycle >= 8 && cycle < 40);
       end
     end
+    repeat (vs_delay) drive(1'b0, 1'b0, '0);
+    vs_delay = 0;
     drive(1'b0, 1'b1, '0);
     expect_active(1'b0);
     vs_rise_cycle = clk_cycle;
@@ -618,6 +621,8 @@ module lyddite_enc_tb;
         assert_reset(word_a);
         held_reset = word_a;
         held_since = clk_cycle;
+      end else if (command == "vs_delay") begin
+        void'($sscanf(text, "vs_delay %d", vs_delay));
       end else if (command == "stall") begin
         void'($sscanf(text, "stall %d", value_a));
         stall_cycles.push_back(clk_cycle + value_a);

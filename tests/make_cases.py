@@ -139,7 +139,8 @@ class Run:
     def stall(self, delay):
         self.commands.append("stall %d" % delay)
 
-    def frame(self, pattern, seed, lines, hblank=MIN_HBLANK, output="complete", lead=LEAD):
+    def frame(self, pattern, seed, lines, hblank=MIN_HBLANK, output="complete", lead=LEAD,
+              vs_delay=0):
         width = self.active_width()
         assert lines % 2 == 0 and hblank >= MIN_HBLANK
         assert self.blank + lead >= MIN_VBLANK, "%s: vertical blanking too short" % self.name
@@ -155,6 +156,8 @@ class Run:
         self.blanking_words = []
         self.last_word = None
 
+        if vs_delay:
+            self.commands.append("vs_delay %d" % vs_delay)
         self.commands.append("frame %d %d %d %d %d %d %d" % (self.sent, pattern, seed, lines, width,
                                                             hblank, lead))
         if output != "none":
@@ -168,9 +171,9 @@ class Run:
             self._core_reset()
         self.cut_by = None
         self.sent += 1
-        self.cycles += lead + lines * (width // 2) + (lines - 1) * hblank + 1
+        self.cycles += lead + lines * (width // 2) + (lines - 1) * hblank + vs_delay + 1
         self.vs_high = 1
-        self.blank = 1
+        self.blank = vs_delay + 1
 
     def line_start(self, line, hblank=MIN_HBLANK, lead=LEAD):
         # core cycles from a frame command to the first pixel of a line
@@ -477,6 +480,11 @@ def gaps():
     run.vsync(MIN_VS_HIGH - run.vs_high)
     run.frame(4, 44, 4, lead=MIN_VBLANK)
 
+    # vid_vs rises late in the blanking, so the frame ends 62 cycles before the next frame starts
+    run.vsync(MIN_VS_HIGH - run.vs_high)
+    run.frame(2, 45, 4, lead=MIN_VBLANK - MIN_VS_HIGH, vs_delay=MIN_VBLANK - MIN_VS_LEAD)
+    run.vsync(MIN_VS_HIGH - run.vs_high)
+    run.frame(3, 46, 4, lead=MIN_VS_LEAD - MIN_VS_HIGH)
     return run
 
 
