@@ -163,7 +163,9 @@ Two reasons rest on limits that no run had reached, so we added a frame for each
   cycles after the rise, so the frame end comes 62 cycles before the next frame start. Before, the
   closest was 512 cycles. The bench has a new stimulus command, ``vs_delay``, for this.
 
-Neither frame catches a survivor, as the table above expects, and both runs still pass.
+Neither frame catches a survivor, as the table above expects. With them the design, bench and
+coverage checks pass (``mutants-3``), and so does gatesim on the synthesized and the final netlist
+(``mutants-4``, 20 of 20 items).
 
 Weakness and gaps
 -----------------
