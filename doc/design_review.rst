@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by reading it through
 concrete cases: ordinary operation, limits and mode changes, and budgets. A second review of the
-plan added three cases (S1 to S3). Every fault below was shown on a worked case and the plan or
-the specification now carries its fix. The last column names the test or run that covers it.
+plan added three cases (S1 to S3), a probe of the input timing one (S4) and the layouts two
+more (S5, S6). Every fault below was shown on a worked case and the plan or the specification
+now carries its fix. The last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +79,8 @@ the specification now carries its fix. The last column names the test or run tha
      - SRAM budgets used raw datasheet figures. DIN hold at the slow corner is about 1.05 ns
        against 0.27 to 0.39 ns of clock-to-Q.
      - minor
-     - read budget of 5.5 ns plus the load multiplexer, macros clocked 0 to 0.3 ns early, delay
-       cells in the pin channels
+     - read budget of 5.5 ns plus the load multiplexer, macros clocked early (0 to 0.3 ns in the
+       plan, 0 to 0.5 ns once derived from the Liberty, see S6), delay cells in the pin channels
      - setup and hold reports at every SRAM pin at both corners after the clock tree
    * - S1
      - The floor cost left out the level change. A 32-wide slice with 80 bits could reach its
@@ -111,3 +112,21 @@ the specification now carries its fix. The last column names the test or run tha
      - the specification requires ``vid_vs`` to rise at least 320 cycles before the next frame's
        first line, which every panel timing meets with lines to spare
      - the bench's timing rules in ``tests/make_cases.py``
+   * - S5
+     - The first layouts placed the SRAMs edge to edge. Their own Metal1 and Metal2 shapes then
+       came 0.05 to 0.12 um apart across the joint, 303 markers of M1.b and 2,578 of M2.b, which
+       sign-off did not see because it takes the kit's macros as black boxes.
+     - serious
+     - facing macros stand 2.4 um apart, derived from the kit's well, metal and strap spacing
+       (specification, Floorplan)
+     - the floorplan check's macro gap rule and its failing copy, and the kit's deck run on the
+       merged layout around every macro pair (``make macro_drc``, run record ``macro_drc``)
+   * - S6
+     - A macro's clock pin put on a tree net picked by the placement estimate drifted up to 0.3 ns
+       once routed, because clock wires into the macro channels run round the macros. Buffers in
+       front of the chain registers held the leads but made registers on port paths late.
+     - serious
+     - each rate-buffer port has its own branch with its chain registers, the line-buffer leads are
+       measured and trimmed on global routes, and the lead window is derived from the SRAM
+       Liberty as 0 to 0.5 ns
+     - the clock and final stages' lead checks, run record ``macro_gap``
