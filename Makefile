@@ -5,6 +5,7 @@
 include flow/flow.mk
 include tools/sim.mk
 include eco/eco.mk
+include flow/macro_drc.mk
 
 SIGNOFF_CONFIG := signoff/lyddite_enc.toml
 SIGNOFF_CORES ?= 8
