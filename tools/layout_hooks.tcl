@@ -34,3 +34,29 @@ proc wiring_faults {} {
     set count [check_wiring]
     expr {$count eq "" ? 0 : $count}
 }
+
+# The design takes on the netlist in a file (update_netlist). Inputs of registers, blocks and
+# ports get its signals, and cells that still serve stay; new cells stand near their loads, not
+# yet legally, and nets that change lose their detailed wires. Returns the tool's counts as a dict.
+proc take_netlist {file} {
+    tee -variable messages [list update_netlist $file]
+    set patterns {
+        {ECO-0020\] Of (\d+) inputs of registers, blocks and output ports (\d+) get another signal\. (\d+) gates of the new netlist come, (\d+) signals are mended by a few gates, (\d+) inputs of gates move\. The solver proved (\d+) nets equal and gave up on (\d+)\.}
+        {inputs inputs_changed gates_copied signals_mended gate_inputs_moved nets_proved nets_unproved}
+        {ECO-0022\] Registers, blocks and cells that pair by name: (\d+) come, (\d+) go, (\d+) change their kind, (\d+) their name, (\d+) hold the inverse\. Ports: (\d+) come, (\d+) go\.}
+        {registers_added registers_removed registers_changed_kind registers_renamed registers_inverted ports_added ports_removed}
+        {ECO-0023\] Of (\d+) cells (\d+) go and (\d+) come; (\d+) pins of cells that stay change nets; (\d+) nets have other pins\.}
+        {cells cells_removed cells_added pins_moved nets_changed}
+    }
+    set counts {}
+    foreach {pattern keys} $patterns {
+        set values [regexp -inline $pattern $messages]
+        if {![llength $values]} {
+            error "netlist update: no [lindex [split $pattern \\] 0] counts in its messages"
+        }
+        foreach key $keys value [lrange $values 1 end] {
+            dict set counts $key $value
+        }
+    }
+    return $counts
+}
