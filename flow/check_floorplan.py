@@ -11,6 +11,8 @@ UTILIZATION = (45.0, 55.0)        # percent, cells of the scan netlist and macro
 ASPECT = 1.5                      # outline width over height
 ASPECT_TOLERANCE = 0.01
 KEEP_OUT = 2.0                    # um around every macro
+# NWell spacing of 1.8 um between wells of different nets plus 0.6 um wide-metal spacing between the Metal5 straps of two macro grids with 1 um halos, rounded up to 5 sites of 0.48 um
+MACRO_GAP = 2.40                  # um between macros that face each other
 SIDE_HALO = 10.0                  # um beside a macro side that faces the open core
 LEGAL_ORIENTS = {"N", "FS", "FN", "S"}   # R0, MX, MY, R180
 PIN_FACES = {"N": "south", "FN": "south", "FS": "north", "S": "north"}
@@ -182,6 +184,7 @@ def check_macros(check, design, masters):
     for name, macro in macros.items():
         check.expect(macro["orient"] in LEGAL_ORIENTS, f"macro {name} has orientation {macro['orient']}")
         boxes[name] = component_box(design, masters, macro)
+    check_macro_gaps(check, boxes)
     cells = [component_box(design, masters, component) for component in design["components"].values()
              if not masters[component["master"]]["block"] and component["location"]]
 
@@ -206,6 +209,23 @@ def check_macros(check, design, masters):
             covered = any(covers(blockage, area, design["dbu"]) for blockage in design["blockages"])
             check.expect(covered, f"the {side} halo of macro {name} has no placement blockage")
     print(f"{len(macros)} macros checked for orientation, keep-outs and halos")
+
+
+def check_macro_gaps(check, boxes):
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            gap_x = round(max(b[0] - a[2], a[0] - b[2]), 3)
+            gap_y = round(max(b[1] - a[3], a[1] - b[3]), 3)
+            if gap_x < 0 and gap_y < 0:
+                check.misses.append(f"macro {first} overlaps {second}")
+            elif gap_x <= 0 and gap_y <= 0:
+                check.misses.append(f"macro {first} touches {second}")
+            elif gap_y < 0:
+                check.expect(gap_x >= MACRO_GAP, f"macros {first} and {second} face each other {gap_x:.2f} um apart, under {MACRO_GAP:.2f}")
+            elif gap_x < 0:
+                check.expect(gap_y >= MACRO_GAP, f"macros {first} and {second} face each other {gap_y:.2f} um apart, under {MACRO_GAP:.2f}")
 
 
 def overlaps(a, b, margin):
