@@ -2,6 +2,8 @@
 """Holds a placed layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import csv
+import os
 import re
 import sys
 from collections import defaultdict
@@ -23,6 +25,8 @@ PIN_SIDES = [
 ]
 CHAINS = {"clk": 7, "link_clk": 1}
 TOP_SIGNAL_LAYER = "Metal5"
+PIN_ORDER_FIELDS = ["pin", "edge", "layer", "order"]
+EDGE_START = {"west": "south", "east": "south", "south": "west", "north": "west"}
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\[|\$|$)")
 NOT_COUNTED = re.compile(r"sg13g2_(fill|decap|antenna)")
 
@@ -262,6 +266,98 @@ def layer_index(layer):
     return LAYERS.index(layer) if layer in LAYERS else len(LAYERS)
 
 
+def def_pins(design):
+    """Outline and signal pins of a DEF, in um."""
+    dbu = design["dbu"]
+    pins = {name: (pin["location"][0] / dbu, pin["location"][1] / dbu, pin["layer"])
+            for name, pin in design["pins"].items() if pin["location"]}
+    return [value / dbu for value in design["die"]], pins
+
+
+def lef_pins(path):
+    """Outline and signal pins of the block in a LEF abstract, each at the middle of its first shape."""
+    size = None
+    pins = {}
+    pin = None
+    use = None
+    layer = None
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin, use, layer = words[1], "SIGNAL", None
+        elif pin and words[0] == "USE":
+            use = words[1]
+        elif pin and words[0] == "LAYER":
+            layer = words[1]
+        elif pin and words[0] == "RECT" and use not in ("POWER", "GROUND") and pin not in pins:
+            x1, y1, x2, y2 = map(float, words[1:5])
+            pins[pin] = ((x1 + x2) / 2, (y1 + y2) / 2, layer)
+        elif pin and words[0] == "END" and words[1:] == [pin]:
+            pin = None
+    if size is None:
+        raise SystemExit(f"{path}: no SIZE, so no outline to place the pins on")
+    return [0.0, 0.0, size[0], size[1]], pins
+
+
+def pin_placement(outline, pins):
+    """Edge, layer and order of every pin, counted from 1 at the south end of the west and east edges
+    and at the west end of the south and north edges."""
+    by_edge = defaultdict(list)
+    for name, (x, y, layer) in pins.items():
+        distances = {"west": x - outline[0], "east": outline[2] - x, "south": y - outline[1], "north": outline[3] - y}
+        edge = min(distances, key=distances.get)
+        by_edge[edge].append((y if edge in ("west", "east") else x, name, layer))
+    placement = {}
+    for edge, entries in by_edge.items():
+        for order, (_, name, layer) in enumerate(sorted(entries), start=1):
+            placement[name] = (edge, layer, order)
+    return placement
+
+
+def read_pin_order(path):
+    with open(path) as source:
+        rows = list(csv.reader(line for line in source if line.strip() and not line.startswith("#")))
+    if not rows or rows[0] != PIN_ORDER_FIELDS:
+        raise SystemExit(f"{path}: the first row must be {','.join(PIN_ORDER_FIELDS)}")
+    order = {}
+    for number, row in enumerate(rows[1:], start=2):
+        if len(row) != 4 or row[1] not in EDGE_START or not row[3].isdigit() or row[0] in order:
+            raise SystemExit(f"{path}: row {number} is not a new pin, an edge, a layer and an order: {row}")
+        order[row[0]] = (row[1], row[2], int(row[3]))
+    return order
+
+
+def write_pin_order(path, placement, source):
+    with open(path, "w", newline="") as target:
+        target.write(f"# Written by flow/check_floorplan.py --write-pin-order from {os.path.basename(source)}. The order counts from 1\n"
+                     "# at the south end of the west and east edges and at the west end of the south and north edges.\n")
+        writer = csv.writer(target, lineterminator="\n")
+        writer.writerow(PIN_ORDER_FIELDS)
+        edges = list(EDGE_START)
+        for name, (edge, layer, order) in sorted(placement.items(), key=lambda item: (edges.index(item[1][0]), item[1][2])):
+            writer.writerow([name, edge, layer, order])
+    print(f"{len(placement)} pins written to {path}")
+
+
+def check_pin_order(check, placement, wanted, source):
+    for name, (edge, layer, order) in wanted.items():
+        if not check.expect(name in placement, f"pin {name} of the pin order is not in {source}"):
+            continue
+        found_edge, found_layer, found_order = placement[name]
+        if not check.expect(found_edge == edge, f"pin {name} is on the {found_edge} edge, the pin order has {edge}"):
+            continue
+        check.expect(found_layer == layer, f"pin {name} is on {found_layer}, the pin order has {layer}")
+        check.expect(found_order == order, f"pin {name} is number {found_order} from the {EDGE_START[edge]} end "
+                     f"of the {edge} edge, the pin order has {order}")
+    for name in sorted(set(placement) - set(wanted)):
+        check.misses.append(f"pin {name} of {source} is not in the pin order")
+    print(f"{len(placement)} pins of {source} checked against the pin order of {len(wanted)}")
+
+
 def check_chains(check, design, masters):
     drivers = {}
     loads = defaultdict(list)
@@ -370,27 +466,47 @@ def check_layers(check, design, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--placed", required=True, help="DEF after placement and stitching")
-    parser.add_argument("--start", required=True, help="DEF of the scan netlist before placement")
-    parser.add_argument("--settings", required=True, help="the flow script that sets the routing layers")
-    parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
+    parser.add_argument("--placed", help="DEF after placement and stitching")
+    parser.add_argument("--start", help="DEF of the scan netlist before placement")
+    parser.add_argument("--settings", help="the flow script that sets the routing layers")
+    parser.add_argument("--lef", action="append", default=[], help="technology LEF first")
+    parser.add_argument("--pin-order", required=True, help="the committed pin order, a CSV file")
+    parser.add_argument("--pins", help="check only the pins of this DEF or LEF abstract against the pin order")
+    parser.add_argument("--write-pin-order", action="store_true",
+                        help="write the pin order from the pins of --pins instead of checking it")
     arguments = parser.parse_args()
-
-    masters, layers = read_lef(arguments.lef)
-    LAYERS.extend(layers)
-    placed = read_def(arguments.placed)
-    start = read_def(arguments.start)
+    if arguments.write_pin_order and not arguments.pins:
+        parser.error("--write-pin-order takes the pins of --pins")
     check = Check()
-    check_utilization(check, start, masters)
-    check_outline(check, placed)
-    check_macros(check, placed, masters)
-    check_pins(check, placed)
-    check_chains(check, placed, masters)
-    check_layers(check, placed, arguments.settings)
+
+    if arguments.pins:
+        if arguments.pins.endswith(".lef"):
+            outline, pins = lef_pins(arguments.pins)
+        else:
+            outline, pins = def_pins(read_def(arguments.pins))
+        if arguments.write_pin_order:
+            write_pin_order(arguments.pin_order, pin_placement(outline, pins), arguments.pins)
+            return 0
+        check_pin_order(check, pin_placement(outline, pins), read_pin_order(arguments.pin_order), arguments.pins)
+    else:
+        missing = [name for name in ("placed", "start", "settings", "lef") if not getattr(arguments, name)]
+        if missing:
+            parser.error("without --pins the check needs " + ", ".join("--" + name for name in missing))
+        masters, layers = read_lef(arguments.lef)
+        LAYERS.extend(layers)
+        placed = read_def(arguments.placed)
+        start = read_def(arguments.start)
+        check_utilization(check, start, masters)
+        check_outline(check, placed)
+        check_macros(check, placed, masters)
+        check_pins(check, placed)
+        check_pin_order(check, pin_placement(*def_pins(placed)), read_pin_order(arguments.pin_order), arguments.placed)
+        check_chains(check, placed, masters)
+        check_layers(check, placed, arguments.settings)
 
     for miss in check.misses:
         print(f"MISS {miss}")
-    print("FLOORPLAN CHECK " + ("FAIL" if check.misses else "PASS"))
+    print(("PIN ORDER CHECK " if arguments.pins else "FLOORPLAN CHECK ") + ("FAIL" if check.misses else "PASS"))
     return 1 if check.misses else 0
 
 

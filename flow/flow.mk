@@ -134,25 +134,31 @@ pictures: final
 	           QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init flow/congestion_picture.tcl'
 
 # FLOORPLAN AND SCAN CHECK
+PIN_ORDER := flow/pin_order.csv
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py --start $(BUILD)/4_pdn.def --settings flow/place.tcl \
-    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
+    --pin-order $(PIN_ORDER) $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
 
 check_floorplan: place
 	$(CHECK_FLOORPLAN) --placed $(BUILD)/placed.def
 
 # The same check on a copy of the placed layout with one macro turned by 90 degrees, two rate-buffer
-# macros moved to abut and one video pin moved to the east edge. It passes only if the check finds
-# all three.
+# macros moved to abut, one video pin moved to the east edge and two link pins swapped. It passes
+# only if the check finds all four.
 check_floorplan_fails: place
 	sed -e '0,/RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( \([0-9]*\) \([0-9]*\) ) [A-Z]* ;/s//RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( \1 \2 ) W ;/' \
 	    -e '/ - u_buffer\.g_bank.\[0.\]\.u_bank\.u_macro /s/FIXED ( [0-9]* [0-9]* )/FIXED ( 849380 7560 )/' \
 	    -e '/ - u_buffer\.g_bank.\[2.\]\.u_bank\.u_macro /s/FIXED ( [0-9]* [0-9]* )/FIXED ( 1552210 7560 )/' \
 	    -e '/^    - vid_de /,/PLACED/s/+ PLACED ( [0-9]* \([0-9]*\) )/+ PLACED ( 99999999 \1 )/' \
+	    -e 's/^    - link_data\[0\] + NET link_data\[0\] /    - link_data[x] + NET link_data[x] /' \
+	    -e 's/^    - link_data\[1\] + NET link_data\[1\] /    - link_data[0] + NET link_data[0] /' \
+	    -e 's/^    - link_data\[x\] + NET link_data\[x\] /    - link_data[1] + NET link_data[1] /' \
 	    $(BUILD)/placed.def > $(BUILD)/bad_placed.def
 	! $(CHECK_FLOORPLAN) --placed $(BUILD)/bad_placed.def > $(BUILD)/bad_placed_check.txt
 	grep -q 'MISS macro .* has orientation W' $(BUILD)/bad_placed_check.txt
 	grep -q 'MISS macro u_buffer\.g_bank\[0\]\.u_bank\.u_macro touches u_buffer\.g_bank\[2\]\.u_bank\.u_macro' $(BUILD)/bad_placed_check.txt
 	grep -q 'MISS pin vid_de is on the east edge' $(BUILD)/bad_placed_check.txt
+	grep -q 'MISS pin link_data\[0\] is number [0-9]* from the south end of the east edge, the pin order has' $(BUILD)/bad_placed_check.txt
+	grep -q 'MISS pin link_data\[1\] is number [0-9]* from the south end of the east edge, the pin order has' $(BUILD)/bad_placed_check.txt
 	@echo "floorplan check fails on the bad layout, as it must"
 
 clean_flow:
