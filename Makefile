@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/views.mk
 include tools/sim.mk
 include eco/eco.mk
 include flow/macro_drc.mk
