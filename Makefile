@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/views.mk
 include tools/sim.mk
 include eco/eco.mk
+include flow/eco_flow.mk
 include flow/macro_drc.mk
 
 SIGNOFF_CONFIG := signoff/lyddite_enc.toml
@@ -51,7 +52,7 @@ signoff: gds power_sources check_floorplan
 
 # RUN PICTURES
 # The layout pictures of the run records, cut to a 32-colour palette so that they stay small.
-RUN_PICTURES := placed routed line_buffer_congestion
+RUN_PICTURES := placed routed line_buffer_congestion rate_buffer_congestion
 
 run_pictures: picture pictures
 	for name in $(RUN_PICTURES); do \

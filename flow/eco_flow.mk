@@ -1,0 +1,101 @@
+# IDLE-WORD REVISION LAYOUT
+# An ECO on the base's routed database in $(BUILD), which no target here rebuilds. Every stage
+# writes into $(ECO_BUILD) and runs again when the base layout changes.
+ECO_STAGE := flow/stage.sh $(ECO_BUILD)
+ECO_ENV = env BUILD=$(ECO_BUILD) ECO_START=$(BUILD) ECO_TARGET=$(ECO_BUILD)/10_eco_target.v
+ECO_START_FILES = $(BUILD)/final.odb $(BUILD)/final.def
+
+.PHONY: eco_synth eco_target eco_route eco_final eco_gds eco_link_ready eco_layout \
+        eco_target_fails eco_equivalence eco_equivalence_fails eco_sims eco_power_sources \
+        eco_layout_signoff eco_signoff
+
+# NETLIST
+eco_synth: eco_sources
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)"
+
+# The revision's synthesized netlist with the base layout's scan flops and chains, which the
+# layout takes on.
+eco_target: eco_synth
+	@$(ECO_STAGE) 10_eco_chains "$(ECO_START_FILES) $(FLOW_TCL) flow/eco_chains.tcl" "" -- \
+	    $(ECO_ENV) $(PNR_CMD) flow/eco_chains.tcl
+	@$(ECO_STAGE) 10_eco_target "$(ECO_BUILD)/1_synth.v $(ECO_BUILD)/10_eco_chains.txt $(FLOW_TCL) flow/scan.tcl flow/eco_target.tcl" "" -- \
+	    $(ECO_ENV) $(PNR_CMD) flow/eco_target.tcl
+
+# LAYOUT
+# One session takes the netlist, places and routes, since incremental global routing follows the
+# edits from the netlist update to the route. It saves 11_eco_netlist, 12_eco_place and
+# 13_eco_route.
+eco_route: eco_target
+	@$(ECO_STAGE) 13_eco_route "$(ECO_START_FILES) $(ECO_BUILD)/10_eco_target.v $(FLOW_TCL) $(RCX_RULES) $(PNR_HOOKS) flow/eco.tcl" "$(LAYOUT_SETTINGS)" -- \
+	    $(ECO_ENV) $(PNR_CMD) flow/eco.tcl
+
+# The base's final checks and reports, on the routed ECO.
+eco_final: eco_route
+	@$(ECO_STAGE) 8_final "$(ECO_BUILD)/13_eco_route.odb $(FLOW_TCL) $(RCX_RULES) $(PNR_HOOKS) flow/finish.tcl flow/tree.tcl flow/eco_finish.tcl" "" -- \
+	    $(ECO_ENV) $(PNR_CMD) flow/eco_finish.tcl
+
+eco_gds: eco_final
+	@$(ECO_STAGE) 9_gds "$(ECO_BUILD)/final.def flow/gds.py $(GDS_FILES) $(KLAYOUT_TECH) $(KLAYOUT_MAP) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" "$(GDS_ALLOW_EMPTY)" -- \
+	    klayout -zz -r flow/gds.py -rd tech=$(KLAYOUT_TECH) -rd layer_map=$(KLAYOUT_MAP) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd def_file=$(abspath $(ECO_BUILD)/final.def) \
+	    -rd gds_files="$(GDS_FILES)" -rd top=$(DESIGN_TOP) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	    -rd out=$(abspath $(ECO_BUILD)/final.gds)
+
+# Setup slack from link_ready to the reader's registers at the slow corner, in the base layout and
+# in the ECO's.
+eco_link_ready: eco_final
+	@$(ECO_STAGE) 8_link_ready_start "$(ECO_START_FILES) $(BUILD)/8_final.spef $(FLOW_TCL) flow/eco_link_ready.tcl" "" -- \
+	    $(ECO_ENV) LINK_READY_LAYOUT=$(BUILD) LINK_READY_REPORT=$(ECO_BUILD)/8_link_ready_start.rpt \
+	    $(PNR_CMD) flow/eco_link_ready.tcl
+	@$(ECO_STAGE) 8_link_ready_final "$(ECO_BUILD)/final.odb $(ECO_BUILD)/8_final.spef $(FLOW_TCL) flow/eco_link_ready.tcl" "" -- \
+	    $(ECO_ENV) LINK_READY_LAYOUT=$(ECO_BUILD) LINK_READY_REPORT=$(ECO_BUILD)/8_link_ready_final.rpt \
+	    $(PNR_CMD) flow/eco_link_ready.tcl
+	@head -2 $(ECO_BUILD)/8_link_ready_start.rpt $(ECO_BUILD)/8_link_ready_final.rpt
+
+eco_layout: eco_gds eco_link_ready eco_power_sources
+
+# CHECKS
+# The ECO on the revision's synthesized netlist, which has no scan, must stop at the count of
+# registers that change kind.
+ECO_BAD_TARGET = $(ECO_BUILD)/bad_target
+
+eco_target_fails: eco_target
+	rm -rf $(ECO_BAD_TARGET)
+	mkdir -p $(ECO_BAD_TARGET)
+	! env BUILD=$(ECO_BAD_TARGET) ECO_START=$(BUILD) ECO_TARGET=$(ECO_BUILD)/1_synth.v \
+	    $(PNR_CMD) flow/eco.tcl > $(ECO_BAD_TARGET)/eco.log 2>&1
+	grep 'eco: the netlist update gives registers_changed_kind [1-9][0-9]*, expected 0' $(ECO_BAD_TARGET)/eco.log
+	@echo "the ECO stops on a target netlist without scan, as it must"
+
+# The routed netlist against the revision's RTL. The base's layout stages are not remade here.
+eco_equivalence: eco_final
+	$(MAKE) --no-print-directory -o place eqcheck BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
+	    EQUIV_NETLIST=$(ECO_BUILD)/final.v
+
+# The same proof on the base's routed netlist, which lacks the idle word, must fail.
+eco_equivalence_fails: eco_final
+	! $(MAKE) --no-print-directory -o place eqcheck BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
+	    EQUIV_DIR=$(ECO_BUILD)/eqcheck_base EQUIV_NETLIST=$(BUILD)/final.v > $(ECO_BUILD)/eqcheck_base.log 2>&1
+	@echo "the base netlist is not equal to the revision's RTL, as it must not be"
+
+# Scan shift and reset from unknown values on the routed netlist. The chains are the base's.
+eco_sims: eco_final
+	cp $(BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
+	$(MAKE) --no-print-directory -o place own_sims BUILD=$(ECO_BUILD) SIM_NETLIST=$(ECO_BUILD)/final.v
+
+# Feed points of the supplies, from the ECO's power grid.
+eco_power_sources: eco_final
+	python3 flow/power_sources.py $(ECO_BUILD)/final.def --out $(ECO_BUILD)/sources.toml
+
+# SIGN-OFF
+# The layout checks that judge an ECO, and the revision's whole sign-off.
+ECO_LAYOUT_OUT ?= build/signoff/ecolayout
+ECO_LAYOUT_CHECKS ?= frozen,equiv,slack,clocks,electrical,routing,antenna
+
+eco_layout_signoff: eco_layout
+	signoff run $(ECO_CONFIG) --only $(ECO_LAYOUT_CHECKS) -j $(ECO_CORES) --out $(ECO_LAYOUT_OUT)
+
+ECO_FULL_OUT ?= build/signoff/eco-full
+
+eco_signoff: eco_layout eco_sims
+	signoff run $(ECO_CONFIG) -j $(ECO_CORES) --out $(ECO_FULL_OUT)
