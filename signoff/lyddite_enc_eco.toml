@@ -2,12 +2,27 @@ include = ["signoff/lyddite_enc.limits.toml", "signoff/lyddite_enc.sources.toml"
 design = "eco/design.json"
 
 # LAYOUT
-# The revision's layout is an ECO on the base's routed database, so its views and the [frozen]
-# table that compares them with the base follow with that ECO.
+# The revision's layout is an ECO on the base's routed database (flow/eco.tcl). Equivalence
+# compares it with the revision's own synthesized netlist.
 [files]
 synth = "build/lyddite_enc_eco/1_synth.v"
 def = "build/lyddite_enc_eco/final.def"
 gds = "build/lyddite_enc_eco/final.gds"
+
+# The macros and the power grid have no key of their own. The TopMetal1 straps and their vias are
+# held by layer (Metal1 also holds the vias of pin access, which the reroute changes), and the
+# base's floorplan check (make check_floorplan) stands in for the macros, which the ECO keeps in
+# place (flow/eco.tcl stops if one moves).
+[frozen]
+start = "build/lyddite_enc/final.def"
+keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1"]
+reason = "the idle-word change order is a layout ECO on the routed base, which keeps its clock tree, ports, pins, outline and supply straps"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
 
 [[mode]]
 name = "func"
@@ -34,7 +49,7 @@ reason = "scan chains are stitched after global placement, so only the layout ha
 # block's TopMetal1 straps. flow/power_sources.py writes those points from the power grid.
 [[rebuilt]]
 committed = "signoff/lyddite_enc.sources.toml"
-built = "build/lyddite_enc/sources.toml"
+built = "build/lyddite_enc_eco/sources.toml"
 
 [decks]
 extra_rules = false
