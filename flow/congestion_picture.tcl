@@ -14,24 +14,30 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} value {0.15 0.15 0.0 0.1} {
 }
 global_route -allow_congestion
 
-# LINE-BUFFER STACK
-# The picture covers the six line-buffer macros and a margin round them.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set margin 40.0
-set area {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} continue
-    set box [$inst getBBox]
-    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {![llength $area]} {
-        set area $corners
-    } else {
-        set area [list [expr {min([lindex $area 0], [lindex $corners 0])}] [expr {min([lindex $area 1], [lindex $corners 1])}] \
-            [expr {max([lindex $area 2], [lindex $corners 2])}] [expr {max([lindex $area 3], [lindex $corners 3])}]]
+# MACRO GROUPS
+# Each picture covers the macros of one kind and a margin round them: the line-buffer stack with
+# its shared channel, and the rate buffer with its channel and the link reader.
+proc save_congestion {master_name file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin 40.0
+    set area {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set box [$inst getBBox]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![llength $area]} {
+            set area $corners
+        } else {
+            set area [list [expr {min([lindex $area 0], [lindex $corners 0])}] [expr {min([lindex $area 1], [lindex $corners 1])}] \
+                [expr {max([lindex $area 2], [lindex $corners 2])}] [expr {max([lindex $area 3], [lindex $corners 3])}]]
+        }
     }
+    set area [lmap value $area sign {-1 -1 1 1} { expr {double($value) / $dbu + $sign * $margin} }]
+    save_image -area $area -width 900 -display_option {{Heat Maps/Routing Congestion} true} \
+        -display_option {Nets/* false} $file
 }
-set area [lmap value $area sign {-1 -1 1 1} { expr {double($value) / $dbu + $sign * $margin} }]
+
 gui::set_heatmap Routing rebuild
-save_image -area $area -width 900 -display_option {{Heat Maps/Routing Congestion} true} \
-    -display_option {Nets/* false} $::env(BUILD)/line_buffer_congestion.png
+save_congestion RM_IHPSG13_1P_256x64_c2_bm_bist $::env(BUILD)/line_buffer_congestion.png
+save_congestion RM_IHPSG13_2P_256x32_c2_bm_bist $::env(BUILD)/rate_buffer_congestion.png

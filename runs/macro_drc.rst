@@ -124,6 +124,17 @@ the moved macro's pins were, which gives the Metal2 and Metal3 markers along its
    macro_drc: FAIL in 210 s
    macro DRC fails on the abutting copy, as it must
 
+Base layout
+-----------
+
+``make macro_drc`` on the base revision's own layout (commit 49e46d0, run ``signoff_spaced``)
+gave the same result as the gapped copy:
+
+.. code-block:: text
+
+   macro_drc: 0 markers in the windows, 62736 in the guard band not counted
+   macro_drc: PASS in 201 s
+
 Guard band
 ----------
 
@@ -135,8 +146,6 @@ for a deck that wrote no table log.
 Not checked
 -----------
 
-* The check was not run on the flow's own ``build/lyddite_enc/final.gds``, because another run
-  was writing that folder. ``make macro_drc`` runs it there.
 * Latch-up rule LU.b looks 20 um for a substrate tie, further than the guard, so an LU.b marker
   in a window could come from a tie cut off by the clip. None was seen.
 * Net-based rules (NW.b, NW.b1) see only the connections inside the clip. Wells tied together

@@ -1,48 +1,115 @@
-Macro gap trial
-===============
+Macro gap
+=========
 
-The first routed layout (run ``route_first``) keeps the line-buffer macros of a row, and rows 2
-and 3, touching, as are the two rate-buffer macros of each row. A sign-off run that looked inside
-the macros found 303 markers of M1.b and 2,578 of M2.b on those lines, where the macros' own edge
-shapes come 0.05 to 0.12 um apart. The current sign-off treats the kit's macros as black boxes
-and passes, so the fault is real but not counted.
+The layouts up to commit 6eeb83b (run ``route_first``) placed the line-buffer macros of a row,
+rows 2 and 3, and the two rate-buffer macros of each row edge to edge. A run of the kit's deck on
+the merged layout with the macros' own shapes found 303 markers of M1.b and 2,578 of M2.b along
+those joints, where the macros' Metal1 and Metal2 come 0.05 to 0.12 um apart. Sign-off takes the
+kit's macros as black boxes, so it passed that layout.
 
-We tried a 2 um gap between touching macros in ``flow/floorplan.tcl`` on top of commit 6eeb83b.
-Placement, the tree and routing ran, but the final stage stopped on its own check of the SRAM
-clock leads:
+Commit 49e46d0 puts every facing pair 2.4 um apart (the derivation is in the specification,
+Floorplan) and changes how the macros are clocked. The layout of that commit is the base
+revision's, run ``signoff_spaced``.
 
-.. code-block:: text
+First trials
+------------
 
-   Error: finish.tcl, 36 macro clock: u_buffer.g_bank\[0\].u_bank.u_macro/A_CLK is 0.368 ns ahead
-   of its chain registers, outside 0 to 0.3 ns
+Two earlier trials of a 2 um gap kept the old macro clocking and failed:
 
-The clock stage had put that pin 0.133 ns ahead by its placement estimate. After routing, its
-chain registers arrived 0.13 ns later and the macro 0.07 ns earlier. In the same run the pin of
-``g_bank[1]`` came out 0.16 ns behind its registers. Two changes did not cure it: a smaller
-target lead (0.10 ns, range 0.04 to 0.18 ns) gave 0.387 and -0.181 ns, and taking candidate nets
-from the registers' own branch first changed nothing, because those nets have no room for another
-pin. With the reach cut from 200 to 80 um no net qualified at all.
+* A rate-buffer macro's clock pin was put on the tree net whose placement estimate came nearest
+  to the wanted lead, up to 200 um away. Once routed, ``g_bank[0]`` port A led its registers by
+  0.368 ns and ``g_bank[1]`` trailed its own by 0.16 ns.
+* Buffers in front of the chain registers held the leads (0.13 to 0.30 ns), but made the packer's
+  registers late. Sign-off then failed setup (-0.137 ns on ``u_packer.s3_shift[2]`` to
+  ``u_packer.stream_word[7]``), port skew (0.608 ns against 0.5) and capacitance (32 pins, the
+  worst 327.7 fF on ``u_front.u_color.color_pair[11]``).
 
-A second trial kept the gap and changed how the rate-buffer macros are clocked: each macro
-stays a sink of the tree, balanced with its registers, and where it leads them by less than
-0.08 ns a buffer of its own (sg13g2_buf_4) in front of its chain registers on each leaf puts them
-later. The leads then held after routing (0.14 to 0.30 ns on port A, 0.13 to 0.19 ns on port B),
-so the flow ran to GDS, but the full sign-off of that layout failed three checks that the
-committed layout passes:
+Cause and fix
+-------------
 
-.. code-block:: text
+Clock wires into the two macro channels must run round the macros, which the placement estimate
+does not see. A global route of the first spaced layout showed the drift before detailed routing:
+the gated line-buffer branches read 0.4 to 0.57 ns later than the macros beside them, as the
+detailed routes then confirmed (0.34 to 0.41 ns, outside the plan's 0.3 ns).
 
-   fail setup/func/slow_1p08V_125C: -0.13655 ns (at least 0), u_packer.s3_shift[2]$_DFF_PP0_/Q to
-        u_packer.stream_word[7]$_DFF_PP0_/D; 12 of 16659 endpoints miss, by 0.8242 ns in all
-   fail capacitance/func/slow_1p08V_125C: 32 pins over; worst u_front.u_color.color_pair[11]$_DFF_PP0_/Q 327.7 fF (at most 300)
-   fail port_skew/func/slow_1p08V_125C/clk: 0.60826 ns (at most 0.5), u_packer.stream_word[120]$_DFF_PP0_/CLK at 2.566, mean 1.958
+* Each rate-buffer port now has a branch of its own. A buffer just off the macro's clock pin
+  drives the pin and, through the leaves that the tree builder adds below it, the port's chain
+  registers. Read capture registers that several banks share stay on the main tree. The lead is
+  one leaf stage, and it moved by less than 0.03 ns from placement to routing.
+* The line-buffer leads are measured on global routes in the clock stage. A pin more than
+  0.45 ns ahead gets a buffer, and one less than 0.18 ns ahead moves one level up its tree.
+* The lead window was derived from the SRAM Liberty as 0 to 0.5 ns (specification, Macro
+  clocking).
+* The routed repair's setup target was raised to 0.5 ns and each capacitance limit keeps 12% in
+  hand, because sign-off reads 12% more wire capacitance at the slow corner than the flow's
+  extraction. Before that, a first spaced layout failed sign-off setup by 0.032 ns and 22 pins
+  were over 300 fF.
 
-The extra buffers on the core clock's leaves beside the packer moved its registers later than
-the port registers' mean, and the repair left long nets on the color stage. Both trials are
-reverted, and the lead of 0.30 ns on one port-A pin sat at the plan's limit in any case.
+A trial that also held every edge under 0.75 ns in the flow lost hold at the fast corner
+(-0.029 ns) and relaxed the SRAMs' own tighter slew limits, so it was dropped.
 
-The estimate that picks a rate-buffer macro's clock net is the weak point: a pin on a net up to
-200 um away from the macro sees routed wire that the placement estimate does not. The next step
-is to choose the net after global routing, from routed parasitics, or to give each rate-buffer
-macro a buffer of its own on the branch of its chain registers. The layout of run
-``route_first`` stays the release candidate until then, with the touching macros listed as open.
+Leads once routed
+-----------------
+
+Lead of each macro over the mean of its chain registers at the slow corner, from the final
+stage's extracted wires (``8_final_macros.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pin
+     - Touching (6eeb83b), ns
+     - Spaced (49e46d0), ns
+   * - rate buffer banks 0 to 3, port A
+     - 0.154, 0.209, 0.123, 0.202
+     - 0.169, 0.164, 0.163, 0.165
+   * - rate buffer banks 0 to 3, port B
+     - 0.148, 0.126, 0.064, 0.278
+     - 0.133, 0.136, 0.134, 0.134
+   * - line buffer macros 0 to 5
+     - 0.292, 0.196, 0.129, 0.129, 0.126, 0.174
+     - 0.296, 0.254, 0.372, 0.285, 0.295, 0.197
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Touching (``signoff_frozen``)
+     - Spaced (``signoff_spaced``)
+   * - markers of the kit's deck around the macros
+     - 303 M1.b, 2,578 M2.b
+     - see run record ``macro_drc``
+   * - setup slack, worst (ns)
+     - +0.328
+     - +0.035
+   * - TNS (ns)
+     - 0
+     - 0
+   * - hold slack, worst (ns)
+     - +0.053
+     - +0.080
+   * - port skew, clk, slow (ns)
+     - 0.18
+     - 0.29
+   * - clock skew over all registers and macros, slow (ns)
+     - 0.53
+     - 0.88
+   * - global-route overflow
+     - 0 at adjustments 0.15, 0.15, 0, 0.1
+     - 0 at no adjustment (6 edges over at 0.15)
+   * - standard-cell area (um2)
+     - 812,113
+     - 812,075
+
+Both layouts have their worst setup path from the packer's shift stage to a rate-buffer chain
+register at a pin face (``u_packer.s3_shift[1]`` to ``stream_word[56]`` before,
+``u_packer.s3_shift[4]`` to ``stream_word[3]`` after). In the spaced layout the last net is
+393 fF on a ``sg13g2_buf_2``, so the register's D pin sees a 1.67 ns edge against 0.50 ns
+before, and the library setup time grows to 0.64 ns. The capture clock now comes 0.05 ns before
+the launch clock, against 0.33 ns before, so the loss is in the data path's last nets, not in the
+clock.
+
+Not checked: the kit's extra DRC rules and density rules.

@@ -1,15 +1,15 @@
 name,figure,value
 lyddite_enc,bench_pixels_per_cycle,2
-lyddite_enc,cell_area_um2,812113
+lyddite_enc,cell_area_um2,812075
 lyddite_enc,core_area_um2,3.35625e+06
 lyddite_enc,die_area_um2,3.41196e+06
 lyddite_enc,excepted_endpoints,15994
 lyddite_enc,exceptions,14
-lyddite_enc,hold_slack_ns,0.053304
+lyddite_enc,hold_slack_ns,0.080062
 lyddite_enc,max_delays_ns,7
 lyddite_enc,period_ns,7.142
-lyddite_enc,power_mw,64.1239
-lyddite_enc,setup_slack_ns,0.327945
+lyddite_enc,power_mw,63.9706
+lyddite_enc,setup_slack_ns,0.035365
 lyddite_enc,synth_cells,31538
 lyddite_enc,timed_endpoints,49282
-lyddite_enc,wire_length_um,3.2906e+06
+lyddite_enc,wire_length_um,3.3209e+06
