@@ -1,15 +1,82 @@
 Integration notes
 =================
 
-``lyddite_enc`` is delivered as a hardened block with its GDS, LEF, Liberty views for the slow,
-typical and fast corners, the final netlist, SPEF and the SDC of both modes. It is placed once on
-the chip and needs two clocks, two resets and one supply pair.
+``lyddite_enc`` is delivered as a hardened block in two revisions, the base and the idle-word
+revision, each with its GDS, LEF, Liberty views for the slow and fast corners, the final netlist,
+SPEF at the max and min RC corners and the SDC of both modes. It is placed once on the chip and
+needs two clocks, two resets and one supply pair.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed layout in ``BUILD`` into ``BUILD/views``. We run it
+with ``BUILD=build/lyddite_enc`` for the base and ``BUILD=build/lyddite_enc_eco`` for the
+idle-word revision. It reads only the revision's final database, netlist and GDS and rebuilds
+nothing, and it stops if the GDS is older than the database. On the base layout it took 20 seconds with ``FLOW_THREADS=2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``lyddite_enc.gds``
+     - the layout with the cells and SRAMs merged in
+     - copy of the flow's final GDS
+   * - ``lyddite_enc.lef``
+     - outline, pins and an obstruction over the whole outline on every layer that the block
+       uses (Metal1 to TopMetal1)
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``lyddite_enc.v``
+     - the final netlist
+     - copy of the flow's final netlist
+   * - ``lyddite_enc_slow_1p08V_125C.lib``, ``lyddite_enc_fast_1p32V_m40C.lib``
+     - timing models of the functional mode
+     - ``write_timing_model``, one layout-tool session a corner
+   * - ``lyddite_enc_max.spef``, ``lyddite_enc_min.spef``
+     - parasitics at the max and min RC corners
+     - the layout tool's extraction
+   * - ``lyddite_enc_func.sdc``, ``lyddite_enc_shift.sdc``
+     - constraints of both modes as the routed layout is timed
+     - ``write_sdc`` after the clock trees are built
+
+* Each Liberty view is written in a session that has only its own corner loaded. With both
+  corners loaded, the fast view would take the slow corner's clock-to-output and hide hold misses
+  at the top.
+* The timing models are written from the functional constraints without ``set_driving_cell``,
+  because the driver's delay would otherwise be counted into every arc from an input. The tool
+  leaves exceptions with ``-to`` out of a model. In our constraints these are only the bounds
+  between the two clocks, which no port path takes.
+* The SPEF files are extracted as sign-off extracts them, with the kit's nominal rules, the
+  technology LEF's cut resistances and all capacitance scaled by 1.12 (max) or 0.88 (min). The
+  extraction engine is the layout tool's, so the files are close to sign-off's own but not the
+  same. Sign-off's timing figures rest on its own extraction.
+* Input and output delays in the SDC count from a register near the mean clock arrival
+  (``-reference_pin``), as in the committed constraints. Every input is driven by sg13g2_buf_2
+  and every output drives 15 fF.
+* The target ends with a check that fails on a missing or empty view, on a port of the netlist
+  that the LEF or a Liberty view lacks, and on a LEF pin out of the committed pin order.
+  ``make views_fails`` runs the same check on a damaged copy of the views and passes only if the
+  check finds every fault.
 
 Clocks and resets
 -----------------
 
-* ``clk`` runs at 140 MHz and carries the video. ``link_clk`` runs at 125 MHz and comes from the
-  link layer. The two are asynchronous, and the block makes no assumption about their phase.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+   * - ``clk``
+     - 7.142 ns (140 MHz), video and core
+     - 40 ns (25 MHz)
+   * - ``link_clk``
+     - 8.0 ns (125 MHz), link port
+     - 40 ns (25 MHz)
+
+* ``link_clk`` comes from the link layer. The two clocks are asynchronous, and the block makes no
+  assumption about their phase.
 * Both clocks must run while either reset is asserted, and each reset must stay asserted for at
   least 16 cycles of each clock (128 ns at the nominal clocks). Shorter resets leave the rate
   buffer's pointers in an undefined state.
@@ -34,9 +101,21 @@ link must give.
 * If the contract is broken and the buffer fills, the rest of that frame is dropped and
   ``status_overflow`` stays high until the next frame starts whole.
 
-A later revision of the block will send the idle word 0x00000000 with ``link_valid`` high when the
-buffer is empty. That revision is delivered separately, and the link layer must then drop idle
-words.
+The two revisions differ only in what the link carries while the buffer is empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Buffer empty
+   * - base
+     - no idle word, ``link_valid`` is low
+   * - idle-word revision
+     - the idle word 0x00000000 with ``link_valid`` high
+
+The link layer must drop idle words when it takes the idle-word revision. Note that
+``link_valid`` is then high in every cycle outside a reset. The exact outcomes and the reset
+timing of that revision are in ``doc/interface.rst``, section Idle-word revision.
 
 Video source
 ------------
@@ -50,13 +129,65 @@ Video source
 Physical
 --------
 
-* Signal pins: video, ``clk`` and ``rst_n`` on the west edge, the link port, ``link_clk``,
-  ``link_rst_n`` and the status outputs on the east edge, scan on the south edge. The pin order is
-  written by the floorplan script and listed in the hand-off LEF.
-* Signals use Metal1 to Metal5. The block's supply pins are its TopMetal1 straps, vertical and
-  75.6 um apart for each rail. TopMetal2 belongs to the chip, which feeds the block where its
-  TopMetal2 straps cross ours. The static drop figure of the block assumes horizontal TopMetal2
-  straps at most 150 um apart for each rail, with a via stack at every crossing, and counts only
-  the block's own share of the drop.
+The pin order is committed in ``flow/pin_order.csv``, which lists every signal pin with its edge,
+its layer and its place along the edge. Places count from 1 at the south end of the west and
+east edges and at the west end of the south edge. The north edge has no pins. Each pin is a
+0.72 x 0.20 um shape at the die edge. The floorplan check holds the placed layout to the file,
+and the views check holds the hand-off LEF to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Signals
+     - Span along the edge
+   * - west
+     - Metal3
+     - 65
+     - ``vid_data[59:0]``, ``vid_de``, ``vid_hs``, ``vid_vs``, ``clk``, ``rst_n``
+     - y = 28 to 754 um
+   * - east
+     - Metal3
+     - 39
+     - ``link_data[31:0]``, ``link_valid``, ``link_ready``, ``link_clk``, ``link_rst_n``,
+       ``status_cfg_error``, ``status_frame_active``, ``status_overflow``
+     - y = 171 to 516 um
+   * - south
+     - Metal2
+     - 18
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``scan_mode``
+     - x = 27 to 827 um
+
+The spans are those of the layout that the pin order file was written from.
+
+* Signals use Metal1 to Metal5. The LEF blocks Metal1 to TopMetal1 over the whole outline, so
+  the chip routes across the block on TopMetal2 only.
+* The block's supply pins are its TopMetal1 straps, vertical and 75.6 um apart for each rail.
+* The chip owns TopMetal2 and the metal fill. The block's GDS has filler cells in its rows but no
+  metal fill, and its density rules were not checked.
+* The chip feeds the block where its TopMetal2 straps cross ours. The static drop figure of the
+  block assumes horizontal TopMetal2 straps 150 um apart for each rail, with the VSS straps
+  midway between the VDD straps and a via stack at every crossing. That gives 290 VDD and 300
+  VSS feed points, which ``flow/power_sources.py`` writes from the power grid and sign-off reads
+  from ``signoff/lyddite_enc.sources.toml``. The figure counts only the block's own share of the
+  drop (0.12%, 1.4 mV on the worst rail, in the record Sign-off of the frozen design).
 * Scan has eight chains, seven on ``clk`` and one on ``link_clk``, shifted at 25 MHz with
   ``scan_en`` and ``scan_mode`` high.
+
+SRAM timing views
+-----------------
+
+The ten SRAMs are timed from the kit's own Liberty views, which exist for all three corners. The
+fast view is characterized at -55 C, while the cells' fast corner is at -40 C.
+
+* The block's setup and hold slack rest on them. In the final timing report of the base layout
+  on the spaced macro floorplan, the worst setup path starts at a line-buffer SRAM's read data
+  (0.55 ns at the slow corner), and the worst hold path ends at a rate-buffer SRAM's inputs
+  (0.10 ns at the fast corner). The macro clock leads that the clock stage checks rest on them
+  too.
+* The macro share of the power figure, and through it the drop figure, rests on the typical
+  view.
+* The hand-off timing models do not. No timed path from an input or to an output passes through
+  an SRAM, as a search of the base layout's functional mode showed.
