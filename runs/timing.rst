@@ -58,8 +58,6 @@ to ``u_buffer.u_reader.link_data[2]``, above the 0.3 ns that the plan keeps for 
 The worst hold path at the fast corner is a scan input inside the line buffer's read chain.
 The macros' data inputs have 0.21 ns at the slow corner, where their hold times are longest. The
 flow's routed repair aims 0.05 ns above zero on its own extraction, and sign-off reads 0.080 ns.
-That margin is all the hold margin the block has for chip-level clock differences at its ports,
-which the integration notes state.
 
 Clock figures at the slow corner: latency 1.75 ns (mean of ``clk``), skew over all registers and
 macros 0.88 ns, port skew 0.29 ns against 0.5 ns, clock slew at registers 68 ps (typical).
