@@ -172,7 +172,8 @@ The spans are those of the layout that the pin order file was written from.
   midway between the VDD straps and a via stack at every crossing. That gives 290 VDD and 300
   VSS feed points, which ``flow/power_sources.py`` writes from the power grid and sign-off reads
   from ``signoff/lyddite_enc.sources.toml``. The figure counts only the block's own share of the
-  drop (0.12%, 1.4 mV on the worst rail, in the record Sign-off of the frozen design).
+  drop, 0.07% (0.89 mV) on the worst rail in the sign-off run ``signoff_spaced`` of the base
+  layout.
 * Scan has eight chains, seven on ``clk`` and one on ``link_clk``, shifted at 25 MHz with
   ``scan_en`` and ``scan_mode`` high.
 
@@ -182,12 +183,11 @@ SRAM timing views
 The ten SRAMs are timed from the kit's own Liberty views, which exist for all three corners. The
 fast view is characterized at -55 C, while the cells' fast corner is at -40 C.
 
-* The block's setup and hold slack rest on them. In the final timing report of the base layout
-  on the spaced macro floorplan, the worst setup path starts at a line-buffer SRAM's read data
-  (0.55 ns at the slow corner), and the worst hold path ends at a rate-buffer SRAM's inputs
-  (0.10 ns at the fast corner). The macro clock leads that the clock stage checks rest on them
-  too.
+* Setup and hold at the SRAM pins rest on them. In the sign-off run ``signoff_spaced`` of the
+  base layout, hold into a rate-buffer SRAM's inputs is 0.084 ns at the fast corner, next to the
+  block's worst hold of 0.080 ns on a line-buffer read chain. The macro clock leads that the
+  clock stage checks rest on them too.
 * The macro share of the power figure, and through it the drop figure, rests on the typical
   view.
 * The hand-off timing models do not. No timed path from an input or to an output passes through
-  an SRAM, as a search of the base layout's functional mode showed.
+  an SRAM, as a path search on the base layout (functional mode, slow corner) showed.
