@@ -10,6 +10,8 @@ SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SIM_CMD = $(SIM_TOOL) sim -DFUNCTIONAL -nospecify $(SIM_MODELS)
+# The simulator's option that names the top module, for benches run from other make files.
+SIM_TOP = --top
 CHAIN_LENGTHS = $$(awk '/^chain/ {printf "+length%d=%d ", $$2, $$6}' $(BUILD)/scan_chains.txt)
 
 .PHONY: scan_shift scan_shift_fails reset_x reset_x_fails own_sims
