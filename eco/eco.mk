@@ -9,7 +9,7 @@ ECO_CONFIG := signoff/lyddite_enc_eco.toml
 ECO_CORES ?= 2
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_RUNS = $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("eco/design.json"))["bench"]["plusargs"]))')
-ECO_TOP := --top lyddite_enc_tb +period_ns=7.142
+ECO_TOP = $(SIM_TOP) lyddite_enc_tb +period_ns=7.142
 ECO_BENCH = $(ECO_SRC)/tb/lyddite_enc_tb.sv $(ECO_TOP)
 ECO_SIM_DIR := $(ECO_BUILD)/sim
 # no fuzz, so a change in the frozen lines around a hunk stops the build
