@@ -60,4 +60,5 @@ run_pictures: picture pictures
 	done
 
 # CONTINUOUS INTEGRATION
-ci: tools_present model function place equivalence early check_floorplan check_floorplan_fails own_sims
+ci: ECO_CORES = $(SIGNOFF_CORES)
+ci: tools_present model function eco_function place equivalence early check_floorplan check_floorplan_fails own_sims
