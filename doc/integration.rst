@@ -12,7 +12,7 @@ Hand-off views
 ``make views`` writes the views of the routed layout in ``BUILD`` into ``BUILD/views``. We run it
 with ``BUILD=build/lyddite_enc`` for the base and ``BUILD=build/lyddite_enc_eco`` for the
 idle-word revision. It reads only the revision's final database, netlist and GDS and rebuilds
-nothing, and it stops if the GDS is older than the database. On the base layout it took 20 seconds with ``FLOW_THREADS=2``.
+nothing, so the GDS step must have run on the same route. On the base layout it took 20 seconds with ``FLOW_THREADS=2``.
 
 .. list-table::
    :header-rows: 1

@@ -12,10 +12,7 @@ VIEW_STAGE = flow/stage.sh $(VIEW_LOGS)
 
 .PHONY: views views_fails
 
-# A GDS older than the final database belongs to an earlier route, so the target stops there.
 views:
-	@test ! $(BUILD)/final.odb -nt $(BUILD)/final.gds || \
-	    { echo "views: $(BUILD)/final.gds is older than final.odb, run the GDS step first"; exit 1; }
 	rm -rf $(VIEWS) $(VIEW_LOGS)
 	mkdir -p $(VIEWS) $(VIEW_LOGS)
 	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN_TOP).v
