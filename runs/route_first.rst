@@ -206,8 +206,10 @@ Not checked
 -----------
 
 - The kit's extra drc rules and the density rules, which the configuration leaves out.
-- Antenna ratios at the macros' pins, which neither the flow nor sign-off sees, since the macro
-  views carry no antenna values. We have not yet placed diodes beside the macro inputs.
+- The inside of the macros. (An earlier version of this record said that the macro views carry
+  no antenna values. That was wrong: both SRAM LEFs give every input pin its gate area and the
+  macro's own Metal2 area, and every output pin its diffusion area, so the flow's repair and
+  sign-off's antenna check judge the nets into the macros. See the record ``signoff_spaced``.)
 - The router reports 3,466 minimum-cut markers on Via4 in the supply grid's via stacks, where
   the TopMetal1 straps cross the Metal5 straps (the first at x = 17.6 um). Sign-off's routing
   and drc checks pass them, and the route stage stops only on markers of signal nets.

@@ -53,5 +53,7 @@ pending rows:
 The figures went to ``runs/signoff.csv``, against which later runs are held within 2%.
 
 Not checked: the kit's extra DRC rules and density rules, the inside of the SRAM macros (black
-boxes for DRC and LVS), antenna ratios at the macro pins, and the touching macros described in
-the record ``macro_gap``.
+boxes for DRC and LVS), and the touching macros described in the record ``macro_gap``. An earlier
+version of this record also listed antenna ratios at the macro pins as unchecked. In fact the
+antenna check passed with the SRAM LEFs' own antenna values, as the record ``signoff_spaced``
+explains.
