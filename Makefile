@@ -22,7 +22,7 @@ help:
 	@echo "make cases    regenerate tests/cases from the reference model"
 	@echo "make place    synthesis, floorplan, scan, power grid and global placement"
 	@echo "make own_sims scan shift through every chain and reset from unknown values, on the netlist"
-	@echo "make signoff  the whole sign-off"
+	@echo "make signoff  both revisions to GDS and their whole sign-off"
 
 # MODEL AND CASES
 model:
@@ -44,11 +44,12 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/early --early $(BUILD)/placed.def
 
-# The whole sign-off of the routed layout, with the project's own netlist simulations on the
-# final netlist.
-signoff: gds power_sources check_floorplan
+# The whole sign-off of both revisions: the base layout and the idle-word revision's ECO on it,
+# each with the project's own checks and simulations on its final netlist.
+signoff: gds power_sources check_floorplan macro_drc
 	$(MAKE) own_sims SIM_NETLIST=$(BUILD)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_FLAGS)
+	$(MAKE) eco_signoff eco_equivalence ECO_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)
 
 # RUN PICTURES
 # The layout pictures of the run records, cut to a 32-colour palette so that they stay small.

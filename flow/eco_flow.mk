@@ -69,13 +69,13 @@ eco_target_fails: eco_target
 
 # The routed netlist against the revision's RTL. The base's layout stages are not remade here.
 eco_equivalence: eco_final
-	$(MAKE) --no-print-directory -o place eqcheck BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
+	$(MAKE) --no-print-directory -o place equivalence BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
 	    EQUIV_NETLIST=$(ECO_BUILD)/final.v
 
 # The same proof on the base's routed netlist, which lacks the idle word, must fail.
 eco_equivalence_fails: eco_final
-	! $(MAKE) --no-print-directory -o place eqcheck BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
-	    EQUIV_DIR=$(ECO_BUILD)/eqcheck_base EQUIV_NETLIST=$(BUILD)/final.v > $(ECO_BUILD)/eqcheck_base.log 2>&1
+	! $(MAKE) --no-print-directory -o place equivalence BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
+	    EQUIV_DIR=$(ECO_BUILD)/equivalence_base EQUIV_NETLIST=$(BUILD)/final.v > $(ECO_BUILD)/equivalence_base.log 2>&1
 	@echo "the base netlist is not equal to the revision's RTL, as it must not be"
 
 # Scan shift and reset from unknown values on the routed netlist. The chains are the base's.
@@ -98,4 +98,4 @@ eco_layout_signoff: eco_layout
 ECO_FULL_OUT ?= build/signoff/eco-full
 
 eco_signoff: eco_layout eco_sims
-	signoff run $(ECO_CONFIG) -j $(ECO_CORES) --out $(ECO_FULL_OUT)
+	signoff run $(ECO_CONFIG) -j $(ECO_CORES) --out $(ECO_FULL_OUT) $(SIGNOFF_FLAGS)
