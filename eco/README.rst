@@ -66,6 +66,6 @@ Results
        caught, the base's figures, as listed in ``signoff/pending``. No survivor is in the link
        reader
 
-The revision's layout, netlist simulations, equivalence, crossings, timing and the layout checks
-of sign-off have not been run. They follow the ECO on the routed database, which adds the
-layout part of ``signoff/lyddite_enc_eco.toml``.
+The revision's layout is an ECO on the base's routed database, made by the targets of
+``flow/eco_flow.mk`` (``make eco_layout``). Its stages, counts, timing and sign-off are in the
+run record ``eco_layout``, and ``make signoff`` builds and signs off both revisions.
