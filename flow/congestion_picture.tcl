@@ -3,7 +3,12 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
-read_def $::env(BUILD)/6_clock.def
+# The clock stage's placement, or another layout that CONGESTION_DEF names (the revision's).
+if {[info exists ::env(CONGESTION_DEF)]} {
+    read_def $::env(CONGESTION_DEF)
+} else {
+    read_def $::env(BUILD)/6_clock.def
+}
 
 # GLOBAL ROUTE
 # The same layers and the first cuts of the route stage, so that the map shows the demand that

@@ -7,7 +7,7 @@ ECO_START_FILES = $(BUILD)/final.odb $(BUILD)/final.def
 
 .PHONY: eco_synth eco_target eco_route eco_final eco_gds eco_link_ready eco_layout \
         eco_target_fails eco_equivalence eco_equivalence_fails eco_sims eco_power_sources \
-        eco_layout_signoff eco_signoff
+        eco_layout_signoff eco_signoff eco_pictures
 
 # NETLIST
 eco_synth: eco_sources
@@ -99,3 +99,13 @@ ECO_FULL_OUT ?= build/signoff/eco-full
 
 eco_signoff: eco_layout eco_sims
 	signoff run $(ECO_CONFIG) -j $(ECO_CORES) --out $(ECO_FULL_OUT) $(SIGNOFF_FLAGS)
+
+# PICTURES
+# Congestion of the routed revision around both macro groups, from OpenROAD's own global route of
+# its final DEF.
+eco_pictures: eco_final
+	env BUILD=$(ECO_BUILD) CONGESTION_DEF=$(ECO_BUILD)/final.def QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_splash -no_init flow/congestion_picture.tcl > $(ECO_BUILD)/pictures.log 2>&1
+	for name in line_buffer_congestion rate_buffer_congestion; do \
+	    convert $(ECO_BUILD)/$$name.png -resize '700x>' -colors 32 -strip PNG8:runs/eco_$$name.png || exit 1; \
+	done

@@ -56,3 +56,18 @@ which is the demand that detailed routing meets: ``runs/line_buffer_congestion.p
 and its shared channel) and ``runs/rate_buffer_congestion.png`` (the 2 x 2 block, its channel
 and the link reader at its east end). The macros themselves show as full, because they block
 Metal2 to Metal4. Both channels are busy along their whole length and hottest at their mouths.
+
+Idle-word revision
+------------------
+
+Run ``eco-full``, the ECO layout of commit 6e6ae5d on the base above (record ``eco_layout``). The
+ECO keeps every cell and wire of the base but the 142 nets that it rerouted: the ``load`` net of
+the link reader, its select tree, the 26 repeaters and the resized gates of the repair, all at
+the east end of the rate-buffer channel. The incremental global route and the detailed route of
+those nets left no marker (``13_eco_route.log``: ``Number of violations = 0`` after the last
+detailed route, and sign-off ``routing`` passes), and the overflow by layer stays the base's.
+
+The pictures ``runs/eco_line_buffer_congestion.png`` and ``runs/eco_rate_buffer_congestion.png``
+come from OpenROAD's own global route of the revision's final DEF, so they show routed demand
+rather than the clock stage's. The line-buffer stack is unchanged, and the rate-buffer channel
+differs from the base only at the link reader.

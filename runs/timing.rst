@@ -61,3 +61,43 @@ flow's routed repair aims 0.05 ns above zero on its own extraction, and sign-off
 
 Clock figures at the slow corner: latency 1.75 ns (mean of ``clk``), skew over all registers and
 macros 0.88 ns, port skew 0.29 ns against 0.5 ns, clock slew at registers 68 ps (typical).
+
+Idle-word revision
+------------------
+
+Run ``eco-full``, the ECO layout of commit 6e6ae5d on the base above.
+
+.. list-table:: Worst path of each mode and corner
+   :header-rows: 1
+
+   * - Check
+     - Slack (ns)
+     - Path
+   * - setup, func, slow
+     - +0.035
+     - ``u_packer.s3_shift[4]`` to ``u_packer.stream_word[3]``, as in the base
+   * - setup, func, typical
+     - +1.177
+     - ``link_ready`` to ``u_buffer.u_reader.link_data[7]``
+   * - setup, func, fast
+     - +1.655
+     - ``link_ready`` to ``u_buffer.u_reader.landed[2]``
+   * - hold, func, slow
+     - +0.209
+     - ``u_packer.stream_word[97]`` to ``g_bank[0]`` macro ``A_DIN[4]``
+   * - hold, func, typical
+     - +0.176
+     - ``u_front.u_line_buffer.address[1]`` to ``g_macro[0]`` macro ``A_ADDR[1]``
+   * - hold, func, fast
+     - +0.080
+     - ``read_chain[231]`` to ``read_chain[238]`` scan input
+   * - setup, shift, slow
+     - +1.257
+     - ``rst_n`` to the line-buffer read gate's enable
+   * - hold, shift, fast
+     - +0.080
+     - ``read_chain[231]`` to ``read_chain[238]`` scan input
+
+``link_ready`` keeps 0.388 ns at the slow corner to the link reader in sign-off's timing, against
+0.400 ns in the base, so the change costs 0.012 ns of the 0.3 ns that the plan kept for it. Before
+its repair the ECO had left 0.066 ns on the flow's own extraction (record ``eco_layout``).
