@@ -65,7 +65,9 @@ ECO keeps every cell and wire of the base but the 142 nets that it rerouted: the
 the link reader, its select tree, the 26 repeaters and the resized gates of the repair, all at
 the east end of the rate-buffer channel. The incremental global route and the detailed route of
 those nets left no marker (``13_eco_route.log``: ``Number of violations = 0`` after the last
-detailed route, and sign-off ``routing`` passes), and the overflow by layer stays the base's.
+detailed route, and sign-off ``routing`` passes). The incremental global routes stored no
+congestion marker (GRT-1279) and print no table by layer, so the table above, from the base's
+full global route, is the last one for the rest of the layout.
 
 The pictures ``runs/eco_line_buffer_congestion.png`` and ``runs/eco_rate_buffer_congestion.png``
 come from OpenROAD's own global route of the revision's final DEF, so they show routed demand
