@@ -55,15 +55,55 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - 0 (main rules, macros as black boxes)
      - 812,113
    * - :doc:`macro_gap`
-     - 6eeb83b with a 2 um macro gap, two clocking schemes
-     - final stage fails its macro-lead check; the second scheme reached GDS and failed sign-off's
-       setup (-0.137 ns), capacitance and port skew
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
+     - 6eeb83b with a 2 um gap (two failed trials), then 49e46d0
+     - trials failed the lead check or sign-off; 49e46d0 reached GDS with leads in 0 to 0.5 ns
+     - see ``signoff_spaced``
+     - see ``signoff_spaced``
+     - see ``signoff_spaced``
+     - 0
+     - see ``macro_drc``
+     - 812,075
+   * - :doc:`signoff_spaced`
+     - 49e46d0 layout (base revision)
+     - full sign-off with ``--record``, SIGNOFF OPEN (mutants only)
+     - +0.035 (sign-off, worst of both clocks)
+     - 0
+     - +0.080
+     - 0 at no adjustment
+     - 0 (main rules, macros as black boxes)
+     - 812,075
+   * - :doc:`macro_drc`
+     - layouts of 6eeb83b and 49e46d0
+     - the kit's deck on clips around the macros
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2,879 markers touching, 0 spaced
+     - not run
+   * - :doc:`mutants`
+     - 1324f04
+     - mutant survivors traced on the ports, patience trial
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - :doc:`eco_layout`
+     - 6e6ae5d on the 49e46d0 base layout (idle-word revision)
+     - ECO to GDS, full sign-off (``eco-full``): all but record and mutants pass
+     - +0.035
+     - 0
+     - +0.080
+     - 0 new (incremental)
+     - 0 (main rules, macros as black boxes)
+     - 812,256
 
-Layout pictures: ``runs/placed.png`` (run ``place_first``) and ``runs/routed.png`` (run
-``route_first``).
+The records :doc:`timing`, :doc:`congestion` and :doc:`ir` give the worst paths, the congestion
+by layer and the drop by rail of both revisions.
+
+Layout pictures: ``runs/placed.png`` and ``runs/routed.png`` of the base layout of 49e46d0 (run
+``signoff_spaced``), the congestion maps ``runs/line_buffer_congestion.png`` and
+``runs/rate_buffer_congestion.png`` of the same layout, and ``runs/eco_*_congestion.png`` of the
+idle-word revision (run ``eco_layout``).
