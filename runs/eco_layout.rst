@@ -187,8 +187,14 @@ The base's own sign-off (``build/signoff/full2``) has the same worst path, at 0.
 What failed or was not checked
 ------------------------------
 
-- The revision has no row in ``runs/signoff.csv`` yet, so its whole sign-off fails at record.
-  A run with ``--record`` and a commit of that file would add it.
+- That first whole sign-off failed at record, since ``runs/signoff.csv`` had no row for the
+  revision yet. ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit edfaa91
+  then built both revisions and wrote the row, with the same figures:
+
+  .. code-block:: text
+
+     N/A   record       15 figures were written to runs/signoff.csv, not compared
+     SIGNOFF OPEN lyddite_enc_eco (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
 - The mutant bars stay open at the base's figures (25 of 30 and 13 of 20 caught), with no
   survivor in the link reader.
 
