@@ -100,6 +100,16 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - 0 (main rules, macros as black boxes)
      - 812,256
 
+   * - :doc:`release`
+     - edfaa91, clean checkout
+     - ``make signoff`` of both revisions, then ``--release`` of each
+     - +0.035 / +0.035
+     - 0
+     - +0.080
+     - 0
+     - 0 (main rules, macros as black boxes)
+     - 812,075 / 812,256
+
 The records :doc:`timing`, :doc:`congestion` and :doc:`ir` give the worst paths, the congestion
 by layer and the drop by rail of both revisions.
 

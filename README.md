@@ -11,12 +11,13 @@ when its rate buffer runs empty, and the idle-word revision, which sends the idl
 
 ![Routed layout of the base revision](runs/routed.png)
 
-**Release 1.0.** The figures below come from `make signoff` on a clean checkout of commit
-@RELEASE_COMMIT@ (runs `signoff_spaced` for the base and `eco_layout` for the revision; the
-layout scripts are those of commits 49e46d0 and 6e6ae5d). Neither revision is signed off: the
-sign-off command gives SIGNOFF OPEN for both, with every check passing except the mutant bars,
-which stay on their pending rows. With `--release`, which allows nothing open, both give
-SIGNOFF FAIL on the mutant bars alone.
+**Release 1.0** is the commit that first carries this paragraph. Its figures come from
+`make signoff` on a clean checkout of commit edfaa91, whose layout scripts are those of commits
+49e46d0 (base) and 6e6ae5d (ECO). Later commits up to the release change no script that builds
+a layout, only pictures, documents, pending rows and records (runs `signoff_spaced`, `eco_layout` and `release`). Neither revision is
+signed off: the sign-off command gives SIGNOFF OPEN for both, with every check passing except
+the mutant bars, which stay on their pending rows. With `--release`, which allows nothing open,
+both give SIGNOFF FAIL on the mutant bars alone.
 
 | Target | Specification | Base revision | Idle-word revision |
 |---|---|---|---|
