@@ -23,6 +23,12 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
+# TRANSITION LIMITS
+# Specification, "Transition limits": at the slow corner a data edge takes at most 1.0 ns and a
+# clock edge at most 0.5 ns. The SRAMs' pins keep their own, tighter Liberty limit of 0.5952 ns.
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+
 source /opt/signoff/sdc.tcl
 
 # CORE CLOCK PORTS

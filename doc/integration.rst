@@ -9,7 +9,7 @@ needs two clocks, two resets and one supply pair.
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed layout in ``BUILD`` into ``BUILD/views``. We run it
+``make views`` writes the views of the routed layout in ``BUILD`` into ``BUILD/views``. It runs
 with ``BUILD=build/lyddite_enc`` for the base and ``BUILD=build/lyddite_enc_eco`` for the
 idle-word revision. It reads only the revision's final database, netlist and GDS and rebuilds
 nothing, so the GDS step must have run on the same route. On the base layout it took 20 seconds with ``FLOW_THREADS=2``.
@@ -45,7 +45,7 @@ nothing, so the GDS step must have run on the same route. On the base layout it 
   at the top.
 * The timing models are written from the functional constraints without ``set_driving_cell``,
   because the driver's delay would otherwise be counted into every arc from an input. The tool
-  leaves exceptions with ``-to`` out of a model. In our constraints these are only the bounds
+  leaves exceptions with ``-to`` out of a model. In these constraints they are only the bounds
   between the two clocks, which no port path takes.
 * The SPEF files are extracted as sign-off extracts them, with the kit's nominal rules, the
   technology LEF's cut resistances and all capacitance scaled by 1.12 (max) or 0.88 (min). The

@@ -426,8 +426,8 @@ The chains are stitched after placement, so ``scan_out`` is tied low in the RTL.
 Floorplan
 ---------
 
-The outline was fixed at RTL freeze (commit named in the README). We measured the starting
-utilization as the standard-cell area of the scan netlist, before the clock tree and repair,
+The outline was fixed at RTL freeze (commit named in the README). The starting
+utilization is the standard-cell area of the scan netlist, before the clock tree and repair,
 plus the macro area: 1,676,962 um2, of which the ten macros take 944,150 um2. At 50% this needs
 a core of 3,353,924 um2. The die is 3:2, and its margin around the core is 15 sites (7.2 um) on
 each side and 2 rows (7.56 um) at the top and bottom, so with a core of h rows the core width is
@@ -461,7 +461,8 @@ each side and 2 rows (7.56 um) at the top and bottom, so with a core of h rows t
   are the block's supply pins. Each macro has Metal5 straps across its Metal4 supply stripes.
 
 Macros never touch. Two macros that face each other, side by side in a row or back to back
-(line-buffer rows 2 and 3), stand 2.4 um apart. The gap follows from the macros' own edges and the
+(line-buffer rows 2 and 3), stand 2.4 um apart, except the two rate-buffer columns, which stand
+20 um apart (below). The gap follows from the macros' own edges and the
 kit's rules:
 
 * The n-well of both SRAMs reaches every edge of the macro. Wells that are not joined need
@@ -473,11 +474,20 @@ kit's rules:
 * Each macro's Metal5 straps end 1 um beyond it, so in a 2.4 um gap the straps of two macros end
   0.4 um apart, above the 0.24 um that wide Metal5 needs.
 
-The straps set the smallest gap, 2.24 um, and we round it up to five placement sites. The
+The straps set the smallest gap, 2.24 um, rounded up to five placement sites. The
 gap holds no row, since rows within 2.6 um of a macro are cut. The router may cross it on Metal2
 to Metal5 at the usual spacing to the macros' obstructions. The channels keep their widths: the
 shared line-buffer channel stays at 140 um for its chain nets (R7), and the rate-buffer channel
 at 100 um (R8).
+
+The rate buffer's upper row is 1,408 um long. Metal4 and the lower layers cannot cross a macro,
+so in release 1.0, where its two macros stood 2.4 um apart, every net between the rate-buffer
+channel and the core north of it went round the row's west end; a 2-pin net of the packer was
+2.8 mm long for a span of 855 um, and clock nets ran up to eight times their span. Release 1.1
+stands the two rate-buffer columns 20 um apart, which gives about 40 tracks on each vertical layer.
+The corridor holds no cell, since both of its sides are macro halos. The west column moves
+17.6 um west; the channel, the outline and every signal pin stay where they were (the floorplan
+places the pins from release 1.0's layout).
 
 Macro clocking
 ~~~~~~~~~~~~~~
@@ -508,10 +518,10 @@ only on paths into the macro:
      - loses L, against about 5 ns of slack
 
 The plan's window was 0 to 0.3 ns. With the macros spaced, global routes show that clock wires
-into the channels read up to 0.15 ns differently once routed, so we widen the window to 0 to
+into the channels read up to 0.15 ns differently once routed, so the window is 0 to
 0.5 ns. Its upper end keeps a margin of about 1 ns to the read hold limit and costs the address
-paths a tenth of their slack. The clock stage and the final stage both stop on a lead outside
-this window.
+paths a tenth of their slack. The final stage stops on a lead outside this window, and the
+clock stage on one more than 0.15 ns outside it on global routes.
 
 Two structures deliver the lead:
 
@@ -520,12 +530,61 @@ Two structures deliver the lead:
   registers. The macro therefore leads its registers by one leaf stage, and both ends lie at the
   pin face, so the lead moves by less than 0.03 ns from placement to routing.
 * The line-buffer chains sit behind the two line-buffer clock gates, and a buffer after each gate
-  delays them. Their trees span the whole stack, so each line-buffer macro's lead is measured on
-  global routes in the clock stage. A pin that leads by more than 0.45 ns gets a buffer of its
-  own, and one that leads by less than 0.18 ns moves one level up its tree.
+  delays them. Their trees span the whole stack, so each line-buffer macro's lead is set twice.
+  In the clock stage, on global routes, a pin that leads by more than 0.45 ns gets a buffer of its
+  own, one that leads by less than 0.10 ns moves one level up its tree (and back, if that lost
+  lead), and where no pin can move, each gate's chain gets one more delay buffer. Global routes
+  read these leads up to 0.15 ns off their routed values, and the tree builder leaves the first
+  leads anywhere from -0.42 to +0.66 ns, so the route stage reads the leads again on the
+  extracted routes: a pin over 0.45 ns gets a buffer, and where one is under 0.05 ns each chain
+  gets one more delay buffer; the changed clock nets are routed anew and timing is repaired again.
 
 The RTL is frozen from that commit on. A later RTL change needs a reason from a sign-off report,
 a review finding or a failing test, and its commit message gives it.
+
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+Each edge is bounded at the slow corner (1.08 V, 125 C), where edges are slowest, by a limit in
+the constraints of both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Limit
+     - Reason
+   * - data
+     - 1.0 ns
+     - See below.
+   * - clock
+     - 0.5 ns
+     - Below the SRAMs' clock pin limit of 0.5952 ns, with 16% in hand.
+   * - SRAM inputs
+     - 0.5952 ns
+     - The SRAMs' own Liberty limit on every address, data, control and clock pin. It is tighter
+       than the data limit and stays in force.
+
+The figures come from the slow Liberty files:
+
+* The standard cells are characterised for input edges from 0.0186 to 2.5074 ns. Their default
+  limit, 2.5074 ns, is the top of that range, and before release 1.1 it was the only bar on a
+  data edge.
+* A flop's setup time grows with the edge at its D pin: 0.32 ns at 0.02 ns, 0.49 ns at
+  0.52 ns, 0.57 ns at 1.0 ns, 0.61 ns at 1.26 ns and 0.74 ns at 2.51 ns (sg13g2_sdfrbpq_1,
+  rising data, fast clock edge). Every cell that a slow edge drives is slower too.
+* The SRAMs' tables reach 1.0 ns, and each input pin of both SRAMs is limited to 0.5952 ns.
+* A limit of 1.0 ns is 14% of the ``clk`` period (7.142 ns) and 12.5% of the ``link_clk`` period.
+  At that edge a flop's setup time is 0.08 ns above its value at 0.5 ns. Release 1.0's worst
+  path ended in a 1.67 ns edge, which took 0.64 ns of setup.
+
+The clock tree's leaves aim at about 0.09 ns at the registers, and sign-off holds the registers'
+clock pins to 0.15 ns at the typical corner. The clock limit applies to the whole tree, including
+the clock gates and the SRAMs' clock pins. In release 1.0 the slowest clock edges at the slow
+corner were 0.42 ns at the line-buffer clock gates and 0.39 ns at the line-buffer SRAMs.
+
+The layout's repairs of edges and loads keep 12% of each limit in hand, since sign-off's slow
+corner reads 12% more wire capacitance than the flow's extraction.
 
 Microarchitecture
 -----------------

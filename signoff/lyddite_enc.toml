@@ -33,6 +33,16 @@ reason = "scan chains are stitched after global placement, so only the layout ha
 committed = "signoff/lyddite_enc.sources.toml"
 built = "build/lyddite_enc/sources.toml"
 
+# SETUP MARGIN
+# Release 1.1 keeps at least 0.10 ns of setup at the slow corner in the functional mode, for each
+# clock, on sign-off's extraction.
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.10
+
+[timing]
+max_slew_ns = 1.0              # the SDC's data limit (specification, Transition limits)
+
 [decks]
 extra_rules = false
 

@@ -24,6 +24,16 @@ figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
 
+# SETUP MARGIN
+# Release 1.1 keeps at least 0.10 ns of setup at the slow corner in the functional mode, for each
+# clock, on sign-off's extraction.
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.10
+
+[timing]
+max_slew_ns = 1.0              # the SDC's data limit (specification, Transition limits)
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lyddite_enc_func.sdc"]
