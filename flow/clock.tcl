@@ -100,16 +100,21 @@ detailed_placement
 # The kit's fanout limit of 8 binds clock nets too. The link clock is built again with six sinks a
 # leaf, so that two more flops can join any leaf near the link reader.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+# The leaves aim at 84 ps at the registers, the libraries' own pace, as in release 1.0. Left to
+# itself the tree builder takes its aim from the constraints' clock transition limit, which
+# doubled it to 167 ps and slowed the edges along the trunks to 0.65 ns once routed.
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -buf_list $tree_cells -root_buf sg13g2_buf_16
+set leaf_slew 0.084
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_slew $leaf_slew -buf_list $tree_cells \
+    -root_buf sg13g2_buf_16
 set link_nets [list link_clk]
 foreach branch $branches {
     if {[[lindex $branch 2] getName] eq "link_clk"} {
         lappend link_nets [[lindex $branch 1] getName]
     }
 }
-clock_tree_synthesis -clk_nets $link_nets -sink_clustering_size 6 -max_skew 0.15 -buf_list $tree_cells \
-    -root_buf sg13g2_buf_16
+clock_tree_synthesis -clk_nets $link_nets -sink_clustering_size 6 -max_skew 0.15 -max_slew $leaf_slew \
+    -buf_list $tree_cells -root_buf sg13g2_buf_16
 
 # CHAIN DELAY
 # A buffer after each such gate puts its registers later than the macros beside them.
@@ -162,15 +167,20 @@ detailed_placement
 
 # MACRO LEADS
 # Clock wires into the macro channels run round the macros, which the placement estimate does not
-# see, so the leads are judged on global routes. A pin that leads by more than 0.45 ns gets a
-# buffer of its own, and one that leads by too little moves up to the net above its leaf. Global
-# routes read the large gated branches up to 0.15 ns later than the detailed routes do, so their
-# macros must lead by 0.18 ns. A macro branch has its registers beside it and needs 0.05 ns.
+# see, so the leads are judged on global routes. These read a line-buffer macro's lead up to
+# 0.15 ns off its routed value either way, and rounds of the same layout move by as much, so a
+# line-buffer macro aims at 0.10 to 0.45 ns. A macro branch has its registers beside it and needs
+# 0.05 ns. In each round a pin that leads by more than 0.45 ns gets a buffer of its own, and one
+# that leads by too little moves up to the net above its leaf; a move that lost lead is taken
+# back, and that pin stays. Where no pin could move and a line-buffer macro still leads by too
+# little, each gate's chain gets one more delay buffer, which moves all of them. The tree builder
+# balances the gated branches against the macros coarsely: the first leads of a layout lay
+# anywhere from -0.42 to +0.66 ns.
 set lead_high 0.45
 set lead_index 0
 set lead_pins {}
 foreach entry $gated_macros {
-    lappend lead_pins [list {*}$entry 0.18]
+    lappend lead_pins [list {*}$entry 0.10]
 }
 foreach branch $branches {
     set iterm [lindex $branch 0]
@@ -179,15 +189,44 @@ foreach branch $branches {
 foreach layer {Metal2 Metal3 Metal4 Metal5} value {0.15 0.15 0.0 0.1} {
     set_global_routing_layer_adjustment $layer $value
 }
-for {set round 0} {$round < 4} {incr round} {
+set moved_from {}
+set settled {}
+for {set round 0} {$round < 12} {incr round} {
     global_route -allow_congestion
     estimate_parasitics -global_routing
-    set changed 0
+    set leads {}
     foreach entry $lead_pins {
         lassign $entry iterm port lead_low
         set pin "[[$iterm getInst] getName]/${port}_CLK"
         set chain [chain_clock_pins [$iterm getInst] $port]
-        set lead [expr {[mean [lmap other $chain { clock_arrival $other }]] - [clock_arrival $pin]}]
+        dict set leads $pin [expr {[mean [lmap other $chain { clock_arrival $other }]] - [clock_arrival $pin]}]
+    }
+    puts "macro leads, round $round: [join [lmap {pin lead} $leads { format %.3f $lead }] { }]"
+    set gated_leads [lmap entry $gated_macros {
+        dict get $leads "[[[lindex $entry 0] getInst] getName]/[lindex $entry 1]_CLK"
+    }]
+    set changed 0
+    foreach entry $lead_pins {
+        lassign $entry iterm port lead_low
+        set pin "[[$iterm getInst] getName]/${port}_CLK"
+        set lead [dict get $leads $pin]
+        if {$pin in $settled} continue
+        if {[dict exists $moved_from $pin] && $lead < [lindex [dict get $moved_from $pin] 1]} {
+            # The last move up lost lead: the pin goes back to its leaf if that still stands, and
+            # stays.
+            lassign [dict get $moved_from $pin] leaf_name before
+            set net [expr {$leaf_name eq "" ? "NULL" : [$block findNet $leaf_name]}]
+            if {$net ne "NULL"} {
+                $iterm disconnect
+                $iterm connect $net
+                puts [format "macro lead: %s %.3f ns on global routes, %.3f ns before its move, moved back" $pin $lead $before]
+                set changed 1
+            } else {
+                puts [format "macro lead: %s %.3f ns on global routes, %.3f ns before its move, stays" $pin $lead $before]
+            }
+            lappend settled $pin
+            continue
+        }
         if {$lead > $lead_high} {
             insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -buffer_name clkbuf_lead_$lead_index \
                 -net_name clknet_lead_$lead_index
@@ -201,16 +240,32 @@ for {set round 0} {$round < 4} {incr round} {
                 puts [format "macro lead: %s %.3f ns on global routes, no room above its leaf" $pin $lead]
                 continue
             }
+            set leaf [$iterm getNet]
             $iterm disconnect
             $iterm connect $parent
-            if {[llength [[[$driver findITerm X] getNet] getITerms]] == 1} {
-                set orphan [[$driver findITerm X] getNet]
+            if {[llength [$leaf getITerms]] == 1} {
+                # The leaf drove this pin alone, so its buffer goes, and the pin cannot go back.
                 odb::dbInst_destroy $driver
-                odb::dbNet_destroy $orphan
+                odb::dbNet_destroy $leaf
+                set leaf_name ""
+            } else {
+                set leaf_name [$leaf getName]
             }
+            dict set moved_from $pin [list $leaf_name $lead]
             puts [format "macro lead: %s %.3f ns on global routes, moved up to %s" $pin $lead [$parent getName]]
             set changed 1
         }
+    }
+    # Where no pin could move, the chains of both gates take one more delay buffer.
+    if {!$changed && [llength $gated_leads] && [tcl::mathfunc::min {*}$gated_leads] < 0.10} {
+        dict for {name gate} $delayed_gates {
+            insert_buffer -buffer_cell $delay_cell -net [[[$gate findITerm GCLK] getNet] getName] \
+                -buffer_name clkbuf_chain_$delay_index -net_name clknet_chain_$delay_index
+            incr delay_index
+        }
+        puts [format "chain delay: one more buffer after each gate, line-buffer leads %.3f to %.3f ns on global routes" \
+            [tcl::mathfunc::min {*}$gated_leads] [tcl::mathfunc::max {*}$gated_leads]]
+        set changed 1
     }
     if {!$changed} break
     detailed_placement
@@ -227,6 +282,7 @@ check_constraints
 # slow corner, and coupling). Hold at the macro inputs is given 0.07 ns more margin by a pin
 # uncertainty that only the repair sees, because the macros' hold reads worse at sign-off.
 estimate_parasitics -placement
+with_scan_free {repair_design -slew_margin 12 -cap_margin 12}
 repair_timing -setup -setup_margin 0.5
 foreach entry $macro_pins {
     set_clock_uncertainty -hold 0.12 [get_pins "[[[lindex $entry 0] getInst] getName]/[lindex $entry 1]_CLK"]
@@ -244,9 +300,11 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 report_clock_skew > $build/6_clock_skew.rpt
 report_clock_latency $build/6_clock_latency.rpt
+# The routed stage sets the leads again on extracted routes, so this stage stops only on a lead
+# that lies more than the global routes' 0.15 ns error outside the window of 0 to 0.5 ns.
 dict for {pin lead} [macro_clock_offsets $build/6_clock_macros.rpt] {
-    if {$lead < 0.0 || $lead > 0.5} {
-        error "macro clock: $pin is [format %.3f $lead] ns ahead of its chain registers, outside 0 to 0.5 ns"
+    if {$lead < -0.15 || $lead > 0.65} {
+        error "macro clock: $pin is [format %.3f $lead] ns ahead of its chain registers on global routes, outside -0.15 to 0.65 ns"
     }
 }
 report_checks -path_delay max -group_path_count 5 -corner slow > $build/6_clock_setup.rpt

@@ -150,8 +150,9 @@ set route_drc $build/13_eco_route_drc.rpt
 detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
 
 # ROUTED TIMING
-# The start layout keeps the base route's margins (0.5 ns setup, 0.05 ns hold) on every path, so
+# The start layout keeps the base route's margins (0.5 ns setup, 0.08 ns hold) on every path, so
 # a path below them, or a new load violation, is one that the change broke.
+via_resistance
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set routed_setup [sta::worst_slack -max]
 set routed_hold [sta::worst_slack -min]
@@ -164,7 +165,7 @@ puts "eco: routed worst setup [format %.3f $routed_setup] ns, hold [format %.3f 
 # repair otherwise resizes, buffers and legalizes across the whole block (the clock leaves of the
 # reader moved and hold buffers went into the line buffer in first runs).
 set setup_margin 0.5
-set hold_margin 0.05
+set hold_margin 0.08
 proc path_gates {delay margin} {
     set gates {}
     set paths [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 10000 -endpoint_path_count 10]

@@ -44,10 +44,10 @@ eco_gds: eco_final
 # Setup slack from link_ready to the reader's registers at the slow corner, in the base layout and
 # in the ECO's.
 eco_link_ready: eco_final
-	@$(ECO_STAGE) 8_link_ready_start "$(ECO_START_FILES) $(BUILD)/8_final.spef $(FLOW_TCL) flow/eco_link_ready.tcl" "" -- \
+	@$(ECO_STAGE) 8_link_ready_start "$(ECO_START_FILES) $(BUILD)/8_final_slow.spef $(FLOW_TCL) flow/eco_link_ready.tcl" "" -- \
 	    $(ECO_ENV) LINK_READY_LAYOUT=$(BUILD) LINK_READY_REPORT=$(ECO_BUILD)/8_link_ready_start.rpt \
 	    $(PNR_CMD) flow/eco_link_ready.tcl
-	@$(ECO_STAGE) 8_link_ready_final "$(ECO_BUILD)/final.odb $(ECO_BUILD)/8_final.spef $(FLOW_TCL) flow/eco_link_ready.tcl" "" -- \
+	@$(ECO_STAGE) 8_link_ready_final "$(ECO_BUILD)/final.odb $(ECO_BUILD)/8_final_slow.spef $(FLOW_TCL) flow/eco_link_ready.tcl" "" -- \
 	    $(ECO_ENV) LINK_READY_LAYOUT=$(ECO_BUILD) LINK_READY_REPORT=$(ECO_BUILD)/8_link_ready_final.rpt \
 	    $(PNR_CMD) flow/eco_link_ready.tcl
 	@head -2 $(ECO_BUILD)/8_link_ready_start.rpt $(ECO_BUILD)/8_link_ready_final.rpt

@@ -4,7 +4,7 @@ set layout $::env(LINK_READY_LAYOUT)
 read_db $layout/final.odb
 read_constraints
 source $::env(RC_FILE)
-read_spef $layout/8_final.spef
+read_spef -corner slow $layout/8_final_slow.spef
 
 # LINK_READY TO THE READ CONTROL
 # Setup slack at the slow corner from link_ready to each register that it reaches.
@@ -14,7 +14,7 @@ set rows [lsort -real -index 0 [lmap path $paths {
     list [get_property $path slack] [get_full_name [get_property $path endpoint]]
 }]]
 set channel [open $::env(LINK_READY_REPORT) w]
-puts $channel "layout $layout/final.odb with $layout/8_final.spef, slow corner"
+puts $channel "layout $layout/final.odb with $layout/8_final_slow.spef (capacitance 1.12 times, as at sign-off), slow corner"
 puts $channel [format "worst setup slack %.3f ns over %d registers" [lindex $rows 0 0] [llength $rows]]
 foreach row $rows {
     puts $channel [format "%8.3f  %s" {*}$row]

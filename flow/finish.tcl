@@ -19,9 +19,15 @@ if {$faults > 0} {
 }
 
 # EXTRACTION
+via_resistance
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/8_final.spef
-read_spef $build/8_final.spef
+# The reports read the capacitance as sign-off does: 1.12 times at the slow corner and 0.88
+# times at the fast one.
+scale_spef $build/8_final.spef $build/8_final_slow.spef 1.12
+scale_spef $build/8_final.spef $build/8_final_fast.spef 0.88
+read_spef -corner slow $build/8_final_slow.spef
+read_spef -corner fast $build/8_final_fast.spef
 
 # REPORTS
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $build/8_final_setup.rpt

@@ -98,7 +98,10 @@ set line_stack_bottom $row3_y
 
 # RATE BUFFER
 # A 2 x 2 block in the south-east corner. The lower row is mirrored, so all four macros face
-# one channel, whose east end holds the link reader.
+# one channel, whose east end holds the link reader. The two columns stand 20 um apart: the
+# upper row is otherwise a wall of 1,408 um between the channel and the core north of it, which
+# Metal4 cannot cross over the macros, and every net from the core to the channel went round
+# its west end. In release 1.0 such nets were up to eight times their span (record Timing).
 set rate_macros [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist]
 if {[llength $rate_macros] != 4} {
     error "floorplan: [llength $rate_macros] rate-buffer macros, expected 4"
@@ -108,7 +111,8 @@ set rate_channel 100.0
 set lower_y $core_bottom
 set upper_y [expr {$core_bottom + $rate_height + $rate_channel}]
 set rate_east_x [expr {$core_right - $rate_width}]
-set rate_west_x [expr {$rate_east_x - $macro_gap - $rate_width}]
+set rate_corridor 20.0
+set rate_west_x [expr {$rate_east_x - $rate_corridor - $rate_width}]
 set rate_slots [list \
     [list $rate_west_x $lower_y MX] [list $rate_west_x $upper_y R0] \
     [list $rate_east_x $lower_y MX] [list $rate_east_x $upper_y R0]]
@@ -135,6 +139,8 @@ create_blockage -region [list $core_left [expr {$row1_y - $pin_gap}] $line_stack
 create_blockage -region [list $core_left [expr {$row2_y + $line_height}] $line_stack_right [expr {$row2_y + $line_height + $pin_gap}]]
 create_blockage -region [list [expr {$rate_west_x - $halo}] $core_bottom $rate_west_x $rate_block_top]
 create_blockage -region [list [expr {$rate_west_x - $halo}] $rate_block_top $core_right [expr {$rate_block_top + $halo}]]
+# The corridor between the rate-buffer columns carries wires only: its two sides are macro halos.
+create_blockage -region [list [expr {$rate_west_x + $rate_width}] $core_bottom $rate_east_x $rate_block_top]
 create_blockage -region [list $rate_west_x $rate_channel_bottom $core_right [expr {$rate_channel_bottom + $pin_gap}]]
 create_blockage -region [list $rate_west_x [expr {$rate_channel_top - $pin_gap}] $core_right $rate_channel_top]
 
@@ -323,9 +329,35 @@ set_io_pin_constraint -region right:$rate_channel_bottom-$rate_channel_top \
     -pin_names [port_names {link_*}]
 set_io_pin_constraint -region right:[expr {$rate_block_top + 20}]-[expr {$rate_block_top + 220}] \
     -pin_names [port_names {status_*}]
-set_io_pin_constraint -region bottom:[expr {$core_left + 20}]-[expr {$rate_west_x - 20}] \
+# The scan pins keep the span of release 1.0, which ended 20 um short of a west column placed
+# 2.4 um from the east one.
+set scan_pins_east [expr {$rate_east_x - $macro_gap - $rate_width - 20}]
+set_io_pin_constraint -region bottom:[expr {$core_left + 20}]-$scan_pins_east \
     -pin_names [port_names {scan_*}]
 place_pins -hor_layers Metal3 -ver_layers Metal2
+
+# Every signal pin then takes the place that it had in release 1.0 (flow/pin_places.csv, written
+# by flow/pin_places.py), so that the chip keeps its wiring to the block. place_pins alone moved
+# 24 of them once the rate-buffer columns stood apart.
+set pin_file [file join [file dirname [info script]] pin_places.csv]
+set channel [open $pin_file]
+set pins_kept 0
+foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+    lassign [split $line ,] name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "floorplan: $pin_file names a pin $name that the design lacks"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr pins_kept
+}
+close $channel
+set signal_pins [llength [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}
+}]]
+if {$pins_kept != $signal_pins} {
+    error "floorplan: $pins_kept pins placed from $pin_file, the design has $signal_pins"
+}
 
 # TIE CELLS
 # Constant macro pins get tie cells of their own, each driving at most eight neighbouring pins,

@@ -68,7 +68,7 @@ synth:
 	    $(SYNTH_CMD)
 
 floorplan: synth
-	@$(STAGE) 2_floorplan "$(BUILD)/1_synth.v $(FLOW_TCL) flow/floorplan.tcl" "$(CORE_WIDTH) $(CORE_HEIGHT)" -- \
+	@$(STAGE) 2_floorplan "$(BUILD)/1_synth.v $(FLOW_TCL) flow/floorplan.tcl flow/pin_places.csv" "$(CORE_WIDTH) $(CORE_HEIGHT)" -- \
 	    $(PNR_CMD) flow/floorplan.tcl
 
 scan: floorplan
@@ -97,7 +97,7 @@ clock: place
 
 # ROUTING
 route: clock
-	@$(STAGE) 7_route "$(BUILD)/6_clock.odb $(FLOW_TCL) $(RCX_RULES) $(PNR_HOOKS) flow/route.tcl" "$(LAYOUT_SETTINGS)" -- \
+	@$(STAGE) 7_route "$(BUILD)/6_clock.odb $(FLOW_TCL) $(RCX_RULES) $(PNR_HOOKS) flow/route.tcl flow/tree.tcl" "$(LAYOUT_SETTINGS)" -- \
 	    $(PNR_CMD) flow/route.tcl
 
 # Final database, DEF and netlist for sign-off, and the extracted timing.
@@ -163,3 +163,20 @@ check_floorplan_fails: place
 
 clean_flow:
 	rm -rf $(BUILD)
+
+# A script of one's own in the layout tool, with the flow's settings: make run_tcl SCRIPT=FILE
+.PHONY: run_tcl
+run_tcl:
+	$(PNR_CMD) $(SCRIPT)
+
+# The worst setup paths of each clock at the slow corner on the final layout, read with the
+# capacitance scaled as at sign-off, grouped by region: make worst_paths [PATHS_SPEF=...]
+PATHS_COUNT ?= 50
+PATHS_SPEF ?= $(BUILD)/8_final_slow.spef
+PATHS_OUT ?= $(BUILD)/worst_paths
+.PHONY: worst_paths
+worst_paths:
+	env PATHS_ODB=$(BUILD)/final.def PATHS_SPEF=$(PATHS_SPEF) PATHS_LIBS="$(SLOW_LIBS)" PATHS_SDC=$(FUNC_SDC) \
+	    PATHS_COUNT=$(PATHS_COUNT) PATHS_OUT=$(PATHS_OUT) openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) \
+	    flow/worst_paths.tcl > $(PATHS_OUT).log 2>&1 || { tail -5 $(PATHS_OUT).log; exit 1; }
+	python3 flow/worst_paths.py $(PATHS_OUT) --table $(PATHS_OUT)/groups.rst

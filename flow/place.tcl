@@ -22,6 +22,33 @@ foreach inst [$block getInsts] {
     }
 }
 
+# TIE CELLS
+# Each constant input of logic gets a tie cell of its own, which global placement puts beside it.
+# Synthesis left one tie cell for many pins, such as the 82 reset pins of the flops without a
+# reset; the placer's repair then drove them through inverter trees, whose nets crossed the rate
+# buffer and had edges of up to 1.97 ns at sign-off's slow corner. The layout tool reads such
+# constant nets as sharp and does not repair them. The macros' tie cells are under dont_touch
+# and keep their groups of eight.
+set tie_count 0
+foreach tie [$block getInsts] {
+    if {[$tie isDoNotTouch] || ![regexp {^sg13g2_tie(hi|lo)$} [[$tie getMaster] getName] -> level]} continue
+    set pin [$tie findITerm [expr {$level eq "hi" ? "L_HI" : "L_LO"}]]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    set loads [lmap iterm [$net getITerms] { expr {$iterm ne $pin && [$iterm isInputSignal] ? $iterm : [continue]} }]
+    foreach iterm [lrange $loads 1 end] {
+        set name "tie_logic_$tie_count"
+        set new_tie [odb::dbInst_create $block [$tie getMaster] $name]
+        set new_net [odb::dbNet_create $block "${name}_net"]
+        [$new_tie findITerm [[$pin getMTerm] getName]] connect $new_net
+        $iterm disconnect
+        $iterm connect $new_net
+        incr tie_count
+    }
+}
+puts "tie cells of logic: $tie_count added"
+global_connect
+
 # GLOBAL PLACEMENT
 set placement_density 0.62
 global_placement -density $placement_density -timing_driven
@@ -51,8 +78,11 @@ check_constraints
 
 # ELECTRICAL REPAIR
 # Buffer trees for scan_en, the resets and other wide nets, then legal places for all cells.
+# Edges and loads keep 12% of each limit in hand, the share by which sign-off's slow corner
+# reads more wire capacitance than these estimates. The scan controls are left free for the
+# repair, so that the nets they hold constant in each mode are repaired too (setup.tcl).
 estimate_parasitics -placement
-repair_design
+with_scan_free {repair_design -slew_margin 12 -cap_margin 12}
 detailed_placement
 check_placement
 check_supplies
