@@ -44,7 +44,7 @@ with no fuzz, so a changed line next to a hunk stops the build.
    * - ``eco_function``
      - all of the above, then sign-off's lock, design, bench, coverage and mutants
 
-To change the revision, we edit the copy, run ``make eco_patches`` and commit the patches. The
+To change the revision, edit the copy, run ``make eco_patches`` and commit the patches. The
 bench patch must be renewed the same way whenever the frozen bench changes.
 
 Results

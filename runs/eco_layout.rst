@@ -2,7 +2,7 @@ Idle-word revision layout
 =========================
 
 The idle-word revision changes only the link reader's output register: a load with no word
-waiting takes the idle word 0x00000000, and ``link_valid`` stays high outside a flush. We lay it
+waiting takes the idle word 0x00000000, and ``link_valid`` stays high outside a flush. It is laid
 out as an ECO on the routed base (``build/lyddite_enc/final.odb``) with ``make eco_layout``, at
 commit 6e6ae5d, on 4 threads. The whole ECO takes under a minute.
 

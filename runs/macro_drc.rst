@@ -20,7 +20,7 @@ moves line-buffer macro ``g_macro[1]`` west in a copy of the GDS until it abuts 
 (``flow/macro_abut.py``) and passes only if the check exits with 1 and reports M1.b markers
 between the two.
 
-We ran both targets on private copies of two layouts, one with every facing pair abutting (the
+Both targets ran on private copies of two layouts, one with every facing pair abutting (the
 earlier layout) and one with the 2.4 um gaps, because another flow run was writing
 ``build/lyddite_enc`` at the time:
 
@@ -139,7 +139,7 @@ Guard band
 ----------
 
 A first run on the gapped copy with a 10 um guard took 304 s, and all of its 39,919 guard-band
-markers lay within 0.5 um of a cut edge. We set the guard to 5 um, which cut the run to about
+markers lay within 0.5 um of a cut edge. The guard is 5 um, which cut the run to about
 3.5 minutes. The exit code 2 was seen for a missing GDS, for a macro name with no instance and
 for a deck that wrote no table log.
 

@@ -2,7 +2,7 @@ Mutant survivors
 ================
 
 The mutants check of the frozen RTL (commit 9bf70d8) draws 30 mutants over all modules and 20 in
-control logic. We ran it on its own with ``signoff run signoff/lyddite_enc.toml -j 3 --only
+control logic. It ran on its own with ``signoff run signoff/lyddite_enc.toml -j 3 --only
 mutants`` three times, each into its own folder under ``build/signoff``:
 
 .. list-table::
@@ -51,7 +51,7 @@ can catch one.
 Port traces of the survivors
 ----------------------------
 
-For each survivor we made a scratch copy of ``rtl/`` with that one change and built the bench with
+For each survivor a scratch copy of ``rtl/`` with that one change was made, and the bench was built with
 Verilator 5.046 and a monitor bound into the design. The monitor folds every output port into a
 64-bit signature at every edge of its clock (``status_*`` and ``scan_out`` on ``clk``,
 ``link_valid`` and, while it is high, ``link_data`` on ``link_clk``). All twelve copies gave the
@@ -154,7 +154,7 @@ a finished analysis would not set them aside anyway.
 New frames
 ----------
 
-Two reasons rest on limits that no run had reached, so we added a frame for each:
+Two reasons rest on limits that no run had reached, so a frame was added for each:
 
 * ``levels`` has a frame at slice width 32 whose Co channel swings fully in the sign pattern of H3
   at position 1. It gives 5626, the largest coefficient of any picture. Before, the largest in any

@@ -3,8 +3,8 @@ First synthesis and the LEVELS setting
 
 The first synthesis of the whole RTL ran at commit 017fb2f with ``LEVELS`` = 16, the planned
 number of candidate levels. It gave 35,031 cells and 8,154 registers, 13% above the planned
-31,000. ``LEVELS`` sets the number of cost sums and rate-loop candidates, so we synthesized the
-same RTL at other settings (``read_rtl -parameter LEVELS=N`` in a scratch copy of the synthesis
+31,000. ``LEVELS`` sets the number of cost sums and rate-loop candidates, so the
+same RTL was synthesized at other settings (``read_rtl -parameter LEVELS=N`` in a scratch copy of the synthesis
 script) and counted cells the same way.
 
 .. list-table::
