@@ -103,10 +103,15 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # The leaves aim at 84 ps at the registers, the libraries' own pace, as in release 1.0. Left to
 # itself the tree builder takes its aim from the constraints' clock transition limit, which
 # doubled it to 167 ps and slowed the edges along the trunks to 0.65 ns once routed.
+# The tree's upper nets span the die: left to the tree builder, one sg13g2_buf_8 drove 3.3 mm of
+# routed wire (2.7 kohm, 412 fF) to seven buffers and gates, and four trunk pins saw 0.55 to
+# 0.61 ns edges against the 0.5 ns clock limit. A cell of the tree at least every 600 um keeps
+# them under it; 400 and 200 um did too, for 0.6 and 1.8 ns more insertion delay.
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set leaf_slew 0.084
+set tree_distance 600
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_slew $leaf_slew -buf_list $tree_cells \
-    -root_buf sg13g2_buf_16
+    -root_buf sg13g2_buf_16 -distance_between_buffers $tree_distance
 set link_nets [list link_clk]
 foreach branch $branches {
     if {[[lindex $branch 2] getName] eq "link_clk"} {
@@ -114,7 +119,7 @@ foreach branch $branches {
     }
 }
 clock_tree_synthesis -clk_nets $link_nets -sink_clustering_size 6 -max_skew 0.15 -max_slew $leaf_slew \
-    -buf_list $tree_cells -root_buf sg13g2_buf_16
+    -buf_list $tree_cells -root_buf sg13g2_buf_16 -distance_between_buffers $tree_distance
 
 # CHAIN DELAY
 # A buffer after each such gate puts its registers later than the macros beside them.
