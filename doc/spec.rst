@@ -582,6 +582,8 @@ The clock tree's leaves aim at about 0.09 ns at the registers, and sign-off hold
 clock pins to 0.15 ns at the typical corner. The clock limit applies to the whole tree, including
 the clock gates and the SRAMs' clock pins. In release 1.0 the slowest clock edges at the slow
 corner were 0.42 ns at the line-buffer clock gates and 0.39 ns at the line-buffer SRAMs.
+The tree's upper nets cross the die, so the tree puts one of its cells at least every 600 um of
+the way; without that bound, four trunk pins reached 0.55 to 0.61 ns once routed.
 
 The layout's repairs of edges and loads keep 12% of each limit in hand, since sign-off's slow
 corner reads 12% more wire capacitance than the flow's extraction.

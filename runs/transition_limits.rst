@@ -85,3 +85,52 @@ without a reset. The placer's repair drove those from inverter trees whose nets 
 buffer, with edges of 1.6 to 2.0 ns that the timer reads as constant and does not judge in the
 flow. Before global placement, each constant input of logic now gets a tie cell of its own
 (``tie_logic_*``), which the placer puts beside its pin. The macros' tie cells stay as they are.
+
+Clock trunks
+------------
+
+The first layout with the limits and the leaf aim of 84 ps met every data limit but left four
+clock pins over 0.5 ns in the flow's final report: ``clkbuf_leaf_1_clk/A`` and
+``clkbuf_leaf_2_clk/A`` at 0.61 ns, ``clkbuf_3_0_0__00702_/A`` at 0.56 ns and
+``clkbuf_3_2_0__00702_/A`` at 0.55 ns, with five more between 0.51 and 0.54 ns. Each sits on an
+upper net of a tree that spans the die. The worst, ``clknet_leaf_0_clk``, joins one
+``sg13g2_buf_8`` in the middle of the die to seven buffers and clock gates from x = 624 to
+1,504 um: 3.25 mm of routed wire, 2.7 kohm in all and 412 fF at the slow corner. The edge is the
+wire's, so a larger driver would not mend it.
+
+The tree builder takes a bound on the distance between its cells. Three trials of the same
+placement, each to the final report (four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound (um)
+     - Clock pins over 0.5 ns
+     - Mean insertion delay of ``clk``, slow (ns)
+     - Setup clk / link_clk, flow, slow (ns)
+     - Hold, fast (ns)
+   * - none
+     - 9
+     - 1.86
+     - +0.465 / +0.644
+     - +0.117
+   * - 600
+     - 0
+     - 2.15
+     - +0.268 / +0.606
+     - +0.133
+   * - 400
+     - 0
+     - 2.77
+     - +0.364 / +0.577
+     - +0.135
+   * - 200
+     - 0
+     - 3.93
+     - +0.626 / +0.632
+     - +0.122
+
+The flow takes 600 um, the loosest bound that meets the limit, for the least insertion delay and
+clock power. Sign-off's timing of that layout (``--only slack,electrical,clocks``) passed all
+three checks: setup +0.333 ns, hold +0.128 ns. The same layout then came from the flow at its
+usual eight threads, identical to the four-thread trial.
