@@ -109,11 +109,47 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - 0
      - 0 (main rules, macros as black boxes)
      - 812,075 / 812,256
+   * - :doc:`transition_limits`
+     - trials on the 1.0 base, then 2c15e99
+     - cause of the earlier limit trial; clock trunk trials to the final report, then sign-off timing
+     - see record
+     - 0
+     - see record
+     - 0
+     - not run
+     - see record
+   * - :doc:`worst_paths`
+     - 332a103 (rebuilt) and 2c15e99
+     - worst 50 setup paths of each clock, grouped by region, on sign-off's extraction
+     - +0.035 / +0.400, then +0.333 / +0.493
+     - 0
+     - not run
+     - not run
+     - not run
+     - not run
+   * - :doc:`release_1_1`
+     - 2c15e99, clean checkout; release 1.0 rebuilt from 332a103
+     - ``make signoff`` of both revisions, then ``--release`` of each; before-and-after table
+     - +0.333 / +0.493 (base), +0.333 / +0.390 (revision)
+     - 0
+     - +0.128
+     - 0 at no adjustment
+     - 0 (main rules, macros as black boxes)
+     - 834,363 / 834,370
+   * - :doc:`extra_drc`
+     - 2c15e99 layouts of both revisions
+     - sign-off drc with the kit's extra rules (``--only drc``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - see record
+     - not run
 
 The records :doc:`timing`, :doc:`congestion` and :doc:`ir` give the worst paths, the congestion
-by layer and the drop by rail of both revisions.
+by layer and the drop by rail of both revisions of release 1.1.
 
-Layout pictures: ``runs/placed.png`` and ``runs/routed.png`` of the base layout of 49e46d0 (run
-``signoff_spaced``), the congestion maps ``runs/line_buffer_congestion.png`` and
+Layout pictures: ``runs/placed.png`` and ``runs/routed.png`` of the base layout of release 1.1
+(commit 2c15e99, run ``release_1_1``), the congestion maps ``runs/line_buffer_congestion.png`` and
 ``runs/rate_buffer_congestion.png`` of the same layout, and ``runs/eco_*_congestion.png`` of the
-idle-word revision (run ``eco_layout``).
+idle-word revision on it.

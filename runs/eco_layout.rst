@@ -1,6 +1,9 @@
 Idle-word revision layout
 =========================
 
+The sections below describe the revision as release 1.0 laid it out (commit 6e6ae5d). Release
+1.1 runs the same scripted stages on the new base; its figures are in the last section.
+
 The idle-word revision changes only the link reader's output register: a load with no word
 waiting takes the idle word 0x00000000, and ``link_valid`` stays high outside a flush. It is laid
 out as an ECO on the routed base (``build/lyddite_enc/final.odb``) with ``make eco_layout``, at
@@ -207,3 +210,49 @@ What failed or was not checked
   netlist. The scan shift simulation covers the chains instead.
 - Sign-off times ``link_ready`` only within its worst paths, so the before-and-after figures are
   the flow's own extraction.
+
+Release 1.1
+-----------
+
+``make eco_layout`` on the release 1.1 base, in the clean-checkout sign-off run of commit 2c15e99
+(run record Release 1.1). The stages and their checks are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - pins of kept cells on other nets / nets with other pins
+     - 4 / 5
+     - 10 / 5
+   * - gates of the function added
+     - 0
+     - 0
+   * - repair: cells added / resized / moved
+     - 27 / 27 / 0 (26 repeaters and one hold buffer)
+     - 1 / 0 / 0 (``fanout14994``, ``sg13g2_buf_1``)
+   * - sign-off ``eco_cells`` (at most 300)
+     - 58
+     - 1
+   * - ``link_ready`` setup, flow, base / ECO before repair / ECO (ns)
+     - 0.529 / 0.066 / 0.525
+     - 0.606 / 0.104 / 0.502
+   * - ``link_ready`` setup, sign-off, base / ECO (ns)
+     - 0.400 / 0.388
+     - 0.493 / 0.390
+   * - equivalence to the revision's RTL
+     - EQUIVALENT
+     - EQUIVALENT
+   * - scan shift on the final netlist
+     - 1,419 bits, 0 wrong
+     - 1,419 bits, 0 wrong
+   * - sign-off frozen (clock tree, ports, pins, pin order, outline, TopVia1, TopMetal1)
+     - pass
+     - pass
+
+The figure "before repair" is the flow's ``eco: routed worst setup`` line, which is the worst of
+all paths on the flow's extraction in that session; the flow's base figure is that of
+``8_link_ready_start.rpt``. The change costs the reader 0.103 ns in sign-off's timing, against
+0.012 ns in release 1.0, where the repair had bought back more with 27 cells; 0.390 ns stays
+above the 0.3 ns that the plan keeps for the change order.

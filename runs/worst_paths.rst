@@ -5,8 +5,10 @@ The worst 50 setup paths of each clock, one per endpoint, at the slow corner in 
 mode, on sign-off's extraction of each base layout (``make worst_paths`` with ``PATHS_SPEF`` set to
 the sign-off run's ``parasitics/slow_1p08V_125C.spef``). ``flow/worst_paths.tcl`` reads the routed
 DEF, that SPEF and the slow Liberty alone, and ``flow/worst_paths.py`` groups the paths by the
-regions of their start and end and wrote both tables below. The slack of each table's worst path
-equals the sign-off run's setup slack of that layout (+0.035 ns and +0.333 ns).
+regions of their start and end and wrote both tables below. The slack of each path equals
+sign-off's for the same endpoint to the picosecond (worst ``clk`` paths +0.035 and +0.333 ns,
+``link_ready`` +0.3995 and +0.4927 ns). The layout tool's own timer read ``link_ready`` up to
+0.13 ns off, so OpenROAD's timer reads these paths (``tools/README.rst``).
 
 Release 1.0
 -----------
@@ -118,7 +120,8 @@ Causes, read from the paths' reports:
 * Rate loop (15, +0.344 ns) and wavelet to rate evaluator (1, +0.478 ns): logic depth, with short
   wires (0.04 of 6.18 ns), no long net.
 * Rate-buffer Gray pointers (1, +0.478 ns): 390 fF on a ``buf_4`` across the channel, 1.31 ns edge.
-* ``link_ready`` to the link reader (41 of link_clk's 50, +0.400 ns): the port's budget (input
+* ``link_ready`` to the link reader (41 of link_clk's 50, +0.3995 ns, which the table rounds to
+  +0.400 and sign-off's figures to +0.399): the port's budget (input
   delay 5.2 ns of the 8 ns cycle) and 12 stages of the reader; 0.02 ns of wire.
 * Rate-buffer SRAM to the link reader (9, +0.702 ns): 341 fF on a ``buf_4``.
 
@@ -141,8 +144,8 @@ The RTL is unchanged: no report shows a path that the logic itself makes too lon
 Release 1.1
 -----------
 
-Base layout of the release 1.1 scripts (``make gds``), timed on the parasitics of its sign-off
-timing run (setup +0.333 ns, hold +0.128 ns).
+Base layout of the release 1.1 sign-off run ``full`` (commit 2c15e99, run record Release 1.1),
+timed on that run's parasitics (setup +0.333 ns, hold +0.128 ns).
 
 .. list-table::
    :header-rows: 1

@@ -11,32 +11,57 @@ when its rate buffer runs empty, and the idle-word revision, which sends the idl
 
 ![Routed layout of the base revision](runs/routed.png)
 
-**Release 1.0** is the commit that first carries this paragraph. Its figures come from
-`make signoff` on a clean checkout of commit edfaa91, whose layout scripts are those of commits
-49e46d0 (base) and 6e6ae5d (ECO). Later commits up to the release change no script that builds
-a layout, only pictures, documents, pending rows and records (runs `signoff_spaced`, `eco_layout` and `release`). Neither revision is
-signed off: the sign-off command gives SIGNOFF OPEN for both, with every check passing except
-the mutant bars, which stay on their pending rows. With `--release`, which allows nothing open,
-both give SIGNOFF FAIL on the mutant bars alone.
+**Release 1.1** is the commit that first carries this paragraph. Its figures come from
+`make signoff` on a clean checkout of commit 2c15e99 (run record `release_1_1`). Later commits up
+to the release change no script that builds a layout, only records, documents and pictures.
+Neither revision is signed off: the sign-off command gives SIGNOFF OPEN for both, with every
+check passing except the mutant bars, which stay on their pending rows. With `--release`, which
+allows nothing open, both give SIGNOFF FAIL on the mutant bars alone.
 
-| Target | Specification | Base revision | Idle-word revision |
-|---|---|---|---|
-| Core clock, slow corner | 7.142 ns (140 MHz) | setup slack +0.035 ns | +0.035 ns |
-| Link clock | 8.0 ns (125 MHz) | met within the same worst slack | met |
-| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.080 ns | +0.080 ns |
-| `link_ready` to the reader, slow | 0.3 ns kept for the change order | +0.400 ns | +0.388 ns |
-| ECO size | at most 300 cells added or moved | | 58 (27 added, 31 moved, no new gate of the function) |
-| Scan shift | 25 MHz, 8 chains | passes, 1,419 bits, 0 wrong | passes, the same chains |
-| Throughput | 2 pixels per cycle | 2.0 (bench run `workload`) | 2.0 |
-| Cells | about 31,000 | 31,538 after synthesis | the base's cells, 27 added by the repair |
-| Outline | 3:2 at 50% starting utilization, die fixed at freeze | 2262.24 x 1508.22 um, 52.3% placed | the same, frozen |
-| Macros | no two touching | 2.4 um apart, 0 markers of the kit's deck around them | frozen |
-| SRAM clock lead | 0 to 0.5 ns (derived from the SRAM Liberty) | 0.13 to 0.37 ns | the same |
-| Routing | no overflow, no marker | 0, 0 | 0, 0 |
-| Static IR drop | 3% per rail | 0.07% (0.89 mV) | 0.07% (0.89 mV) |
-| DRC and LVS | clean | 0 markers (main rules, SRAMs as black boxes), LVS clean | the same |
-| Power on the workload | | 64.0 mW | 64.0 mW |
-| Mutants | 85% of all, 70% of control | 83% and 65% (open) | 83% and 65% (open) |
+| Target | Specification | Base revision | Idle-word revision | Release 1.0 (base / revision) |
+|---|---|---|---|---|
+| Core clock, slow corner | 7.142 ns (140 MHz); goal of 0.10 ns setup | setup slack +0.333 ns | +0.333 ns | +0.035 / +0.035 ns |
+| Link clock, slow corner, its own worst path | 8.0 ns (125 MHz) | +0.493 ns | +0.390 ns | +0.399 / +0.388 ns |
+| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.128 ns | +0.128 ns | +0.080 / +0.080 ns |
+| `link_ready` to the reader, slow | 0.3 ns kept for the change order | +0.493 ns | +0.390 ns | +0.399 / +0.388 ns |
+| Data transition, slow | 1.0 ns (release 1.1) | 0.993 ns worst | 0.993 ns | 2.346 ns, no limit set |
+| Clock transition, slow | 0.5 ns (release 1.1) | none over | none over | no limit set |
+| ECO size | at most 300 cells added or moved | | 1 (added; no new gate of the function) | 58 |
+| Scan shift | 25 MHz, 8 chains | passes, 1,419 bits, 0 wrong | passes, the same chains | the same |
+| Throughput | 2 pixels per cycle | 2.0 (bench run `workload`) | 2.0 | 2.0 |
+| Cells | about 31,000 | 31,538 after synthesis, 42,289 placed | the base's, one added | 31,538, 39,876 placed |
+| Outline | 3:2 at 50% starting utilization, die fixed at freeze | 2262.24 x 1508.22 um, 53.0% placed | the same, frozen | the same, 52.3% |
+| Macros | no two touching | 2.4 um apart in a column; the two rate-buffer columns 20 um apart; 0 markers of the kit's deck around them | frozen | 2.4 um apart |
+| SRAM clock lead | 0 to 0.5 ns (derived from the SRAM Liberty) | 0.13 to 0.31 ns | the same | 0.13 to 0.37 ns |
+| Routing | no overflow, no marker | 0, 0 | 0, 0 | 0, 0 |
+| Static IR drop | 3% per rail | 0.12% (1.41 mV) | 0.12% (1.45 mV) | 0.07% (0.89 mV) |
+| DRC and LVS | clean | 0 markers (main rules, SRAMs as black boxes), LVS clean; extra rules: @EXTRA@ | the same | the same; extra rules not run |
+| Power on the workload | | 64.6 mW | 64.6 mW | 64.0 mW |
+| Mutants | 85% of all, 70% of control | 83% and 65% (open) | 83% and 65% (open) | the same |
+
+### Changes since release 1.0
+
+Release 1.1 changes timing, not function: the RTL, the bench, the expected streams, the pins and
+the outline are those of release 1.0. Its fixes, each at a cause found in release 1.0's reports
+(run records `transition_limits` and `worst_paths`):
+- Transition limits in the constraints of both modes, data 1.0 ns and clocks 0.5 ns at the slow
+  corner, derived in the specification (Transition limits), and a sign-off goal of 0.10 ns of
+  setup at the slow corner in both configurations.
+- The flow's extraction takes the technology LEF's via resistance (the platform's settings gave a
+  tenth of it), and its final report reads the capacitance scaled as sign-off scales it.
+- The two columns of rate-buffer banks stand 20 um apart, with a placement blockage between
+  them, so that the packer's nets to the east banks cross instead of running round the bank row.
+  The pins stay where release 1.0 put them (`flow/pin_places.csv`).
+- The design repairs see the nets that the scan controls hold, each constant pin gets a tie cell
+  of its own, the clock tree aims at 84 ps at its leaves and puts a cell at least every 600 um,
+  and the routed repair keeps 0.12 ns of setup and 0.11 ns of hold margin.
+- The line-buffer macro leads are trimmed again on the extracted routes.
+
+### Rebuilding release 1.0
+
+Release 1.0 stays buildable from its commit: `git checkout 332a103`, then `make signoff` (or
+`make gds` and `make eco_layout` for the layouts alone). Rebuilt so on this machine, its layouts
+gave release 1.0's sign-off figures to the last digit (run record `release_1_1`).
 
 ## What is closed and what is open
 
@@ -52,7 +77,9 @@ Closed:
 - The SRAM macros stand 2.4 um apart. The kit's deck run on the merged layout around every macro
   finds nothing (`make macro_drc`), where the touching layout gave 2,879 markers.
 - The macro clock leads hold after routing: each rate-buffer port has a clock branch of its own,
-  and the line-buffer leads are trimmed on global routes.
+  and the line-buffer leads are trimmed on global routes and again on the extracted routes.
+- Setup keeps +0.333 ns at the slow corner in both revisions, above the 0.10 ns goal, every data
+  edge is under 1.0 ns and every clock edge under 0.5 ns (run records `timing` and `worst_paths`).
 - Hand-off views of both revisions (`make views`), the committed pin order and its check, and
   the integration notes.
 
@@ -62,9 +89,8 @@ Open:
   `mutants`, and `signoff/pending`).
 - Sign-off takes the kit's SRAM macros as black boxes for DRC and LVS, even with their GDS named
   (a `tool:` row in `signoff/pending`). The kit's deck on clips of the merged layout stands in.
-- The kit's extra DRC rules and density rules were not run.
-- Setup slack at the slow corner is thin (+0.035 ns). The worst path ends at a rate-buffer chain
-  register through a 393 fF net and a 1.67 ns edge (run record `timing`).
+- @EXTRA_OPEN@
+- The kit's density rules were not run.
 
 Known weaknesses:
 - Image quality at low bit rates is poor: the plan's greedy rate loop starves the coarsest
@@ -74,6 +100,17 @@ Known weaknesses:
   after it (run record `mutants`).
 - Sign-off's frozen table has no key for macros or the power grid. The ECO holds the TopMetal1
   straps by layer and stops on a moved macro, and the base's floorplan check stands in.
+- The slowest data edge, 0.993 ns at a line-buffer write-chain register, is within 1% of its
+  1.0 ns limit, although the repairs aim 12% below it; the routed repair left it there.
+- The router's own check lists 3,458 Minimum Cut markers on the power grid's single Via4 cuts
+  (VDD and VSS, spread over the whole grid), in release 1.0 as in 1.1.
+  The kit's deck and sign-off's routing check find nothing there; the markers were not traced
+  further.
+- The worst setup path of release 1.1 is the line buffer's `load` select, 16 buffers and
+  inverters to 384 multiplexers (+0.333 ns). One register copy per macro would shorten it; the
+  RTL stays frozen.
+- The ECO costs `link_ready` 0.103 ns of its margin in release 1.1 (0.012 ns in release 1.0),
+  leaving 0.390 ns against the 0.3 ns kept for the change order.
 
 ## Building and testing
 
