@@ -164,16 +164,18 @@ The spans are those of the layout that the pin order file was written from.
 
 * Signals use Metal1 to Metal5. The LEF blocks Metal1 to TopMetal1 over the whole outline, so
   the chip routes across the block on TopMetal2 only.
-* The block's supply pins are its TopMetal1 straps, vertical and 75.6 um apart for each rail.
+* The block's supply pins are its TopMetal1 straps, vertical and 75.6 um apart for each rail,
+  and one short VDD strap at x = 1547.48 um over the rate-buffer banks, from the bottom edge up
+  to 420 um.
 * The chip owns TopMetal2 and the metal fill. The block's GDS has filler cells in its rows but no
   metal fill, and its density rules were not checked.
-* The chip feeds the block where its TopMetal2 straps cross ours. The static drop figure of the
-  block assumes horizontal TopMetal2 straps 150 um apart for each rail, with the VSS straps
-  midway between the VDD straps and a via stack at every crossing. That gives 290 VDD and 300
-  VSS feed points, which ``flow/power_sources.py`` writes from the power grid and sign-off reads
-  from ``signoff/lyddite_enc.sources.toml``. The figure counts only the block's own share of the
-  drop, 0.07% (0.89 mV) on the worst rail in the sign-off run ``signoff_spaced`` of the base
-  layout.
+* The chip feeds the block where its TopMetal2 straps cross the block's TopMetal1 straps. The
+  static drop figure of the block assumes horizontal TopMetal2 straps 150 um apart for each rail,
+  with the VSS straps midway between the VDD straps and a via stack at every crossing. That gives
+  293 VDD and 300 VSS feed points, which ``flow/power_sources.py`` writes from the power grid and
+  sign-off reads from ``signoff/lyddite_enc.sources.toml``. The figure counts only the block's own
+  share of the drop, 0.12% (1.41 mV) on the worst rail in the release 1.1 sign-off run of the
+  base layout (run record Release 1.1).
 * Scan has eight chains, seven on ``clk`` and one on ``link_clk``, shifted at 25 MHz with
   ``scan_en`` and ``scan_mode`` high.
 
