@@ -143,12 +143,13 @@ check_floorplan: place
 
 # The same check on a copy of the placed layout with one macro turned by 90 degrees, two rate-buffer
 # macros moved to abut, one video pin moved to the east edge and two link pins swapped. It passes
-# only if the check finds all four.
+# only if the check finds all four. The floorplan fixes the pins at release 1.0's places, so a pin
+# may stand as FIXED or PLACED.
 check_floorplan_fails: place
 	sed -e '0,/RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( \([0-9]*\) \([0-9]*\) ) [A-Z]* ;/s//RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( \1 \2 ) W ;/' \
 	    -e '/ - u_buffer\.g_bank.\[0.\]\.u_bank\.u_macro /s/FIXED ( [0-9]* [0-9]* )/FIXED ( 849380 7560 )/' \
 	    -e '/ - u_buffer\.g_bank.\[2.\]\.u_bank\.u_macro /s/FIXED ( [0-9]* [0-9]* )/FIXED ( 1552210 7560 )/' \
-	    -e '/^    - vid_de /,/PLACED/s/+ PLACED ( [0-9]* \([0-9]*\) )/+ PLACED ( 99999999 \1 )/' \
+	    -e '/^    - vid_de /,/\(PLACED\|FIXED\)/s/+ \(PLACED\|FIXED\) ( [0-9]* \([0-9]*\) )/+ \1 ( 99999999 \2 )/' \
 	    -e 's/^    - link_data\[0\] + NET link_data\[0\] /    - link_data[x] + NET link_data[x] /' \
 	    -e 's/^    - link_data\[1\] + NET link_data\[1\] /    - link_data[0] + NET link_data[0] /' \
 	    -e 's/^    - link_data\[x\] + NET link_data\[x\] /    - link_data[1] + NET link_data[1] /' \
