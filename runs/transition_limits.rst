@@ -99,7 +99,9 @@ upper net of a tree that spans the die. The worst, ``clknet_leaf_0_clk``, joins 
 wire's, so a larger driver would not mend it.
 
 The tree builder takes a bound on the distance between its cells. Three trials of the same
-placement, each to the final report (four threads):
+placement, each to the final report (four threads). The bound acts on routed clock wires, which
+global routes do not show with their vias, and the whole flow reaches its final report in about
+four minutes, so the trials were judged there rather than at global route:
 
 .. list-table::
    :header-rows: 1
