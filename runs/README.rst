@@ -138,12 +138,12 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - 834,363 / 834,370
    * - :doc:`extra_drc`
      - 2c15e99 layouts of both revisions
-     - sign-off drc with the kit's extra rules (``--only drc``)
+     - sign-off drc with the kit's extra rules (``--only drc``), PASS for both
      - not run
      - not run
      - not run
      - not run
-     - see record
+     - 0 markers of the block's; 1,032 NW.b1 inside the kit's SRAMs
      - not run
 
 The records :doc:`timing`, :doc:`congestion` and :doc:`ir` give the worst paths, the congestion

@@ -35,7 +35,7 @@ allows nothing open, both give SIGNOFF FAIL on the mutant bars alone.
 | SRAM clock lead | 0 to 0.5 ns (derived from the SRAM Liberty) | 0.13 to 0.31 ns | the same | 0.13 to 0.37 ns |
 | Routing | no overflow, no marker | 0, 0 | 0, 0 | 0, 0 |
 | Static IR drop | 3% per rail | 0.12% (1.41 mV) | 0.12% (1.45 mV) | 0.07% (0.89 mV) |
-| DRC and LVS | clean | 0 markers (main rules, SRAMs as black boxes), LVS clean; extra rules: @EXTRA@ | the same | the same; extra rules not run |
+| DRC and LVS | clean | 0 markers (main rules, SRAMs as black boxes), LVS clean; extra rules: 0 markers (run record `extra_drc`) | the same | the same; extra rules not run |
 | Power on the workload | | 64.6 mW | 64.6 mW | 64.0 mW |
 | Mutants | 85% of all, 70% of control | 83% and 65% (open) | 83% and 65% (open) | the same |
 
@@ -82,6 +82,9 @@ Closed:
   edge is under 1.0 ns and every clock edge under 0.5 ns (run records `timing` and `worst_paths`).
 - Hand-off views of both revisions (`make views`), the committed pin order and its check, and
   the integration notes.
+- Sign-off's drc with the kit's extra rules finds nothing in the block's own layout of either revision; the
+  1,032 NW.b1 markers of the wells deck lie inside four line-buffer SRAMs, the kit's layout
+  (run record `extra_drc`).
 
 Open:
 - Mutants: 25 of 30 and 13 of 20 caught, against bars of 26 and 14, in both revisions. Each
@@ -89,7 +92,6 @@ Open:
   `mutants`, and `signoff/pending`).
 - Sign-off takes the kit's SRAM macros as black boxes for DRC and LVS, even with their GDS named
   (a `tool:` row in `signoff/pending`). The kit's deck on clips of the merged layout stands in.
-- @EXTRA_OPEN@
 - The kit's density rules were not run.
 
 Known weaknesses:
