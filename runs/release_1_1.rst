@@ -235,3 +235,12 @@ of the 50 worst paths of each clock are in the run record Worst setup paths. The
 worst path is ``link_ready`` to ``u_buffer.u_reader.link_data[2]``: +0.493 ns in the base and
 +0.390 ns in the revision, whose change puts the no-load select on that path; both keep more than
 the 0.3 ns that the plan reserves for the change order.
+
+Continuous integration
+----------------------
+
+The first clean-checkout run of ``.ci/run`` after the layout changes failed in
+``check_floorplan_fails``: the test moves ``vid_de`` in a copy of the placed DEF, and its edit
+matched only a pin that stands PLACED, while the floorplan now fixes every pin at release 1.0's
+place. With the edit taking either status (commit 6097a8d), ``.ci/run`` on a clean checkout of
+that commit passed in 7.4 minutes (442 s). No layout script changed with it.

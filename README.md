@@ -82,9 +82,9 @@ Closed:
   edge is under 1.0 ns and every clock edge under 0.5 ns (run records `timing` and `worst_paths`).
 - Hand-off views of both revisions (`make views`), the committed pin order and its check, and
   the integration notes.
-- Sign-off's drc with the kit's extra rules finds nothing in the block's own layout of either revision; the
-  1,032 NW.b1 markers of the wells deck lie inside four line-buffer SRAMs, the kit's layout
-  (run record `extra_drc`).
+- Sign-off's drc with the kit's extra rules finds nothing in the block's own layout of either
+  revision; the 1,032 NW.b1 markers of the wells deck lie inside four line-buffer SRAMs, the
+  kit's layout (run record `extra_drc`).
 
 Open:
 - Mutants: 25 of 30 and 13 of 20 caught, against bars of 26 and 14, in both revisions. Each
