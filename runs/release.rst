@@ -5,8 +5,9 @@ Release 1.0
 edfaa91, with ``build/`` empty. It built the base revision to GDS, ran the floorplan and scan
 check, the kit's deck around the macros and the netlist simulations, and signed it off. Then it
 laid out the idle-word revision as an ECO on that base, ran its netlist simulations and
-equivalence proof, and signed it off. The whole run took 30 minutes. Both figure sets equal
-those of the runs ``signoff_spaced`` and ``eco_layout`` to the last digit.
+equivalence proof, and signed it off. The whole run took 30 minutes. The equivalence proof gave
+EQUIVALENT (log line in ``tools/README.rst``). Both figure sets equal those of the runs
+``signoff_spaced`` and ``eco_layout`` to the last digit.
 
 .. code-block:: text
 
@@ -14,7 +15,6 @@ those of the runs ``signoff_spaced`` and ``eco_layout`` to the last digit.
    scan shift: 1419 bits compared over 8 chains, 0 wrong
    SIGNOFF OPEN lyddite_enc (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
    SIGNOFF OPEN lyddite_enc_eco (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
 
 Each configuration then ran again with ``--release``, which allows nothing open, on the same
 layouts (``build/signoff/release-base`` and ``release-eco``). The record check compared the

@@ -26,10 +26,10 @@ base, ran its netlist simulations and equivalence proof, and signed it off
    scan shift: 1419 bits compared over 8 chains, 0 wrong
    PASS  goals        5 of 5 items passed, 0 s
    SIGNOFF OPEN lyddite_enc_eco (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
 
-The goals hold the new bar, setup at the slow corner in the functional mode of at least
-0.10 ns, in both configurations: 0.33302 ns each. The mutant bars fail as in release 1.0, with
+The equivalence proof of the revision's routed netlist with its RTL gave EQUIVALENT (its log
+line is under Log excerpts in ``tools/README.rst``). The goals hold the new bar, setup at the
+slow corner in the functional mode of at least 0.10 ns, in both configurations: 0.33302 ns each. The mutant bars fail as in release 1.0, with
 the same counts (25 of 30 and 13 of 20, run record Mutant survivors). The drc check again reads
 the kit's SRAMs as black boxes ("black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist,
 RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)"), so the ``tool:`` rows of ``signoff/pending`` stay.
