@@ -11,7 +11,7 @@ when its rate buffer runs empty, and the idle-word revision, which sends the idl
 
 ![Routed layout of the base revision](runs/routed.png)
 
-**Release 1.1** is the commit that first carries this paragraph. Its figures come from
+**Release 1.1** is commit 41d780b; the commit after it only names it here. Its figures come from
 `make signoff` on a clean checkout of commit 2c15e99 (run record `release_1_1`). Later commits up
 to the release change no script that builds a layout, only records, documents and pictures.
 Neither revision is signed off: the sign-off command gives SIGNOFF OPEN for both, with every
