@@ -18,11 +18,25 @@ CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(KIT_REF)/$(2)/$(1))
 MACRO_LEFS := $(foreach m,$(MACROS),$(call view,lef/$(m).lef,sg13g2_sram))
-SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $(foreach m,$(MACROS),$(call view,lib/$(m)_slow_1p08V_125C.lib,sg13g2_sram))
-FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-             $(foreach m,$(MACROS),$(call view,lib/$(m)_fast_1p32V_m55C.lib,sg13g2_sram))
-SYNTH_LIBS := $(SLOW_LIBS)
+SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(foreach m,$(MACROS),$(call view,lib/$(m)_slow_1p08V_125C.lib,sg13g2_sram))
+FAST_VIEWS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              $(foreach m,$(MACROS),$(call view,lib/$(m)_fast_1p32V_m55C.lib,sg13g2_sram))
+
+# The platform's line-buffer SRAM views give the read data pins a capacitance limit of "6.4e-14"
+# in a library whose unit is the picofarad. The layout's repairs took that as no load at all and
+# put a buffer at each of the 384 pins, which still broke the limit. Sign-off reads 0.064 pF, the
+# value that the kit's own rate-buffer SRAM views give, so layout reads copies with that value.
+LIBERTY_COPIES := build/liberty
+SLOW_LIBS := $(patsubst $(PLATFORM_DIR)/lib/RM_%,$(LIBERTY_COPIES)/RM_%,$(SYNTH_LIBS))
+FAST_LIBS := $(patsubst $(PLATFORM_DIR)/lib/RM_%,$(LIBERTY_COPIES)/RM_%,$(FAST_VIEWS))
+
+$(LIBERTY_COPIES)/RM_%.lib: $(PLATFORM_DIR)/lib/RM_%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14" *;/max_capacitance : 0.064 ;/' $< > $@.tmp
+	grep -q 'max_capacitance : 0.064 ;' $@.tmp
+	! grep -q 'e-14' $@.tmp
+	mv $@.tmp $@
 RC_FILE ?= $(PLATFORM_DIR)/setRC.tcl
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -62,7 +76,7 @@ LAYOUT_SETTINGS := $(LAYOUT_DONT_USE_CELLS)
 
 .PHONY: synth floorplan scan pdn place clock route final gds pictures congestion picture check_floorplan check_floorplan_fails clean_flow
 
-synth:
+synth: $(filter $(LIBERTY_COPIES)/%,$(SLOW_LIBS) $(FAST_LIBS))
 	@mkdir -p $(BUILD)
 	@$(STAGE) 1_synth "$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(KIT_FILES)" "$(DONT_USE_CELLS)" -- \
 	    $(SYNTH_CMD)
