@@ -643,6 +643,11 @@ register.
 Clock gates cut the clock of the write chain outside even lines, of the read chain outside odd
 lines, of the transform and coding pipeline outside odd lines and the 256 cycles after them
 (``pipe_enable``), and of the configuration registers outside accepted packets and frame starts.
+In the packer, the data registers of stages 1, 2 and 3 are clocked only in cycles in which the
+valid flag ahead of them is set (``code_valid``, ``s1_valid``, ``s2_valid``), since each stage's
+data is read only in the cycle after its flag. The valid, start, end and emit flags, the fill
+count and the output word stay on the free clock. On the workload these data registers changed in
+2 to 5% of cycles while they were clocked in every cycle (release 1.1, run record Area and power).
 
 The rate loop closes in one cycle. For every candidate it compares both allowances with the
 candidate's cost and computes the candidate's next budget and padding in parallel, so the cycle

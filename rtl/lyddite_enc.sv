@@ -155,6 +155,7 @@ module lyddite_enc #(
   packer u_packer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .frame_start     (frame_start),
     .frame_end       (frame_end),
     .cfg_line_width  (cfg_line_width),

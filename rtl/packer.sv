@@ -2,6 +2,7 @@
 module packer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         frame_start,
   input  logic         frame_end,
   input  logic [11:0]  cfg_line_width,
@@ -85,15 +86,36 @@ module packer (
       s1_valid <= 1'b0;
       s1_start <= 1'b0;
       s1_end <= 1'b0;
+    end else begin
+      s1_valid <= code_valid;
+      s1_start <= frame_start;
+      s1_end <= frame_end;
+    end
+  end
+
+  // STEP CLOCKS
+  // A step comes in few cycles, and each stage's data is read only in the cycle after its valid
+  // flag, so the data registers of stages 1 to 3 load only on clocks that their valid flags
+  // gate. The output word stays on the free clock, since it feeds the rate-buffer macros, whose
+  // clock branches are built for registers on that clock.
+  logic s1_clk;
+
+  clock_gate u_s1_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (code_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s1_level <= '0;
       s1_field <= '{default: '0};
       s1_length <= '{default: '0};
       s1_cost <= '0;
       s1_span <= '0;
     end else begin
-      s1_valid <= code_valid;
-      s1_start <= frame_start;
-      s1_end <= frame_end;
       s1_level <= code_changed ? {1'b1, code_level} : 5'd0;
       s1_field <= field;
       s1_length <= field_length;
@@ -133,10 +155,6 @@ module packer (
       s2_end <= 1'b0;
       s2_pending <= 1'b0;
       s2_emit <= 1'b0;
-      s2_shift <= '0;
-      s2_front <= '0;
-      s2_back <= '0;
-      s2_back_length <= '0;
     end else begin
       if (s1_start || s1_end) begin
         fill <= '0;
@@ -148,6 +166,26 @@ module packer (
       s2_end <= s1_end;
       s2_pending <= fill != '0;
       s2_emit <= fill_wraps;
+    end
+  end
+
+  logic s2_clk;
+
+  clock_gate u_s2_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_shift <= '0;
+      s2_front <= '0;
+      s2_back <= '0;
+      s2_back_length <= '0;
+    end else begin
       s2_shift <= 8'(2 * WORD_BITS) - {1'b0, fill} - {1'b0, s1_cost};
       s2_front <= front;
       s2_back <= back;
@@ -171,14 +209,30 @@ module packer (
       s3_end <= 1'b0;
       s3_pending <= 1'b0;
       s3_emit <= 1'b0;
-      s3_shift <= '0;
-      s3_step <= '0;
     end else begin
       s3_valid <= s2_valid;
       s3_start <= s2_start;
       s3_end <= s2_end;
       s3_pending <= s2_pending;
       s3_emit <= s2_emit;
+    end
+  end
+
+  logic s3_clk;
+
+  clock_gate u_s3_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_shift <= '0;
+      s3_step <= '0;
+    end else begin
       s3_shift <= s2_shift;
       s3_step <= 124'({39'd0, s2_front} << s2_back_length) | s2_back;
     end
