@@ -8,6 +8,7 @@ include tools/sim.mk
 include eco/eco.mk
 include flow/eco_flow.mk
 include flow/macro_drc.mk
+include tools/proof.mk
 
 SIGNOFF_CONFIG := signoff/lyddite_enc.toml
 SIGNOFF_CORES ?= 8
