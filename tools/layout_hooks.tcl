@@ -16,9 +16,10 @@ proc route_within_tracks {args} {
 # extraction's capacitance is raised by cap_share at sign-off's slow corner, so each capacitance
 # and transition limit keeps that share in hand. The tool's scaled extraction (-roughly) is refused by the repair
 # (RCX-0612) and read 0.3 ns more pessimistic than sign-off, so it is not used.
+# The first round gives back slack above the setup margin for area (-recover).
 proc repair_on_routes {rules cap_share setup_margin hold_margin route_drc} {
     set cap_margin [expr {round(100.0 * $cap_share / (1.0 + $cap_share)) + 1}]
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    repair_routed_timing -recover -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] -design_args [list -cap_margin $cap_margin -slew_margin $cap_margin] \
         -route_args [list -output_drc $route_drc]
 }
