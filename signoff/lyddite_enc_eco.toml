@@ -31,6 +31,17 @@ max = 300
 figure = "setup_slack_func_slow_1p08V_125C_ns"
 min = 0.10
 
+# AREA AND POWER
+# Release 1.2 takes at least 4% of the standard-cell area and 5% of the power on the workload off
+# release 1.1's base revision (834,363 um2 and 64.61 mW).
+[[goal]]
+figure = "cell_area_um2"
+max = 801000
+
+[[goal]]
+figure = "power_mw"
+max = 61.3
+
 [timing]
 max_slew_ns = 1.0              # the SDC's data limit (specification, Transition limits)
 
