@@ -47,7 +47,7 @@ early: place
 
 # The whole sign-off of both revisions: the base layout and the idle-word revision's ECO on it,
 # each with the project's own checks and simulations on its final netlist.
-signoff: gds power_sources check_floorplan macro_drc
+signoff: gds power_sources check_floorplan macro_drc packer_equivalence
 	$(MAKE) own_sims SIM_NETLIST=$(BUILD)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_FLAGS)
 	$(MAKE) eco_signoff eco_equivalence ECO_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)
@@ -63,4 +63,5 @@ run_pictures: picture pictures
 
 # CONTINUOUS INTEGRATION
 ci: ECO_CORES = $(SIGNOFF_CORES)
-ci: tools_present model function eco_function place equivalence early check_floorplan check_floorplan_fails own_sims
+ci: tools_present model function eco_function place equivalence early check_floorplan check_floorplan_fails own_sims \
+    packer_equivalence packer_equivalence_fails
