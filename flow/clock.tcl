@@ -100,15 +100,18 @@ detailed_placement
 # The kit's fanout limit of 8 binds clock nets too. The link clock is built again with six sinks a
 # leaf, so that two more flops can join any leaf near the link reader.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-# The leaves aim at 84 ps at the registers, the libraries' own pace, as in release 1.0. Left to
+# The leaves aim at 140 ps at the registers. At the 84 ps of release 1.1 nearly every leaf took
+# an sg13g2_buf_4, and the 1,086 leaf buffers drew 7.2 mW of the tree's 12.7 mW on the workload.
+# An sg13g2_buf_2 drives the eight registers of a leaf in about 130 ps at the slow corner, and
+# the registers' clock pin energy in the typical Liberty is the same from 97 to 174 ps. Left to
 # itself the tree builder takes its aim from the constraints' clock transition limit, which
-# doubled it to 167 ps and slowed the edges along the trunks to 0.65 ns once routed.
+# doubled 84 ps to 167 ps and slowed the edges along the trunks to 0.65 ns once routed.
 # The tree's upper nets span the die: left to the tree builder, one sg13g2_buf_8 drove 3.3 mm of
 # routed wire (2.7 kohm, 412 fF) to seven buffers and gates, and four trunk pins saw 0.55 to
 # 0.61 ns edges against the 0.5 ns clock limit. A cell of the tree at least every 600 um keeps
 # them under it; 400 and 200 um did too, for 0.6 and 1.8 ns more insertion delay.
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set leaf_slew 0.084
+set leaf_slew 0.14
 set tree_distance 600
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_slew $leaf_slew -buf_list $tree_cells \
     -root_buf sg13g2_buf_16 -distance_between_buffers $tree_distance
