@@ -28,6 +28,8 @@ scale_spef $build/8_final.spef $build/8_final_slow.spef 1.12
 scale_spef $build/8_final.spef $build/8_final_fast.spef 0.88
 read_spef -corner slow $build/8_final_slow.spef
 read_spef -corner fast $build/8_final_fast.spef
+# The port budgets follow the mean clock arrival on these parasitics.
+read_constraints
 
 # REPORTS
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow > $build/8_final_setup.rpt

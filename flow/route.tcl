@@ -74,6 +74,11 @@ detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
 # they hold constant are repaired too (setup.tcl).
 set hold_margin 0.11
 via_resistance
+# Port budgets count from the mean clock arrival, which the constraints read when the stage was
+# loaded, before any wire was estimated. They are read again on the extracted routes, as
+# sign-off reads them.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_constraints
 with_scan_free {repair_on_routes $::env(RCX_RULES) 0.12 0.5 $hold_margin $route_drc}
 
 # MACRO LEADS ON ROUTES
