@@ -152,6 +152,81 @@ for {set round 0} {$round < 3} {incr round} {
     with_scan_free {repair_on_routes $::env(RCX_RULES) 0.12 0.5 $hold_margin $route_drc}
 }
 
+# EDGES ON SIGN-OFF'S CAPACITANCE
+# The repairs keep 12% of each edge limit in hand on this extraction, yet in a trial two long nets
+# that ran round the line-buffer macros reached 1.06 and 1.09 ns at sign-off's slow corner, and a
+# routed repair with twice that share did not see them. The edges are read here with the
+# capacitance raised as sign-off raises it, and the driver of each pin over the limit takes the
+# next size, with its nets routed anew.
+proc slow_edge_violations {build rules} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $build/7_route_check.spef
+    scale_spef $build/7_route_check.spef $build/7_route_check_slow.spef 1.12
+    read_spef -corner slow $build/7_route_check_slow.spef
+    report_check_types -max_slew -violators > $build/7_route_edges.rpt
+    set channel [open $build/7_route_edges.rpt]
+    set pins {}
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $channel
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        error "edges: [llength $pins] pins read from $build/7_route_edges.rpt, [sta::max_slew_violation_count] over the limit"
+    }
+    return $pins
+}
+
+set next_size {buf_1 buf_2 buf_2 buf_4 buf_4 buf_8 buf_8 buf_16 inv_1 inv_2 inv_2 inv_4 inv_4 inv_8 inv_8 inv_16}
+set edge_pins [slow_edge_violations $build $::env(RCX_RULES)]
+puts "edges on sign-off's capacitance: [llength $edge_pins] pins over the limit"
+if {[llength $edge_pins]} {
+    set resized {}
+    foreach pin $edge_pins {
+        set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_((buf|inv)_[0-9]+)$} [[$driver getMaster] getName] -> size]} {
+            error "edges: $pin is not driven by a buffer or an inverter"
+        }
+        if {![dict exists $next_size $size]} {
+            error "edges: the driver of $pin is already sg13g2_$size"
+        }
+        lappend resized [list $driver sg13g2_[dict get $next_size $size] $pin]
+    }
+    remove_fillers
+    global_route -start_incremental
+    foreach entry $resized {
+        lassign $entry driver master pin
+        puts "edges: [$driver getName] [[$driver getMaster] getName] to $master for $pin"
+        $driver swapMaster [[ord::get_db] findMaster $master]
+    }
+    detailed_placement
+    foreach entry $resized {
+        foreach iterm [[lindex $entry 0] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
+    set edge_pins [slow_edge_violations $build $::env(RCX_RULES)]
+    puts "edges on sign-off's capacitance after resizing: [llength $edge_pins] pins over the limit"
+    if {[llength $edge_pins]} {
+        error "edges: [join $edge_pins {, }] over the transition limit on sign-off's capacitance"
+    }
+}
+file delete $build/7_route_check.spef $build/7_route_check_slow.spef
+
 set violations [route_markers]
 if {$violations > 0} {
     error "detailed route: $violations violations left, see $route_drc"
