@@ -421,7 +421,10 @@ The block has two modes, ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shi
 ``clk`` and one on ``link_clk``, so no chain crosses clocks and none needs a lockup latch. No
 chain ends on the first stage of a synchronizer. ``scan_mode`` takes both resets from the pins
 past their synchronizers. Clock gates are sg13g2_slgcp_1 with their test enable on ``scan_en``.
-The chains are stitched after placement, so ``scan_out`` is tied low in the RTL.
+The chains are stitched after placement, so ``scan_out`` is tied low in the RTL. Each chain takes
+a strip of the core from south to north, and within the strip the flops behind one clock gate
+follow each other, because a shift path between two gates' branches of the tree needs hold
+delay in most cases.
 
 Floorplan
 ---------

@@ -106,11 +106,11 @@ proc clock_gate_of {iterm} {
     return free
 }
 
-# Orders a strip's flops by clock gate, each gate's flops as a U. In release 1.1, 1,059 shift
-# paths joined flops behind different gates, and 669 of them needed hold cells, against 79 of the
-# 5,258 paths within one gate's flops; the gated and free branches of the tree differ by up to
-# 0.4 ns at the fast corner. The groups follow each other from south to north by their mean
-# height.
+# Orders a strip's flops by clock gate, each gate's flops as a U. In release 1.1, 628 of the 898
+# shift paths between flops behind different gates needed hold cells, against 167 of the 7,096
+# paths within one gate's flops, since the register clocks spread over 0.27 ns at the fast
+# corner, most of it between the gated and free branches of the tree. The groups follow each
+# other from south to north by their mean height.
 proc order_by_gate {flops} {
     set groups {}
     foreach entry $flops {
