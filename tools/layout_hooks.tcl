@@ -61,3 +61,9 @@ proc take_netlist {file} {
     }
     return $counts
 }
+
+# Timed placement and the setup repairs after it give slack beyond their targets back for area
+# and power. The design keeps the setting, so the later stages follow it too.
+proc give_back_spare_slack {} {
+    set_opt_config -spend_slack 1
+}
