@@ -94,7 +94,7 @@ pdn: scan
 	    $(PNR_CMD) flow/pdn.tcl
 
 place: pdn
-	@$(STAGE) 5_place "$(BUILD)/4_pdn.odb $(FLOW_TCL) flow/place.tcl flow/scan.tcl" "$(LAYOUT_SETTINGS)" -- \
+	@$(STAGE) 5_place "$(BUILD)/4_pdn.odb $(FLOW_TCL) $(PNR_HOOKS) flow/place.tcl flow/scan.tcl" "$(LAYOUT_SETTINGS)" -- \
 	    $(PNR_CMD) flow/place.tcl
 	@$(STAGE) 5_shift "$(BUILD)/5_place.odb $(KIT_FILES) flow/setup.tcl flow/checks.tcl flow/modes.tcl $(SHIFT_SDC)" "" -- \
 	    env FLOW_SDC=$(SHIFT_SDC) $(PNR_CMD) flow/modes.tcl

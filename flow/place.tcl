@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source $::env(PNR_HOOKS)
 load_stage 4_pdn
 
 # LAYERS
@@ -54,7 +55,7 @@ set placement_density 0.62
 # Timed placement and setup repair give the slack beyond their targets back for area and power.
 # Release 1.1 kept the median of the 50 worst clk paths above +0.47 ns at sign-off, against a
 # goal of 0.10 ns.
-set_opt_config -spend_slack 1
+give_back_spare_slack
 global_placement -density $placement_density -timing_driven
 
 # The pin face regions and the partial blockages of the channels have done their work once
