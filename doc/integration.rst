@@ -168,7 +168,10 @@ The spans are those of the layout that the pin order file was written from.
   and one short VDD strap at x = 1547.48 um over the rate-buffer banks, from the bottom edge up
   to 420 um.
 * The chip owns TopMetal2 and the metal fill. The block's GDS has filler cells in its rows but no
-  metal fill, and its density rules were not checked.
+  metal or active fill. Without it the kit's density rules fail on the block alone: the global
+  minimum densities of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 (AFil.g, M1.j to M5.j,
+  TM1.c, TM2.c) and the 800 um window coverage of Metal1 to Metal5 (M1Fil.h to M5Fil.h). The
+  chip's fill must bring these up over the block's area.
 * The chip feeds the block where its TopMetal2 straps cross the block's TopMetal1 straps. The
   static drop figure of the block assumes horizontal TopMetal2 straps 150 um apart for each rail,
   with the VSS straps midway between the VDD straps and a via stack at every crossing. That gives

@@ -145,11 +145,32 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - not run
      - 0 markers of the block's; 1,032 NW.b1 inside the kit's SRAMs
      - not run
+   * - :doc:`area_power`
+     - trial layouts between 136dc98 and bfc36b3
+     - where release 1.1's area and power went, and each measure against it, judged by sign-off's
+       slack, power and placement checks
+     - see record
+     - 0
+     - see record
+     - 0
+     - not run
+     - 823,099 to 839,331
+   * - :doc:`release_1_2`
+     - bfc36b3, clean checkout
+     - ``make signoff`` of both revisions, then ``--release`` of each, and the kit's density rules;
+       before-and-after table
+     - +0.526 / +0.428 (base), +0.526 / +0.307 (revision)
+     - 0
+     - +0.137
+     - 0 at no adjustment
+     - 0 (main rules, macros as black boxes); density rules fail without fill
+     - 814,317 / 814,608
 
 The records :doc:`timing`, :doc:`congestion` and :doc:`ir` give the worst paths, the congestion
-by layer and the drop by rail of both revisions of release 1.1.
+by layer and the drop by rail of both revisions of release 1.2. :doc:`area_power_1_1` and
+:doc:`area_power_1_2` are the tables of ``flow/area_power.py`` for releases 1.1 and 1.2.
 
-Layout pictures: ``runs/placed.png`` and ``runs/routed.png`` of the base layout of release 1.1
-(commit 2c15e99, run ``release_1_1``), the congestion maps ``runs/line_buffer_congestion.png`` and
+Layout pictures: ``runs/placed.png`` and ``runs/routed.png`` of the base layout of release 1.2
+(commit bfc36b3, run ``release_1_2``), the congestion maps ``runs/line_buffer_congestion.png`` and
 ``runs/rate_buffer_congestion.png`` of the same layout, and ``runs/eco_*_congestion.png`` of the
 idle-word revision on it.

@@ -11,57 +11,66 @@ when its rate buffer runs empty, and the idle-word revision, which sends the idl
 
 ![Routed layout of the base revision](runs/routed.png)
 
-**Release 1.1** is commit 41d780b; the commit after it only names it here. Its figures come from
-`make signoff` on a clean checkout of commit 2c15e99 (run record `release_1_1`). Later commits up
-to the release change no script that builds a layout, only records, documents and pictures.
-Neither revision is signed off: the sign-off command gives SIGNOFF OPEN for both, with every
-check passing except the mutant bars, which stay on their pending rows. With `--release`, which
-allows nothing open, both give SIGNOFF FAIL on the mutant bars alone.
+**Release 1.2** is commit @REL@; the commit after it only names it here. Its figures come from
+`make signoff` on a clean checkout of commit bfc36b3 (run record `release_1_2`). Later commits up
+to the release change records, documents, pictures, comments, the wording of the pending rows
+and `tools/README.rst`, and commit 17fce4f moves one setting of the layout tool into a hook. Built
+again after that move, both layouts came out the same: DEF and netlists byte for byte, and the GDS
+equal by KLayout's layout comparison. Neither revision is signed off: the sign-off command gives SIGNOFF OPEN for
+both, with every check passing except the mutant bars and the area goal, which stay on their
+pending rows. With `--release`, which allows nothing open, both give SIGNOFF FAIL on these alone.
 
-| Target | Specification | Base revision | Idle-word revision | Release 1.0 (base / revision) |
+| Target | Specification | Base revision | Idle-word revision | Release 1.1 (base / revision) |
 |---|---|---|---|---|
-| Core clock, slow corner | 7.142 ns (140 MHz); goal of 0.10 ns setup | setup slack +0.333 ns | +0.333 ns | +0.035 / +0.035 ns |
-| Link clock, slow corner, its own worst path | 8.0 ns (125 MHz) | +0.493 ns | +0.390 ns | +0.399 / +0.388 ns |
-| Hold, fast corner | 0.05 ns uncertainty | hold slack +0.128 ns | +0.128 ns | +0.080 / +0.080 ns |
-| `link_ready` to the reader, slow | 0.3 ns kept for the change order | +0.493 ns | +0.390 ns | +0.399 / +0.388 ns |
-| Data transition, slow | 1.0 ns (release 1.1) | 0.993 ns worst | 0.993 ns | 2.346 ns, no limit set |
-| Clock transition, slow | 0.5 ns (release 1.1) | none over | none over | no limit set |
-| ECO size | at most 300 cells added or moved | | 1 (added; no new gate of the function) | 58 |
+| Core clock, slow corner | 7.142 ns (140 MHz); goal of 0.10 ns setup | setup slack +0.526 ns | +0.526 ns | +0.333 / +0.333 ns |
+| Link clock, slow corner, its own worst path | 8.0 ns (125 MHz) | +0.428 ns | +0.307 ns | +0.493 / +0.390 ns |
+| Hold, fast corner | 0.05 ns uncertainty; kept at +0.080 ns | hold slack +0.137 ns | +0.137 ns | +0.128 / +0.128 ns |
+| `link_ready` to the reader, slow | 0.3 ns kept for the change order | +0.428 ns | +0.307 ns | +0.493 / +0.390 ns |
+| Data transition, slow | 1.0 ns | none over | none over | 0.993 ns worst |
+| Clock transition, slow | 0.5 ns | none over | none over | none over |
+| Standard-cell area | goal of 801,000 um2 (release 1.2) | 814,317 um2 (open) | 814,608 um2 (open) | 834,363 / 834,370 um2 |
+| Power on the workload | goal of 61.3 mW (release 1.2) | 59.07 mW | 59.09 mW | 64.6 / 64.6 mW |
+| ECO size | at most 300 cells added or moved | | 47 (15 added, 32 moved) | 1 |
 | Scan shift | 25 MHz, 8 chains | passes, 1,419 bits, 0 wrong | passes, the same chains | the same |
 | Throughput | 2 pixels per cycle | 2.0 (bench run `workload`) | 2.0 | 2.0 |
-| Cells | about 31,000 | 31,538 after synthesis, 42,289 placed | the base's, one added | 31,538, 39,876 placed |
-| Outline | 3:2 at 50% starting utilization, die fixed at freeze | 2262.24 x 1508.22 um, 53.0% placed | the same, frozen | the same, 52.3% |
-| Macros | no two touching | 2.4 um apart in a column; the two rate-buffer columns 20 um apart; 0 markers of the kit's deck around them | frozen | 2.4 um apart |
-| SRAM clock lead | 0 to 0.5 ns (derived from the SRAM Liberty) | 0.13 to 0.31 ns | the same | 0.13 to 0.37 ns |
-| Routing | no overflow, no marker | 0, 0 | 0, 0 | 0, 0 |
-| Static IR drop | 3% per rail | 0.12% (1.41 mV) | 0.12% (1.45 mV) | 0.07% (0.89 mV) |
-| DRC and LVS | clean | 0 markers (main rules, SRAMs as black boxes), LVS clean; extra rules: 0 markers (run record `extra_drc`) | the same | the same; extra rules not run |
-| Power on the workload | | 64.6 mW | 64.6 mW | 64.0 mW |
+| Cells | about 31,000 | 32,090 after synthesis, 40,716 placed | the base's and the ECO's | 31,538, 42,289 placed |
+| Outline | 3:2 at 50% starting utilization, die fixed at freeze | 2262.24 x 1508.22 um | the same, frozen | the same |
+| Macros | no two touching | 2.4 um apart in a column; 0 markers of the kit's deck around them | frozen | the same |
+| SRAM clock lead | 0 to 0.5 ns (derived from the SRAM Liberty) | 0.13 to 0.34 ns | the same | 0.13 to 0.31 ns |
+| Routing | no overflow, no marker | 0, 0; the router's own check 0 | 0, 0 | 0, 0; 3,458 router markers on Via4 |
+| Static IR drop | 3% per rail | 0.09% (1.07 mV) | 0.09% (1.13 mV) | 0.12% / 0.12% |
+| DRC and LVS | clean | 0 markers (main rules, SRAMs as black boxes), LVS clean | the same | the same |
 | Mutants | 85% of all, 70% of control | 83% and 65% (open) | 83% and 65% (open) | the same |
 
-### Changes since release 1.0
+### Changes since release 1.1
 
-Release 1.1 changes timing, not function: the RTL, the bench, the expected streams, the pins and
-the outline are those of release 1.0. Its fixes, each at a cause found in release 1.0's reports
-(run records `transition_limits` and `worst_paths`):
-- Transition limits in the constraints of both modes, data 1.0 ns and clocks 0.5 ns at the slow
-  corner, derived in the specification (Transition limits), and a sign-off goal of 0.10 ns of
-  setup at the slow corner in both configurations.
-- The flow's extraction takes the technology LEF's via resistance (the platform's settings gave a
-  tenth of it), and its final report reads the capacitance scaled as sign-off scales it.
-- The two columns of rate-buffer banks stand 20 um apart, with a placement blockage between
-  them, so that the packer's nets to the east banks cross instead of running round the bank row.
-  The pins stay where release 1.0 put them (`flow/pin_places.csv`).
-- The design repairs see the nets that the scan controls hold, each constant pin gets a tie cell
-  of its own, the clock tree aims at 84 ps at its leaves and puts a cell at least every 600 um,
-  and the routed repair keeps 0.12 ns of setup and 0.11 ns of hold margin.
-- The line-buffer macro leads are trimmed again on the extracted routes.
+Release 1.2 takes area and power off the paths that keep slack, at the causes that release
+1.1's layouts show (run record `area_power`):
+- The packer's stage 1 to 3 data registers (636 bits), which loaded in every cycle and changed in
+  2 to 5% of them on the workload, sit behind three clock gates that their valid flags open. This
+  is the only RTL change. It is proved equal to release 1.1's packer at what the rate buffer reads
+  (`make packer_equivalence`), and the port signatures of all ten bench runs are unchanged.
+- The clock tree's leaves aim at 140 ps, so `sg13g2_buf_2` drives each leaf of eight registers.
+- Each scan strip is ordered by clock gate. Shift paths between gate domains had needed 628 of
+  the 1,070 hold cells on shift paths; 99 are left.
+- Timed placement, setup repair and the routed repair give slack beyond their targets back for
+  area.
+- Layout reads copies of the line-buffer SRAM views with the read pins' capacitance limit in
+  picofarads, as sign-off reads it, which halves the buffers at those pins.
+- The routed stage reads the constraints again on extracted wires, and sizes up the driver of any
+  pin whose edge passes its limit with sign-off's capacitance scaling.
+- The power grid joins its Metal1 rails to the Metal5 straps through double-cut Via4, which the
+  technology LEF's minimum-cut rule asks for under 2.2 um straps. The router's 3,458 markers of
+  release 1.1 are gone.
 
-### Rebuilding release 1.0
+Standard-cell area fell by 20,043 um2 (2.4%), not the 4% asked. Power fell by 5.54 mW (8.6%).
 
-Release 1.0 stays buildable from its commit: `git checkout 332a103`, then `make signoff` (or
-`make gds` and `make eco_layout` for the layouts alone). Rebuilt so on this machine, its layouts
-gave release 1.0's sign-off figures to the last digit (run record `release_1_1`).
+### Rebuilding earlier releases
+
+Release 1.1 stays buildable from its commit: `git checkout 41d780b`, then `make signoff` (or
+`make gds` and `make eco_layout` for the layouts alone). The same holds for release 1.0 at commit
+332a103, whose rebuilt layouts gave its sign-off figures to the last digit (run record
+`release_1_1`).
 
 ## What is closed and what is open
 
@@ -69,8 +78,10 @@ Closed:
 - The specification, the reference model (encoder and decoder), the RTL and the self-checking
   testbench, for both revisions. All bench runs pass on the RTL and on both netlists, and line
   and branch coverage pass their bars.
-- The RTL is frozen at commit 9bf70d8. The idle-word revision is a patch in `eco/` that make
-  applies to a copy of it.
+- The RTL was frozen at commit 9bf70d8 for releases 1.0 and 1.1. Release 1.2 changes the
+  packer's clocking alone, proved equal to release 1.1's packer at what the rate buffer reads
+  (`make packer_equivalence`). The idle-word revision is a patch in `eco/` that make applies to a
+  copy of the RTL.
 - Both layouts to GDS from one command. Timing, electrical rules, clocks, equivalence, crossings,
   structure, routing, antennas, IR drop, DRC and LVS pass the sign-off command for both, and the
   revision passes its frozen checks against the base's routed layout.
@@ -78,13 +89,17 @@ Closed:
   finds nothing (`make macro_drc`), where the touching layout gave 2,879 markers.
 - The macro clock leads hold after routing: each rate-buffer port has a clock branch of its own,
   and the line-buffer leads are trimmed on global routes and again on the extracted routes.
-- Setup keeps +0.333 ns at the slow corner in both revisions, above the 0.10 ns goal, every data
-  edge is under 1.0 ns and every clock edge under 0.5 ns (run records `timing` and `worst_paths`).
+- Setup keeps +0.428 ns at the slow corner in the base (+0.307 ns in the revision), above the
+  0.10 ns goal, hold keeps +0.137 ns at the fast corner, every data edge is under 1.0 ns and every
+  clock edge under 0.5 ns (run record `timing`).
+- Power on the workload is 59.07 mW in the base, under the 61.3 mW goal (run record
+  `area_power`).
+- The router's own check finds no marker: the power grid's joins under the Metal5 straps now
+  have the two Via4 cuts that the technology LEF's `MINIMUMCUT 2 WIDTH 1.4` asks for.
 - Hand-off views of both revisions (`make views`), the committed pin order and its check, and
   the integration notes.
-- Sign-off's drc with the kit's extra rules finds nothing in the block's own layout of either
-  revision; the 1,032 NW.b1 markers of the wells deck lie inside four line-buffer SRAMs, the
-  kit's layout (run record `extra_drc`).
+- Sign-off's drc with the kit's extra rules found nothing in the block's own layout of either
+  revision of release 1.1 (run record `extra_drc`). It was not run on release 1.2's layouts.
 
 Open:
 - Mutants: 25 of 30 and 13 of 20 caught, against bars of 26 and 14, in both revisions. Each
@@ -92,7 +107,13 @@ Open:
   `mutants`, and `signoff/pending`).
 - Sign-off takes the kit's SRAM macros as black boxes for DRC and LVS, even with their GDS named
   (a `tool:` row in `signoff/pending`). The kit's deck on clips of the merged layout stands in.
-- The kit's density rules were not run.
+- Standard-cell area: 814,317 um2 in the base against the goal of 801,000 um2 (release 1.1:
+  834,363), on its pending row. The scan flops, the fanout limit of 8 and the SRAMs' hold times
+  set most of what is left (run record `area_power`).
+- The kit's density rules fail on both layouts, which carry no fill: the global minimum
+  densities of Activ, Metal1 to Metal5 and TopMetal1 and TopMetal2 (AFil.g, M1.j to M5.j, TM1.c,
+  TM2.c) and the 800 um window coverage of Metal1 to Metal5 (M1Fil.h to M5Fil.h). Fill is left to
+  the chip, which fills the block's area with the rest of the die (run record `release_1_2`).
 
 Known weaknesses:
 - Image quality at low bit rates is poor: the plan's greedy rate loop starves the coarsest
@@ -102,17 +123,19 @@ Known weaknesses:
   after it (run record `mutants`).
 - Sign-off's frozen table has no key for macros or the power grid. The ECO holds the TopMetal1
   straps by layer and stops on a moved macro, and the base's floorplan check stands in.
-- The slowest data edge, 0.993 ns at a line-buffer write-chain register, is within 1% of its
-  1.0 ns limit, although the repairs aim 12% below it; the routed repair left it there.
-- The router's own check lists 3,458 Minimum Cut markers on the power grid's single Via4 cuts
-  (VDD and VSS, spread over the whole grid), in release 1.0 as in 1.1.
-  The kit's deck and sign-off's routing check find nothing there; the markers were not traced
-  further.
-- The worst setup path of release 1.1 is the line buffer's `load` select, 16 buffers and
-  inverters to 384 multiplexers (+0.333 ns). One register copy per macro would shorten it; the
-  RTL stays frozen.
-- The ECO costs `link_ready` 0.103 ns of its margin in release 1.1 (0.012 ns in release 1.0),
-  leaving 0.390 ns against the 0.3 ns kept for the change order.
+- The slowest data edge, 0.992 ns at `rebuffer1855/A`, is within 1% of its 1.0 ns limit. The
+  routed stage sizes up the driver of a pin over the limit on sign-off's capacitance scaling,
+  but does nothing for one just under it.
+- The routed repair's own view missed two pins over the edge limit in a trial, which the routed
+  stage's check on sign-off's capacitance scaling now catches (run record `area_power`); the
+  cause of the difference in the repair was not traced.
+- The packer's gated registers hold their last step while the rate-buffer SRAMs' data pins
+  follow the output word, so `buffer_data` differs from release 1.1's in cycles without a
+  write. The proof covers only what the rate buffer reads.
+- The ECO costs `link_ready` 0.121 ns of its margin, leaving +0.307 ns against the 0.3 ns kept for
+  the change order.
+- No layout was run twice with another seed, so the spread of the area and power figures from
+  one run to the next is not known.
 
 ## Building and testing
 
