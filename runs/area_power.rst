@@ -203,6 +203,12 @@ that its registers would not shift. The bypass is needed for scan, so the packer
 written into the RTL behind the ``clock_gate`` wrapper instead, with the activity table above as
 the reason.
 
+Ties were left as they are. Of release 1.2's 325 tie cells (2,359 um2), 294 tie the SRAMs' test
+and idle pins in groups of eight, the fanout limit, so they cannot be shared further. The other 31
+each hold one constant pin of logic, which is the fix of release 1.1 for a shared tie that
+placement put far from its pins and whose buffered nets broke the edge limit. Sharing them by
+region would save at most about 200 um2, so it was not tried.
+
 The packer's gates
 ------------------
 

@@ -316,17 +316,34 @@ configuration with ``[decks] density = true``, built as ``build/density_cfg/NAME
 from the committed one, run as ``signoff run build/density_cfg/NAME.toml -j 4 --only drc --out
 build/signoff/density_base`` and ``density_eco``):
 
-@DENSITY@
+.. code-block:: text
+
+   FAIL  drc          3 of 16 items passed, 797 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1131.12, 754.11) in lyddite_enc
+           fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.' at (1131.12, 754.11) in lyddite_enc
+           fail rule/M1Fil.h: 3 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' ...
+           fail rule/M2Fil.h: 15 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' ...
+           fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.' at (1131.12, 754.11) in lyddite_enc
+
+Both layouts fail the same 13 rules (the revision's run took 835 s): AFil.g, M1.j, M1Fil.h,
+M2.j, M2Fil.h, M3.j, M3Fil.h, M4.j, M4Fil.h, M5.j, M5Fil.h, TM1.c and TM2.c. The items for the
+GDS's wires and cells and the rest of the deck pass. Release 1.1's base layout, checked the same
+way, failed the same 13 rules.
 
 The block carries no metal or active fill, so every minimum density fails: the global densities
 of Activ (AFil.g), Metal1 to Metal5 (M1.j to M5.j), TopMetal1 (TM1.c) and TopMetal2 (TM2.c), and
-the coverage of each 800 x 800 um window on Metal1 to Metal5 (M1Fil.h to M5Fil.h). No maximum
-density rule fails. The chip fills the block's area with the rest of the die, and its own fill
+the coverage of each 800 x 800 um window on Metal1 to Metal5 (M1Fil.h to M5Fil.h). The chip fills the block's area with the rest of the die, and its own fill
 decides these rules (integration notes).
+
+Hand-off views
+--------------
+
+``make views`` wrote the views of both revisions from the run's final files, and their checks
+passed ("VIEWS CHECK PASS", "PIN ORDER CHECK PASS", 122 pins). Each corner's timing view comes
+from a session of its own.
 
 Not run or not checked
 ----------------------
 
 * The kit's extra DRC rules on release 1.2's layouts (run on release 1.1's, run record Extra DRC).
 * A second run of any layout with another seed, so the run-to-run spread of area and power.
-* The hand-off views were not written again for release 1.2.

@@ -51,8 +51,8 @@ Release 1.2 takes area and power off the paths that keep slack, at the causes th
   is the only RTL change. It is proved equal to release 1.1's packer at what the rate buffer reads
   (`make packer_equivalence`), and the port signatures of all ten bench runs are unchanged.
 - The clock tree's leaves aim at 140 ps, so `sg13g2_buf_2` drives each leaf of eight registers.
-- Each scan strip is ordered by clock gate. Shift paths between gate domains had needed 628 of
-  the 1,070 hold cells on shift paths; 99 are left.
+- Each scan strip is ordered by clock gate. In release 1.1, 628 of the 898 shift paths between
+  gate domains needed hold cells; the hold cells on shift paths went from 1,070 to 99.
 - Timed placement, setup repair and the routed repair give slack beyond their targets back for
   area.
 - Layout reads copies of the line-buffer SRAM views with the read pins' capacitance limit in
@@ -129,9 +129,9 @@ Known weaknesses:
 - The routed repair's own view missed two pins over the edge limit in a trial, which the routed
   stage's check on sign-off's capacitance scaling now catches (run record `area_power`); the
   cause of the difference in the repair was not traced.
-- The packer's gated registers hold their last step while the rate-buffer SRAMs' data pins
-  follow the output word, so `buffer_data` differs from release 1.1's in cycles without a
-  write. The proof covers only what the rate buffer reads.
+- The packer's gated stage registers hold their last step, so the output word, and with it the
+  rate-buffer SRAMs' data pins, differ from release 1.1's in cycles without a write. The proof
+  covers only what the rate buffer reads.
 - The ECO costs `link_ready` 0.121 ns of its margin, leaving +0.307 ns against the 0.3 ns kept for
   the change order.
 - No layout was run twice with another seed, so the spread of the area and power figures from
@@ -146,7 +146,7 @@ their versions and which of them runs each step are listed in [tools/README.rst]
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (calls `make ci`) | the test command: model self-test, both revisions' benches with coverage and mutants, flow to global placement, equivalence proof, early sign-off, floorplan and scan check |
+| `.ci/run` (calls `make ci`) | the test command: model self-test, both revisions' benches with coverage and mutants, flow to global placement, equivalence proof, early sign-off, floorplan and scan check, the packer's proof and its failing control |
 | `make model` | reference model self-test and decoding of every expected stream |
 | `make place` | synthesis, floorplan, scan, power grid, global placement |
 | `make gds` | the base revision's whole flow to GDS |
@@ -154,6 +154,7 @@ their versions and which of them runs each step are listed in [tools/README.rst]
 | `make signoff` | both revisions to GDS, their own checks and simulations, and both sign-off runs |
 | `make views` | hand-off views of a revision (`BUILD=build/lyddite_enc` or `build/lyddite_enc_eco`) |
 | `make macro_drc` | the kit's deck around every macro of the merged layout |
+| `make packer_equivalence` | the gated packer proved equal to release 1.1's at what the rate buffer reads |
 | `make run_pictures`, `make eco_pictures` | the layout pictures of the run records |
 
 `build/` holds every generated file and is not committed.
@@ -165,6 +166,7 @@ their versions and which of them runs each step are listed in [tools/README.rst]
 | `doc/` | specification, interface notes, design review, integration notes |
 | `rtl/` | the RTL, one module per file |
 | `eco/` | the idle-word revision's patches, file list and make rules |
+| `formal/` | the packer view that the packer's equivalence proof compares |
 | `tb/`, `tests/` | the testbench, its case generators and expected streams |
 | `model/` | the bit-exact reference model |
 | `constraints/` | SDC for the functional and shift modes |
