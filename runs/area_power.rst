@@ -24,18 +24,23 @@ Where the area went in release 1.1
      - What made it
    * - registers
      - 512,831
-     - synthesis 392,939, scan swap +116,426, sizing +3,466
+     - synthesis 392,939, then the scan swap +116,426 and sizing +3,466
      - every flop is a scan flop (49 to 64 um2); 382 ended at size 2 for load and setup paths
-   * - logic
-     - 191,461
+   * - logic, and the inverters and buffers of synthesis
+     - 202,579
      - synthesis
      -
+   * - macro ties
+     - 2,134
+     - floorplan
+     - 294 ties of the SRAMs' test and idle pins in groups of eight (the fanout limit)
    * - placement repair
      - 52,997
      - placement
      - edge and load limits with 12% in hand: 1,359 cells for ``scan_en`` (8,021 pins at a fanout
        limit of 8), 410 at the line-buffer SRAM read pins, whose capacitance limit the layout read
-       as 6.4e-14 pF, and about 5,100 on long nets of logic and register outputs
+       as 6.4e-14 pF, and about 5,100 on long nets of logic and register outputs; 37 ties, one
+       for each constant pin of logic
    * - clock tree
      - 24,892
      - clock stage
@@ -46,14 +51,18 @@ Where the area went in release 1.1
      - clock stage 16,063, routing 13,080
      - 1,070 on shift paths (``SCD``), 1,119 at SRAM data, address and enable pins, 455 on
        functional paths
-   * - setup repair (``remap``, ``rebuffer`` after the tree)
+   * - setup repair after the tree (``remap``, ``rebuffer``)
      - 9,999
      - clock stage
      - setup paths, with the stage's 0.5 ns margin
-   * - ties
-     - 2,402
-     - floorplan 2,134, placement 269
-     - 294 macro ties in groups of eight (the fanout limit), 37 ties of logic
+   * - port buffers
+     - 1,582
+     - clock stage
+     - a buffer at every port that switches
+   * - other repairs
+     - 808
+     - clock stage 141, routing 667
+     - edge limits on routes, one antenna cell
    * - total
      - 836,966 (sign-off 834,363)
      -
