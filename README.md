@@ -11,7 +11,7 @@ when its rate buffer runs empty, and the idle-word revision, which sends the idl
 
 ![Routed layout of the base revision](runs/routed.png)
 
-**Release 1.2** is commit @REL@; the commit after it only names it here. Its figures come from
+**Release 1.2** is the commit that first carries this paragraph. Its figures come from
 `make signoff` on a clean checkout of commit bfc36b3 (run record `release_1_2`). Later commits up
 to the release change records, documents, pictures, comments, the wording of the pending rows
 and `tools/README.rst`, and commit 17fce4f moves one setting of the layout tool into a hook. Built
