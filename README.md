@@ -11,13 +11,13 @@ when its rate buffer runs empty, and the idle-word revision, which sends the idl
 
 ![Routed layout of the base revision](runs/routed.png)
 
-**Release 1.2** is the commit that first carries this paragraph. Its figures come from
+**Release 1.2** is commit 856cc58; the commit after it only names it here. Its figures come from
 `make signoff` on a clean checkout of commit bfc36b3 (run record `release_1_2`). Later commits up
 to the release change records, documents, pictures, comments, the wording of the pending rows
 and `tools/README.rst`, and commit 17fce4f moves one setting of the layout tool into a hook. Built
 again after that move, both layouts came out the same: DEF and netlists byte for byte, and the GDS
-equal by KLayout's layout comparison. Neither revision is signed off: the sign-off command gives SIGNOFF OPEN for
-both, with every check passing except the mutant bars and the area goal, which stay on their
+equal by KLayout's layout comparison. Neither revision is signed off: the sign-off command gives
+SIGNOFF OPEN for both, with every check passing except the mutant bars and the area goal, which stay on their
 pending rows. With `--release`, which allows nothing open, both give SIGNOFF FAIL on these alone.
 
 | Target | Specification | Base revision | Idle-word revision | Release 1.1 (base / revision) |
