@@ -545,6 +545,83 @@ Two structures deliver the lead:
 The RTL is frozen from that commit on. A later RTL change needs a reason from a sign-off report,
 a review finding or a failing test, and its commit message gives it.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base carries spare cells, so that a late change of a few gates, or the
+idle-word rule of the change order, changes metal and via layers alone and keeps the cell layers
+of the masks. The spares are put into the layout after global placement (``flow/spares.tcl``);
+the RTL holds none of them, so the mutant draw, the RTL comparison and the bench see the same
+RTL as before.
+
+The change classes that the spares serve:
+
+* The idle-word rule as the change order sizes it: about 80 gates and two flops on ``link_clk``,
+  beside the rate-buffer read control, on the path from ``link_ready``. Its group stands in the
+  room that the floorplan keeps west of the link reader (``link`` below).
+* Small fixes of a few gates and up to two flops anywhere in the core on ``clk``.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Reason
+   * - ``link``, one, in the room west of the link reader (48 x 40 um)
+     - 8 inverters, 12 NAND2, 12 NOR2, 6 AND2, 4 OR2, 8 AOI21, 8 OAI21, 4 AOI22, 4 NAND3,
+       6 MUX2, 4 XOR2, 4 buffers (sg13g2_buf_2), 4 antenna diodes; 2 scan flops behind one clock
+       gate on ``link_clk``
+     - 80 gates for the change order's estimate. The read control is built of NAND, NOR and the
+       AOI/OAI forms, with a multiplexer a data bit and a few exclusive ORs for compares; buffers
+       split loads that a change adds; diodes mend an antenna on a new wire without a new cell
+   * - ``g01`` and up, spread over the standard-cell area
+     - 2 inverters, 2 NAND2, 2 NOR2, 1 AOI21, 1 OAI21, 1 MUX2, 1 XOR2, 1 buffer, 1 antenna diode;
+       2 scan flops behind one clock gate on ``clk``
+     - one cell of each common function for a fix of a few gates, and a register pair
+
+Every gate input of a spare, and each spare flop's data input, is tied low by a tie cell of its
+group (sg13g2_tielo, at most eight pins a tie cell, the kit's fanout limit), and every gate
+output is left unconnected. The gates, tie
+cells and tie nets are under dont_touch, so that no repair sizes, buffers or removes them. Their
+inputs are not left floating, and their outputs drive nothing, so they draw leakage alone.
+
+Spare flops are scan flops (sg13g2_sdfrbpq_1). Each group's flops hang below a clock gate of
+their own (sg13g2_slgcp_1) on a leaf of the group's clock: ``link_clk`` for the link group,
+``clk`` for the others. The gate's test enable ``SCE`` is on ``scan_en``, so the flops shift with
+their chain in the shift mode. Its functional enable ``GATE`` is the output of the group's last
+spare flop, whose ``D`` is tied low and whose ``RESET_B`` is on the reset of the nearest register
+of the same clock. A reset therefore closes the gate, and in the functional mode the flops take
+no clock edge and draw no clock power beyond the gate's own clock pin; after a scan shift, the
+first functional edge loads the low ``D`` and closes it again. A tied-low ``GATE`` would do the
+same in silicon, but sign-off's timer then reads the gated clock as constant in the shift mode as
+well (``scan_en`` high does not reach its evaluation of the cell), so the spare flops and the scan
+inputs after them went untimed in both modes; with the enable from a register, every spare flop
+is a timed register in both modes. The flops are put in before the chains are stitched, so each
+sits in the chain of its strip, ordered with the flops of its clock gate. Turning one on takes
+metal alone: its ``D`` leaves the tie cell for the new logic, and the gate's ``GATE`` leaves the
+spare flop for the new enable, or for a spare inverter whose input stays tied low (a constant
+high) for a flop that loads in every cycle. The flop stays on its leaf, its reset and its chain.
+
+The groups stand where the placed registers are, found by query rather than on a grid. After
+global placement the placer's register places are read. The link group's centre comes first;
+then the register farthest from every centre becomes the next centre, until every register is
+within 215 um of one. Each further centre then moves to the register nearest the mean of the
+registers that it serves. The 35 um left to the bound of 250 um is for legalization. The link
+group has about 1,100 um2 of cells, which fill 57% of the room kept for it.
+
+Their cost is bounded at 2% of the base's standard-cell area. The run records give the groups'
+places, their cells, area and flops with clock leaf and chain (``runs/spares.rst``, written by
+``make spare_table``), and the power that they draw on the workload.
+
+How the sign-off checks see them: the spares are cells of the layout that no RTL port or
+register reaches. Equivalence and the RTL comparison take them as logic that drives nothing, in
+the functional mode with ``scan_en`` low; structure sees tie cells and unloaded outputs; crossings
+and scan see the spare flops on their own clock gates and chains. ``make spare_check`` checks the
+groups on the placed layout (every register within 250 um of a group, the link group within
+250 um of ``link_ready`` and of the reader's output registers, the share of the area, each flop
+behind a clock gate and on a chain), and ``make spare_check_fails`` shows that the check fails on
+a copy with nine groups moved away.
+
 Transition limits
 ~~~~~~~~~~~~~~~~~
 

@@ -281,8 +281,8 @@ foreach macro [concat $line_macros $rate_macros] {
 # LINK READER
 # The registers that link_ready reaches through at most three gates, and those that drive the
 # link outputs, are held at the east end of the rate-buffer channel next to the link pins.
-# West of them a hard blockage keeps room for the change order's reader logic (about 80 gates
-# and two flops). The change order removes it.
+# West of them a hard blockage keeps room for the spare group of the change order's reader logic
+# (about 80 gates and two flops), which placement puts there in its stead (flow/spares.tcl).
 set reader_registers {}
 lappend reader_registers {*}[registers_reached [[$block findBTerm link_ready] getNet] 3]
 foreach bterm [$block getBTerms] {
@@ -312,8 +312,8 @@ foreach register $reader_registers {
 }
 puts "link reader: [llength $reader_registers] registers, [format %.1f $reader_width] um wide"
 
-set change_width 30.0
-create_blockage -region [list [expr {$reader_left - $change_width}] $reader_bottom $reader_left [expr {$reader_bottom + $reader_height}]]
+source [file join [file dirname [info script]] spares.tcl]
+create_blockage -region [list [expr {$reader_left - $spare_room_width}] $reader_bottom $reader_left [expr {$reader_bottom + $reader_height}]]
 
 # PINS
 # Video, clock and reset go on the west edge below the line buffer, the link port on the east

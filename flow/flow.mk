@@ -82,7 +82,7 @@ synth: $(filter $(LIBERTY_COPIES)/%,$(SLOW_LIBS) $(FAST_LIBS))
 	    $(SYNTH_CMD)
 
 floorplan: synth
-	@$(STAGE) 2_floorplan "$(BUILD)/1_synth.v $(FLOW_TCL) flow/floorplan.tcl flow/pin_places.csv" "$(CORE_WIDTH) $(CORE_HEIGHT)" -- \
+	@$(STAGE) 2_floorplan "$(BUILD)/1_synth.v $(FLOW_TCL) flow/floorplan.tcl flow/spares.tcl flow/pin_places.csv" "$(CORE_WIDTH) $(CORE_HEIGHT)" -- \
 	    $(PNR_CMD) flow/floorplan.tcl
 
 scan: floorplan
@@ -94,7 +94,7 @@ pdn: scan
 	    $(PNR_CMD) flow/pdn.tcl
 
 place: pdn
-	@$(STAGE) 5_place "$(BUILD)/4_pdn.odb $(FLOW_TCL) $(PNR_HOOKS) flow/place.tcl flow/scan.tcl" "$(LAYOUT_SETTINGS)" -- \
+	@$(STAGE) 5_place "$(BUILD)/4_pdn.odb $(FLOW_TCL) $(PNR_HOOKS) flow/place.tcl flow/scan.tcl flow/spares.tcl" "$(LAYOUT_SETTINGS)" -- \
 	    $(PNR_CMD) flow/place.tcl
 	@$(STAGE) 5_shift "$(BUILD)/5_place.odb $(KIT_FILES) flow/setup.tcl flow/checks.tcl flow/modes.tcl $(SHIFT_SDC)" "" -- \
 	    env FLOW_SDC=$(SHIFT_SDC) $(PNR_CMD) flow/modes.tcl
@@ -175,6 +175,31 @@ check_floorplan_fails: place
 	grep -q 'MISS pin link_data\[0\] is number [0-9]* from the south end of the east edge, the pin order has' $(BUILD)/bad_placed_check.txt
 	grep -q 'MISS pin link_data\[1\] is number [0-9]* from the south end of the east edge, the pin order has' $(BUILD)/bad_placed_check.txt
 	@echo "floorplan check fails on the bad layout, as it must"
+
+# SPARE CELLS
+# The groups' places, cells and flops, every register within 250 um of a group, the link group
+# beside link_ready and the reader's outputs, and the spares' share of the cell area
+# (specification, Floorplan, Spare cells), on the placed layout or another: make spare_check
+# [SPARE_DEF=...]. spare_table writes the table of the final layout into the run records.
+SPARE_DEF ?= $(BUILD)/placed.def
+SPARE_CHECK = python3 flow/spare_check.py $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+    --chains $(BUILD)/scan_chains.txt
+
+.PHONY: spare_check spare_check_fails spare_table
+spare_check: place
+	$(SPARE_CHECK) --def $(SPARE_DEF)
+
+# The same check on a copy of the placed layout whose groups g01 to g09 stand in the die's corner.
+# It passes only if the check finds the registers that these groups served out of reach.
+spare_check_fails: place
+	sed -E 's/^(    - spare_g0[1-9]_\S+ \S+ \+ PLACED) \( [0-9]+ [0-9]+ \)/\1 ( 0 0 )/' $(BUILD)/placed.def > $(BUILD)/bad_spares.def
+	test $$(grep -c '^    - spare_g0[1-9]_.* PLACED ( 0 0 )' $(BUILD)/bad_spares.def) -gt 100
+	! $(SPARE_CHECK) --def $(BUILD)/bad_spares.def > $(BUILD)/bad_spares_check.txt
+	grep -q 'MISS register .* lies [0-9]* um from the nearest group' $(BUILD)/bad_spares_check.txt
+	@echo "spare check fails on the moved groups, as it must"
+
+spare_table: final
+	$(SPARE_CHECK) --def $(BUILD)/final.def --rst runs/spares.rst --source "the final layout of make gds"
 
 clean_flow:
 	rm -rf $(BUILD)

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source $::env(PNR_HOOKS)
 load_stage 4_pdn
 
@@ -76,6 +77,23 @@ foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
+
+# SPARE CELLS
+# The groups go in where global placement put the registers, the link group into the room kept
+# for it west of the link reader, before the chains are stitched so that their flops join them.
+set room {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 &&
+        abs(([$box xMax] - [$box xMin]) / double([$block getDbUnitsPerMicron]) - $spare_room_width) < 0.01 &&
+        abs(([$box yMax] - [$box yMin]) / double([$block getDbUnitsPerMicron]) - $spare_room_height) < 0.01} {
+        lappend room $blockage
+    }
+}
+if {[llength $room] != 1} {
+    error "spares: [llength $room] rooms of $spare_room_width x $spare_room_height um, expected one"
+}
+place_spare_groups [lindex $room 0] $build/spare_groups.txt
 
 # SCAN CHAINS
 stitch_scan_chains $build/scan_chains.txt
