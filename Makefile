@@ -51,6 +51,7 @@ signoff: gds power_sources check_floorplan macro_drc packer_equivalence
 	$(MAKE) own_sims SIM_NETLIST=$(BUILD)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_FLAGS)
 	$(MAKE) eco_signoff eco_equivalence ECO_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)
+	$(MAKE) spare_table eco_masks eco_masks_fails
 
 # RUN PICTURES
 # The layout pictures of the run records, cut to a 32-colour palette so that they stay small.
@@ -63,5 +64,5 @@ run_pictures: picture pictures
 
 # CONTINUOUS INTEGRATION
 ci: ECO_CORES = $(SIGNOFF_CORES)
-ci: tools_present model function eco_function place equivalence early check_floorplan check_floorplan_fails own_sims \
+ci: tools_present model function eco_function place equivalence early check_floorplan check_floorplan_fails spare_check spare_check_fails own_sims \
     packer_equivalence packer_equivalence_fails

@@ -130,3 +130,22 @@ now carries its fix. The last column names the test or run that covers it.
        measured and trimmed on global routes, and the lead window is derived from the SRAM
        Liberty as 0 to 0.5 ns
      - the clock and final stages' lead checks, run record ``macro_gap``
+   * - S7
+     - Release 1.2 carried no spare cells, so any late change, the idle-word rule among them,
+       added or moved cells and needed a full mask set.
+     - moderate
+     - spare groups in the base (specification, Floorplan, Spare cells): one sized for the
+       change order beside the link reader, the others placed from the registers so that none
+       lies more than 250 um from a group; flops behind clock gates that are off in the
+       functional mode, on their leaves and chains
+     - ``make spare_check`` and ``spare_check_fails``, the table of ``make spare_table``, and
+       sign-off of the base (equivalence, structure, crossings, scan shift, power)
+   * - S8
+     - The idle-word revision of release 1.2 was a placement ECO of 47 cells.
+     - moderate
+     - the revision is a metal-only change of the base with spares (``flow/eco.tcl``), which stops
+       if a cell is added, moved, sized or removed
+     - sign-off of the revision with ``[frozen]`` keeping ``base_layers``, ``placement`` and the
+       unchanged layers, the ECO's change counts, and the masks compared by layer
+       (``make eco_masks``)
+

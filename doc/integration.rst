@@ -182,6 +182,35 @@ The spans are those of the layout that the pin order file was written from.
 * Scan has eight chains, seven on ``clk`` and one on ``link_clk``, shifted at 25 MHz with
   ``scan_en`` and ``scan_mode`` high.
 
+Later changes in metal
+----------------------
+
+From release 1.3 the base carries spare cells (specification, Floorplan, Spare cells), so a
+small change to a delivered revision changes metal and via layers alone. The idle-word revision
+is made so (``flow/eco.tcl``, run record ``release_1_3``), and a later change follows the same
+steps:
+
+1. Change the RTL and synthesize it; the revision's netlist takes the base's scan flops, chains
+   and spare cells as they stand (``flow/eco_chains.tcl``, ``flow/eco_target.tcl``).
+2. The routed base takes on that netlist. Each cell that the update adds goes onto the nearest
+   unused spare of its function, whose inputs leave their tie cells; a cell that no longer
+   serves stays in place with its output on nothing. A net over the fanout limit hands its
+   loads with the most slack to a spare buffer. The script stops if any cell would be added,
+   moved, sized or removed.
+3. The changed nets are routed anew (global routing, then detailed routing), and the masks are
+   compared layer by layer (``make eco_masks``).
+
+A new flop takes a spare flop: its data input leaves the tie cell for the new logic, and its
+group's clock gate enable leaves the group's last spare flop for the new enable (or for a spare
+inverter with its input tied low, a constant high). The flop keeps its leaf, reset and chain,
+so the scan chains and the clock tree do not change.
+
+The spares that remain after the idle-word revision, and the masks that such a change alters,
+are in the run records (``runs/spares.rst``, ``runs/eco_masks.rst``). The revision changes
+Metal1 to Metal5 and Via1 to Via4, which the rerouting of the changed nets and their
+neighbours touches; TopVia1 and TopMetal1 (the supply straps) and every cell layer stay as in the
+base.
+
 SRAM timing views
 -----------------
 

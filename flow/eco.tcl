@@ -1,3 +1,7 @@
+# METAL-ONLY ECO
+# The routed base takes on the revision's netlist. Every cell that the change needs is a spare
+# cell of the base (flow/spares.tcl), so no cell is added, moved, sized or removed: only wires,
+# vias and the spares' pins change. The script stops where that cannot hold.
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(PNR_HOOKS)
 set ::clock_tree_built 1
@@ -6,24 +10,7 @@ read_constraints
 source $::env(RC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# RESERVED ROOM
-# The floorplan kept one hard blockage of 30 x 40 um west of the link reader for this change.
-set room {}
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
-    set box [$blockage getBBox]
-    if {[$box xMax] - [$box xMin] == 30 * $dbu && [$box yMax] - [$box yMin] == 40 * $dbu} {
-        lappend room $blockage
-    }
-}
-if {[llength $room] != 1} {
-    error "eco: [llength $room] blockages of 30 x 40 um, expected the one reserved for the change"
-}
-set box [[lindex $room 0] getBBox]
-set room_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-puts "eco: blockage at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}]) um removed"
-odb::dbBlockage_destroy [lindex $room 0]
+set max_fanout 8
 
 # START STATE
 # Timing of the start layout on its own extraction, against which the change is judged.
@@ -65,21 +52,192 @@ foreach key {registers_added registers_removed registers_changed_kind registers_
     }
 }
 
-set new_cells {}
-set changed_kind {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_cells $name]} {
-        lappend new_cells $inst
-    } elseif {[[$inst getMaster] getName] ne [lindex [dict get $start_cells $name] 0]} {
-        lappend changed_kind $name
+# CELLS THAT NO LONGER SERVE
+# A cell that the update removed stays where it was, with its inputs on the nets that they had.
+# Its output joins a net only among such cells (a net that the update removed with them comes
+# back), so the masks keep them and they drive nothing that serves.
+set start_inputs {}
+dict for {net_name pins} $start_pins {
+    foreach pin $pins {
+        dict lappend start_inputs [lindex $pin 0] [list [lindex $pin 1] $net_name]
     }
 }
-if {[llength $changed_kind]} {
-    error "eco: [llength $changed_kind] cells changed kind, such as [lindex $changed_kind 0]"
+set kept_dead {}
+dict for {name start} $start_cells {
+    if {[$block findInst $name] ne "NULL"} continue
+    lassign $start master_name location orient
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    foreach entry [dict get $start_inputs $name] {
+        lassign $entry pin net_name
+        set iterm [$inst findITerm $pin]
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block $net_name]
+        } elseif {![$iterm isInputSignal]} {
+            continue
+        }
+        $iterm connect $net
+    }
+    lappend kept_dead $name
+    puts "eco: $name ($master_name) no longer serves; it stays with its output unconnected"
 }
-set removed_cells [expr {[dict size $start_cells] + [llength $new_cells] - [llength [$block getInsts]]}]
+global_connect
 
+# SPARES
+# Each cell that the update added is replaced by the nearest unused spare of its function (any
+# drive strength), which takes over its pins' nets; the spare's inputs leave their tie cells.
+proc function_of {master_name} {
+    regsub {_[0-9]+$} $master_name {} function
+    return $function
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+# Free spares by function, and the spares used so far.
+set free_spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match *_tie* [$inst getName]] &&
+        ![string match *_flop_* [$inst getName]] && ![string match *_clock_gate [$inst getName]]} {
+        dict lappend free_spares [function_of [[$inst getMaster] getName]] $inst
+    }
+}
+set used_spares {}
+
+# The nearest free spare of a function to a point in database units, taken from the free list.
+proc take_spare {function x y} {
+    global free_spares used_spares
+    if {![dict exists $free_spares $function] || ![llength [dict get $free_spares $function]]} {
+        error "eco: no spare $function left"
+    }
+    set best ""
+    set best_distance 1e18
+    foreach spare [dict get $free_spares $function] {
+        lassign [centre_of $spare] sx sy
+        set distance [expr {hypot($sx - $x, $sy - $y)}]
+        if {$distance < $best_distance} {
+            set best $spare
+            set best_distance $distance
+        }
+    }
+    dict set free_spares $function [lsearch -all -inline -not -exact [dict get $free_spares $function] $best]
+    lappend used_spares $best
+    # Its inputs leave their tie cells.
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+            $iterm disconnect
+        }
+    }
+    return $best
+}
+
+# The mean place of the cells on a cell's nets, where the cell does most good.
+proc pins_centre {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [centre_of [$other getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} {
+        return [centre_of $inst]
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+        lappend new_cells $inst
+    }
+}
+set mapped 0
+foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $new_cells] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master_name] || [string match sg13g2_*gcp* $master_name]} {
+        error "eco: the update added [$inst getName], a $master_name, which only a spare flop wired by hand can give"
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend pins [[$iterm getMTerm] getName] $net
+        }
+    }
+    lassign [pins_centre $inst] x y
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    set spare [take_spare [function_of $master_name] $x $y]
+    foreach {pin net} $pins {
+        [$spare findITerm $pin] connect $net
+    }
+    puts "eco: $name ($master_name) on spare [$spare getName]"
+    incr mapped
+}
+puts "eco: $mapped cells of the update put on spares"
+
+# LOADS
+# A net that the update left over the fanout limit keeps its timing-critical loads, and a spare
+# buffer near its driver takes the rest.
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+estimate_parasitics -placement
+set split 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [string match spare_* [$net getName]]} continue
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
+    if {$count <= $max_fanout || $driver eq ""} continue
+    # Loads with the most setup slack go behind the buffer.
+    set keyed {}
+    foreach load $loads {
+        set slack [get_property [get_pins [pin_name $load]] slack_max]
+        if {$slack eq "" || $slack eq "INF"} {
+            set slack 1e9
+        }
+        lappend keyed [list $slack $load]
+    }
+    set moved [lrange [lsort -real -decreasing -index 0 $keyed] 0 [expr {$count - $max_fanout}]]
+    lassign [centre_of [$driver getInst]] x y
+    set buffer [take_spare sg13g2_buf $x $y]
+    set new_net [odb::dbNet_create $block "eco_split_$split"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    foreach entry $moved {
+        set load [lindex $entry 1]
+        $load disconnect
+        $load connect $new_net
+    }
+    puts "eco: [$net getName] had $count loads; spare [$buffer getName] takes [llength $moved]"
+    incr split
+}
+
+# GLOBAL ROUTE
+# Nets whose pins changed lose their wires and are routed anew; so do the tie nets that the
+# spares left.
 set touched_nets {}
 foreach net [$block getNets] {
     set name [$net getName]
@@ -87,149 +245,34 @@ foreach net [$block getNets] {
         lappend touched_nets $net
     }
 }
-puts "eco: [llength $new_cells] cells added, $removed_cells removed, [llength $touched_nets] nets with other pins"
-save_stage 11_eco_netlist
-
-# PLACEMENT
-# New cells take legal sites near where the update put them. Every other cell is locked for the
-# detailed placer and released after it, so that nothing else moves.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-set moved_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name] && [$inst getLocation] ne [lindex [dict get $start_cells $name] 1]} {
-        lappend moved_cells $inst
-    }
-}
-if {[llength $moved_cells]} {
-    error "eco: [llength $moved_cells] cells of the start layout moved, such as [[lindex $moved_cells 0] getName]"
-}
-puts "eco: [llength $new_cells] new cells placed"
-save_stage 12_eco_place
-
-# GLOBAL ROUTE
-# Nets whose pins changed lose what is left of their wires, and are routed anew.
 foreach net $touched_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-foreach inst $new_cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
+puts "eco: [llength $touched_nets] nets with other pins"
+save_stage 11_eco_netlist
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_wns
 report_tns
 
-# FILL
-# Plain fill cells only, in the gaps that the change left.
-filler_placement -prefix ECO_FILL_ {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_supplies
-
 # DETAILED ROUTE
 set route_drc $build/13_eco_route_drc.rpt
 detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
+set violations [route_markers]
+if {$violations > 0} {
+    error "detailed route: $violations violations left, see $route_drc"
+}
 
 # ROUTED TIMING
-# The start layout keeps the base route's margins (0.5 ns setup, 0.08 ns hold) on every path, so
-# a path below them, or a new load violation, is one that the change broke.
 via_resistance
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set routed_setup [sta::worst_slack -max]
 set routed_hold [sta::worst_slack -min]
 set routed_limits [limit_violations]
 puts "eco: routed worst setup [format %.3f $routed_setup] ns, hold [format %.3f $routed_hold] ns, $routed_limits limit violations"
-
-# REPAIR
-# Only the gates on paths below the margins, and their nets, may be sized or buffered. Every
-# other cell and net is held by dont_touch, and every other cell is locked in place, since the
-# repair otherwise resizes, buffers and legalizes across the whole block (the clock leaves of the
-# reader moved and hold buffers went into the line buffer in first runs).
-set setup_margin 0.5
-set hold_margin 0.08
-proc path_gates {delay margin} {
-    set gates {}
-    set paths [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 10000 -endpoint_path_count 10]
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port]} continue
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            set master [$inst getMaster]
-            if {[$master isBlock] || [string match sg13g2_*df* [$master getName]]} continue
-            dict set gates [$inst getName] $inst
-        }
-    }
-    list [llength $paths] $gates
-}
-
-if {$routed_setup < min($setup_margin, $start_setup) || $routed_hold < min($hold_margin, $start_hold) ||
-    $routed_limits > $start_limits} {
-    lassign [path_gates max $setup_margin] setup_paths setup_gates
-    lassign [path_gates min $hold_margin] hold_paths hold_gates
-    set repairable [dict merge $setup_gates $hold_gates]
-    puts "eco: $setup_paths setup and $hold_paths hold paths below the margins, through [dict size $repairable] gates"
-
-    set held {}
-    set locked {}
-    foreach inst [$block getInsts] {
-        set master_name [[$inst getMaster] getName]
-        if {[string match sg13g2_fill_* $master_name] || [dict exists $repairable [$inst getName]]} continue
-        if {![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend held $inst
-        }
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    set free_nets {}
-    dict for {name inst} $repairable {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                dict set free_nets [[$iterm getNet] getName] 1
-            }
-        }
-    }
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $free_nets [$net getName]]} continue
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-
-    repair_on_routes $::env(RCX_RULES) 0.12 $setup_margin $hold_margin $route_drc
-    foreach object $held {
-        $object setDoNotTouch 0
-    }
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-set violations [route_markers]
-if {$violations > 0} {
-    error "detailed route: $violations violations left, see $route_drc"
-}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/13_eco_route_limits.rpt
 check_antennas -report_file $build/13_eco_route_antennas.rpt
 
 # MACROS
@@ -242,35 +285,27 @@ foreach inst [$block getInsts] {
 check_macros
 
 # CHANGE COUNTS
-# Cells and nets of the routed ECO against the start layout, fill aside.
-proc inside {box room} {
-    lassign $room x1 y1 x2 y2
-    expr {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2}
-}
-set final_counts {cells_added 0 cells_in_room 0 cells_resized 0 cells_moved 0 cells_removed 0 nets_rewired 0}
+# Cells and nets of the routed ECO against the start layout: a metal-only change adds, moves,
+# sizes and removes none.
+set final_counts {cells_added 0 cells_resized 0 cells_moved 0 cells_removed 0 nets_rewired 0 spares_used 0 cells_left_unconnected 0}
 set kept {}
 foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {[string match sg13g2_fill_* $master_name]} continue
     set name [$inst getName]
     if {![dict exists $start_cells $name]} {
         dict incr final_counts cells_added
-        if {[inside [$inst getBBox] $room_box]} {
-            dict incr final_counts cells_in_room
-        }
         continue
     }
     dict set kept $name 1
-    lassign [dict get $start_cells $name] start_master start_location
-    if {$master_name ne $start_master} {
+    lassign [dict get $start_cells $name] start_master start_location start_orient
+    if {[[$inst getMaster] getName] ne $start_master} {
         dict incr final_counts cells_resized
     }
-    if {[$inst getLocation] ne $start_location} {
+    if {[$inst getLocation] ne $start_location || [$inst getOrient] ne $start_orient} {
         dict incr final_counts cells_moved
     }
 }
 dict for {name start} $start_cells {
-    if {![string match sg13g2_fill_* [lindex $start 0]] && ![dict exists $kept $name]} {
+    if {![dict exists $kept $name]} {
         dict incr final_counts cells_removed
     }
 }
@@ -280,6 +315,8 @@ foreach net [$block getNets] {
         dict incr final_counts nets_rewired
     }
 }
+dict set final_counts spares_used [llength $used_spares]
+dict set final_counts cells_left_unconnected [llength $kept_dead]
 
 set channel [open $build/13_eco_changes.rpt w]
 dict for {key value} $final_counts {
@@ -288,7 +325,15 @@ dict for {key value} $final_counts {
 dict for {key value} $counts {
     puts $channel [format "%-32s %d" "netlist_update_$key" $value]
 }
+foreach spare $used_spares {
+    puts $channel [format "%-32s %s" spare_used "[$spare getName] [[$spare getMaster] getName]"]
+}
 close $channel
 puts "eco: $final_counts"
+foreach key {cells_added cells_resized cells_moved cells_removed} {
+    if {[dict get $final_counts $key] != 0} {
+        error "eco: $key [dict get $final_counts $key], expected 0 in a metal-only change"
+    }
+}
 
 save_stage 13_eco_route

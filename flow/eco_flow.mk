@@ -16,7 +16,7 @@ eco_synth: eco_sources
 # The revision's synthesized netlist with the base layout's scan flops and chains, which the
 # layout takes on.
 eco_target: eco_synth
-	@$(ECO_STAGE) 10_eco_chains "$(ECO_START_FILES) $(FLOW_TCL) flow/eco_chains.tcl" "" -- \
+	@$(ECO_STAGE) 10_eco_chains "$(ECO_START_FILES) $(FLOW_TCL) flow/scan.tcl flow/eco_chains.tcl" "" -- \
 	    $(ECO_ENV) $(PNR_CMD) flow/eco_chains.tcl
 	@$(ECO_STAGE) 10_eco_target "$(ECO_BUILD)/1_synth.v $(ECO_BUILD)/10_eco_chains.txt $(FLOW_TCL) flow/scan.tcl flow/eco_target.tcl" "" -- \
 	    $(ECO_ENV) $(PNR_CMD) flow/eco_target.tcl
@@ -109,3 +109,19 @@ eco_pictures: eco_final
 	for name in line_buffer_congestion rate_buffer_congestion; do \
 	    convert $(ECO_BUILD)/$$name.png -resize '700x>' -colors 32 -strip PNG8:runs/eco_$$name.png || exit 1; \
 	done
+
+# MASKS
+# The layers on which the revision's GDS differs from the base's, with their shapes, written to
+# the run records; it fails if a placed cell differs or a layer outside ECO_MAY_CHANGE does.
+ECO_MAY_CHANGE ?= Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
+.PHONY: eco_masks eco_masks_fails
+eco_masks: eco_gds
+	python3 flow/gds_layers.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds --top $(DESIGN_TOP) --map $(KLAYOUT_MAP) \
+	    --may-change $(ECO_MAY_CHANGE) --rst runs/eco_masks.rst --source "the final GDS files of make gds and make eco_layout"
+
+# The same comparison with TopMetal1 alone allowed to change must fail.
+eco_masks_fails: eco_gds
+	! python3 flow/gds_layers.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds --top $(DESIGN_TOP) --map $(KLAYOUT_MAP) \
+	    --may-change TopMetal1 > $(ECO_BUILD)/masks_bad.txt
+	grep -q '^MISS Metal' $(ECO_BUILD)/masks_bad.txt
+	@echo "the mask comparison fails where the change's metal layers may not change, as it must"

@@ -31,10 +31,43 @@ proc source_net {name} {
     output_net $inst
 }
 
+# SPARE CELLS
+# The start layout's spare cells join the revision's netlist as they stand, so that the netlist
+# update keeps them for the change to use.
+set spares 0
+foreach line $chains {
+    lassign $line kind name master_name pins
+    if {$kind ne "spare"} continue
+    odb::dbInst_create $block [$db findMaster $master_name] $name
+}
+foreach line $chains {
+    lassign $line kind name master_name pins
+    if {$kind ne "spare"} continue
+    set inst [$block findInst $name]
+    foreach {pin net_name} $pins {
+        if {[regexp {^q:(.+)$} $net_name -> flop]} {
+            set net [output_net [$block findInst $flop]]
+        } elseif {[regexp {^port:(.+)$} $net_name -> port]} {
+            set net [[$block findBTerm $port] getNet]
+        } elseif {[regexp {^reset:(.+)$} $net_name -> register]} {
+            set net [[[$block findInst $register] findITerm RESET_B] getNet]
+        } else {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $net_name]
+            }
+        }
+        [$inst findITerm $pin] connect $net
+    }
+    incr spares
+}
+puts "spares: $spares cells of the start layout"
+
 set stitched 0
 set resized 0
 foreach line $chains {
     lassign $line kind name master_name source
+    if {$kind eq "spare"} continue
     if {$kind eq "flop"} {
         set flop [$block findInst $name]
         if {$flop eq "NULL"} {

@@ -2,27 +2,27 @@ include = ["signoff/lyddite_enc.limits.toml", "signoff/lyddite_enc.sources.toml"
 design = "eco/design.json"
 
 # LAYOUT
-# The revision's layout is an ECO on the base's routed database (flow/eco.tcl). Equivalence
-# compares it with the revision's own synthesized netlist.
+# The revision's layout is a metal-only change of the base's routed database (flow/eco.tcl): the
+# cells that it needs are spare cells of the base. Equivalence compares it with the revision's
+# own synthesized netlist.
 [files]
 synth = "build/lyddite_enc_eco/1_synth.v"
 def = "build/lyddite_enc_eco/final.def"
 gds = "build/lyddite_enc_eco/final.gds"
 
-# The macros and the power grid have no key of their own. The TopMetal1 straps and their vias are
-# held by layer (Metal1 also holds the vias of pin access, which the reroute changes), and the
-# base's floorplan check (make check_floorplan) stands in for the macros, which the ECO keeps in
-# place (flow/eco.tcl stops if one moves).
+# The same cells in the same places, fill too, and the layers that the change does not need:
+# the supply straps on TopMetal1 and their vias. The clock tree, ports, pins, pin order and
+# outline stay as well.
 [frozen]
 start = "build/lyddite_enc/final.def"
-keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1"]
-reason = "the idle-word change order is a layout ECO on the routed base, which keeps its clock tree, ports, pins, outline and supply straps"
+reason = "the idle-word change order is a metal-only change of the routed base, made with its spare cells, which keeps every cell, the clock tree, ports, pins, outline and supply straps"
 
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 300
+max = 0
 
 # SETUP MARGIN
 # Release 1.1 keeps at least 0.10 ns of setup at the slow corner in the functional mode, for each
