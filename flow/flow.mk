@@ -176,6 +176,19 @@ check_floorplan_fails: place
 	grep -q 'MISS pin link_data\[1\] is number [0-9]* from the south end of the east edge, the pin order has' $(BUILD)/bad_placed_check.txt
 	@echo "floorplan check fails on the bad layout, as it must"
 
+# EDGES AS SIGN-OFF READS THEM
+# Data edges over EDGE_DATA_LIMIT (0.95 ns by default) and clock edges over 0.5 ns on the final
+# layout, read by OpenROAD's timer on the slow corner's parasitics (flow/edge_check.tcl).
+EDGE_DATA_LIMIT ?= 0.95
+.PHONY: edge_report
+edge_report:
+	env EDGE_DEF=$(BUILD)/final.def EDGE_SPEF=$(BUILD)/8_final_slow.spef EDGE_SDC=$(FUNC_SDC) \
+	    EDGE_DATA_LIMIT=$(EDGE_DATA_LIMIT) EDGE_CLOCK_LIMIT=0.5 EDGE_OUT=$(BUILD)/edges.rpt \
+	    openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) flow/edge_check.tcl > $(BUILD)/edges.log 2>&1 \
+	    || { tail -5 $(BUILD)/edges.log; exit 1; }
+	grep -q '^pins over: [0-9]*$$' $(BUILD)/edges.rpt
+	cat $(BUILD)/edges.rpt
+
 # SPARE CELLS
 # The groups' places, cells and flops, every register within 250 um of a group, the link group
 # beside link_ready and the reader's outputs, and the spares' share of the cell area

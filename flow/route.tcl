@@ -154,16 +154,48 @@ for {set round 0} {$round < 3} {incr round} {
 
 # EDGES ON SIGN-OFF'S CAPACITANCE
 # The repairs keep 12% of each edge limit in hand on this extraction, yet in a trial two long nets
-# that ran round the line-buffer macros reached 1.06 and 1.09 ns at sign-off's slow corner, and a
-# routed repair with twice that share did not see them. The edges are read here with the
-# capacitance raised as sign-off raises it, and the driver of each pin over the limit takes the
-# next size, with its nets routed anew.
-proc slow_edge_violations {build rules} {
+# that ran round the line-buffer macros reached 1.06 and 1.09 ns at sign-off's slow corner. In
+# release 1.2 the routed repair's first round left two pins at or over its limit less the margin,
+# and its next three rounds buffered the same two nets again, each time with the new repeaters
+# where the wires went round the macros; each round was undone by the repair's own rule, as it
+# left the count of pins at the limit unchanged (RCX-0912), and the rounds ended short of the
+# target (RCX-0970). This check then sized the two drivers up, which left 0.992 ns at sign-off.
+# The edges are therefore read here with the capacitance raised as sign-off raises it, data edges
+# against 93% of their limit (0.93 ns) and clock edges against their limit. The driver of each pin
+# over that takes the next size of its kind. Its nets, and those of any cell that the legalizer
+# moved to make room, are routed anew. This timer reads some edges lower than sign-off: at
+# rebuffer1141/A of release 1.3 it read under 0.93 ns where sign-off read 0.9855 ns. Reading the
+# edges with OpenROAD's timer (flow/edge_check.tcl, make edge_report), which equals sign-off's
+# reading, caught that pin, but the layouts of both trials then failed the final stage's
+# line-buffer clock lead check (-0.16 ns), so it reports only.
+set data_share 0.93
+set clock_share 1.0
+proc sdc_transition_limits {} {
+    set channel [open $::env(FLOW_SDC)]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^set_max_transition ([0-9.]+) \[current_design\]} $text -> data] ||
+        ![regexp -line {^set_max_transition -clock_path ([0-9.]+) \[all_clocks\]} $text -> clock]} {
+        error "edges: no data and clock transition limits in $::env(FLOW_SDC)"
+    }
+    list $data $clock
+}
+lassign [sdc_transition_limits] data_limit clock_limit
+set data_limit [expr {$data_share * $data_limit}]
+set clock_limit [expr {$clock_share * $clock_limit}]
+
+proc slow_edge_violations {build rules data_limit clock_limit} {
     extract_parasitics -ext_model_file $rules
     write_spef $build/7_route_check.spef
     scale_spef $build/7_route_check.spef $build/7_route_check_slow.spef 1.12
     read_spef -corner slow $build/7_route_check_slow.spef
+    set_max_transition $data_limit [current_design]
+    set_max_transition -clock_path $clock_limit [all_clocks]
     report_check_types -max_slew -violators > $build/7_route_edges.rpt
+    set count [sta::max_slew_violation_count]
+    lassign [sdc_transition_limits] data clock
+    set_max_transition $data [current_design]
+    set_max_transition -clock_path $clock [all_clocks]
     set channel [open $build/7_route_edges.rpt]
     set pins {}
     foreach line [split [read $channel] "\n"] {
@@ -172,17 +204,53 @@ proc slow_edge_violations {build rules} {
         }
     }
     close $channel
-    if {[llength $pins] != [sta::max_slew_violation_count]} {
-        error "edges: [llength $pins] pins read from $build/7_route_edges.rpt, [sta::max_slew_violation_count] over the limit"
+    if {[llength $pins] != $count} {
+        error "edges: [llength $pins] pins read from $build/7_route_edges.rpt, $count over the limit"
     }
     return $pins
 }
 
-set next_size {buf_1 buf_2 buf_2 buf_4 buf_4 buf_8 buf_8 buf_16 inv_1 inv_2 inv_2 inv_4 inv_4 inv_8 inv_8 inv_16}
-set edge_pins [slow_edge_violations $build $::env(RCX_RULES)]
-puts "edges on sign-off's capacitance: [llength $edge_pins] pins over the limit"
-if {[llength $edge_pins]} {
+# The next larger drive of a cell's kind that layout may use, or "" if there is none.
+proc next_drive {master_name} {
+    if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master_name -> kind size]} {
+        return ""
+    }
+    set best ""
+    set best_size 1000
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {![regexp {^(sg13g2_.+)_([0-9]+)$} [$master getName] -> other other_size]} continue
+            if {$other ne $kind || $other_size <= $size || $other_size >= $best_size} continue
+            set skip 0
+            foreach pattern $::env(LAYOUT_DONT_USE_CELLS) {
+                if {[string match $pattern [$master getName]]} {
+                    set skip 1
+                }
+            }
+            if {$skip} continue
+            set best [$master getName]
+            set best_size $other_size
+        }
+    }
+    return $best
+}
+
+# A data pin's driver takes the next size of its kind. A clock pin's wire is long and its edge is
+# set by the wire itself (a buf_8 sized up to buf_16 left 0.54 ns), so a buf_8 goes halfway along
+# it and drives the net's pins over the limit; so does any pin whose driver is already the
+# largest. Up to three rounds, each with its nets routed anew.
+set edge_round 0
+set repeater_index 0
+while {1} {
+    set edge_pins [slow_edge_violations $build $::env(RCX_RULES) $data_limit $clock_limit]
+    puts "edges on sign-off's capacitance, round $edge_round: [llength $edge_pins] pins over $data_limit ns (data) or $clock_limit ns (clock)"
+    if {![llength $edge_pins]} break
+    if {$edge_round == 3} {
+        error "edges: [join $edge_pins {, }] over $data_limit ns (data) or $clock_limit ns (clock) on sign-off's capacitance after 3 rounds"
+    }
+    incr edge_round
     set resized {}
+    set repeated {}
     foreach pin $edge_pins {
         set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
         set driver ""
@@ -191,24 +259,67 @@ if {[llength $edge_pins]} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^sg13g2_((buf|inv)_[0-9]+)$} [[$driver getMaster] getName] -> size]} {
-            error "edges: $pin is not driven by a buffer or an inverter"
+        if {$driver eq ""} {
+            error "edges: $pin has no driving cell"
         }
-        if {![dict exists $next_size $size]} {
-            error "edges: the driver of $pin is already sg13g2_$size"
+        set master [next_drive [[$driver getMaster] getName]]
+        if {[$net getSigType] eq "CLOCK" || $master eq ""} {
+            dict lappend repeated [$net getName] $pin
+        } elseif {![dict exists $resized [$driver getName]]} {
+            dict set resized [$driver getName] [list $driver $master $pin]
         }
-        lappend resized [list $driver sg13g2_[dict get $next_size $size] $pin]
     }
     remove_fillers
     global_route -start_incremental
-    foreach entry $resized {
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    set changed {}
+    dict for {name entry} $resized {
         lassign $entry driver master pin
-        puts "edges: [$driver getName] [[$driver getMaster] getName] to $master for $pin"
+        puts "edges: $name [[$driver getMaster] getName] to $master for $pin"
         $driver swapMaster [[ord::get_db] findMaster $master]
+        lappend changed $driver
+    }
+    dict for {net_name pins} $repeated {
+        set net [$block findNet $net_name]
+        set dbu [$block getDbUnitsPerMicron]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] dx dy
+            }
+        }
+        set xs [lmap pin $pins { lindex [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] 0 }]
+        set ys [lmap pin $pins { lindex [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] 1 }]
+        set x [expr {($dx + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu}]
+        set y [expr {($dy + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu}]
+        set kind [expr {[$net getSigType] eq "CLOCK" ? "clkbuf" : "buf"}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
+            -location [list $x $y] -buffer_name ${kind}_edge_$repeater_index -net_name ${kind}net_edge_$repeater_index
+        set repeater ""
+        set load [get_pins [lindex $pins 0]]
+        set load_iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
+        foreach iterm [[$load_iterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set repeater [$iterm getInst]
+            }
+        }
+        if {$repeater eq "" || [[$repeater getMaster] getName] ne "sg13g2_buf_8"} {
+            error "edges: no repeater drives [lindex $pins 0] after insert_buffer"
+        }
+        puts "edges: [$repeater getName] halfway along $net_name for [join $pins {, }]"
+        lappend changed $repeater
+        incr repeater_index
     }
     detailed_placement
-    foreach entry $resized {
-        foreach iterm [[lindex $entry 0] getITerms] {
+    foreach inst [$block getInsts] {
+        if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] ne [$inst getLocation]} {
+            lappend changed $inst
+        }
+    }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
@@ -219,11 +330,6 @@ if {[llength $edge_pins]} {
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
-    set edge_pins [slow_edge_violations $build $::env(RCX_RULES)]
-    puts "edges on sign-off's capacitance after resizing: [llength $edge_pins] pins over the limit"
-    if {[llength $edge_pins]} {
-        error "edges: [join $edge_pins {, }] over the transition limit on sign-off's capacitance"
-    }
 }
 file delete $build/7_route_check.spef $build/7_route_check_slow.spef
 
