@@ -64,6 +64,9 @@ def main():
     if "link" not in groups:
         fail("no link group")
 
+    # A routed DEF's wiring points look like terms to the reader; only instances and pins count.
+    for net, terms in design["nets"].items():
+        design["nets"][net] = [(inst, pin) for inst, pin in terms if inst == "PIN" or inst in components]
     net_of = {}
     for net, terms in design["nets"].items():
         for term in terms:
