@@ -62,6 +62,12 @@ dict for {net_name pins} $start_pins {
         dict lappend start_inputs [lindex $pin 0] [list [lindex $pin 1] $net_name]
     }
 }
+set removed_nets {}
+dict for {net_name pins} $start_pins {
+    if {[$block findNet $net_name] eq "NULL"} {
+        dict set removed_nets $net_name 1
+    }
+}
 set kept_dead {}
 dict for {name start} $start_cells {
     if {[$block findInst $name] ne "NULL"} continue
@@ -74,16 +80,15 @@ dict for {name start} $start_cells {
     foreach entry [dict get $start_inputs $name] {
         lassign $entry pin net_name
         set iterm [$inst findITerm $pin]
+        if {![dict exists $removed_nets $net_name] && ![$iterm isInputSignal]} continue
         set net [$block findNet $net_name]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block $net_name]
-        } elseif {![$iterm isInputSignal]} {
-            continue
         }
         $iterm connect $net
     }
     lappend kept_dead $name
-    puts "eco: $name ($master_name) no longer serves; it stays with its output unconnected"
+    puts "eco: $name ($master_name) no longer serves; it stays in place and drives nothing that serves"
 }
 global_connect
 

@@ -211,6 +211,13 @@ spare_check_fails: place
 	grep -q 'MISS register .* lies [0-9]* um from the nearest group' $(BUILD)/bad_spares_check.txt
 	@echo "spare check fails on the moved groups, as it must"
 
+# The routed base with its spare cells highlighted, for the run records.
+.PHONY: spares_picture
+spares_picture: final
+	env BUILD=$(abspath $(BUILD)) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init \
+	    flow/spares_picture.tcl > $(BUILD)/spares_picture.log 2>&1 || { tail -5 $(BUILD)/spares_picture.log; exit 1; }
+	convert $(BUILD)/spares.png -resize '700x>' -colors 32 -strip PNG8:runs/spares.png
+
 spare_table: final
 	$(SPARE_CHECK) --def $(BUILD)/final.def --rst runs/spares.rst --source "the final layout of make gds"
 
