@@ -111,7 +111,7 @@ clock: place
 
 # ROUTING
 route: clock
-	@$(STAGE) 7_route "$(BUILD)/6_clock.odb $(FLOW_TCL) $(RCX_RULES) $(PNR_HOOKS) flow/route.tcl flow/tree.tcl" "$(LAYOUT_SETTINGS)" -- \
+	@$(STAGE) 7_route "$(BUILD)/6_clock.odb $(FLOW_TCL) $(RCX_RULES) $(PNR_HOOKS) flow/route.tcl flow/tree.tcl flow/edge_check.tcl" "$(LAYOUT_SETTINGS)" -- \
 	    $(PNR_CMD) flow/route.tcl
 
 # Final database, DEF and netlist for sign-off, and the extracted timing.

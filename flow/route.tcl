@@ -1,3 +1,4 @@
+set ::flow_dir [file dirname [info script]]
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] tree.tcl]
 source $::env(PNR_HOOKS)
@@ -96,78 +97,84 @@ foreach inst [$block getInsts] {
     }
 }
 set routed_lead_index 0
-for {set round 0} {$round < 3} {incr round} {
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-    set high {}
-    set line_leads {}
-    dict for {pin lead} [macro_clock_offsets $build/7_route_macros_$round.rpt] {
-        if {$lead > 0.45} {
-            lappend high $pin
-        }
-        if {[string match *u_line_buffer* $pin]} {
-            lappend line_leads $lead
-        }
-    }
-    set low [expr {[llength $line_leads] && [tcl::mathfunc::min {*}$line_leads] < 0.05}]
-    if {![llength $high] && !$low} break
-    remove_fillers
-    global_route -start_incremental
-    # The tool may append a number to a new buffer's name, so each is found as the new driver.
-    set new_cells {}
-    foreach entry [macro_clock_pins] {
-        lassign $entry iterm port
-        set pin "[[$iterm getInst] getName]/${port}_CLK"
-        if {$pin ni $high} continue
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] \
-            -buffer_name clkbuf_routed_lead_$routed_lead_index -net_name clknet_routed_lead_$routed_lead_index
-        lappend new_cells [clock_driver_cell [$iterm getNet]]
-        puts "macro lead on routes: $pin buffered"
-        incr routed_lead_index
-    }
-    if {$low} {
-        dict for {name gate} $chain_gates {
-            insert_buffer -buffer_cell sg13g2_buf_8 -net [[[$gate findITerm GCLK] getNet] getName] \
-                -buffer_name clkbuf_chain_routed_$routed_lead_index -net_name clknet_chain_routed_$routed_lead_index
-            set loads [lmap load [[[$gate findITerm GCLK] getNet] getITerms] {
-                expr {[$load isInputSignal] ? [$load getInst] : [continue]}
-            }]
-            lappend new_cells {*}$loads
-            puts "macro lead on routes: one more delay buffer after $name"
-            incr routed_lead_index
-        }
-    }
-    detailed_placement
-    foreach inst $new_cells {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+# Reads the leads on the extracted routes and sets them again, in up to three rounds numbered from
+# first; returns 1 if it changed the clock trees.
+proc trim_macro_leads {first} {
+    global build block chain_gates routed_lead_index route_drc hold_margin
+    set changed 0
+    for {set round $first} {$round < $first + 3} {incr round} {
+        extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+        set high {}
+        set line_leads {}
+        dict for {pin lead} [macro_clock_offsets $build/7_route_macros_$round.rpt] {
+            if {$lead > 0.45} {
+                lappend high $pin
+            }
+            if {[string match *u_line_buffer* $pin]} {
+                lappend line_leads $lead
             }
         }
+        set low [expr {[llength $line_leads] && [tcl::mathfunc::min {*}$line_leads] < 0.05}]
+        if {![llength $high] && !$low} {
+            return $changed
+        }
+        set changed 1
+        remove_fillers
+        global_route -start_incremental
+        # The tool may append a number to a new buffer's name, so each is found as the new driver.
+        set new_cells {}
+        foreach entry [macro_clock_pins] {
+            lassign $entry iterm port
+            set pin "[[$iterm getInst] getName]/${port}_CLK"
+            if {$pin ni $high} continue
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] \
+                -buffer_name clkbuf_routed_lead_$routed_lead_index -net_name clknet_routed_lead_$routed_lead_index
+            lappend new_cells [clock_driver_cell [$iterm getNet]]
+            puts "macro lead on routes: $pin buffered"
+            incr routed_lead_index
+        }
+        if {$low} {
+            dict for {name gate} $chain_gates {
+                insert_buffer -buffer_cell sg13g2_buf_8 -net [[[$gate findITerm GCLK] getNet] getName] \
+                    -buffer_name clkbuf_chain_routed_$routed_lead_index -net_name clknet_chain_routed_$routed_lead_index
+                set loads [lmap load [[[$gate findITerm GCLK] getNet] getITerms] {
+                    expr {[$load isInputSignal] ? [$load getInst] : [continue]}
+                }]
+                lappend new_cells {*}$loads
+                puts "macro lead on routes: one more delay buffer after $name"
+                incr routed_lead_index
+            }
+        }
+        detailed_placement
+        foreach inst $new_cells {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        global_route -end_incremental
+        filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
+        with_scan_free {repair_on_routes $::env(RCX_RULES) 0.12 0.5 $hold_margin $route_drc}
     }
-    global_route -end_incremental
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
-    with_scan_free {repair_on_routes $::env(RCX_RULES) 0.12 0.5 $hold_margin $route_drc}
+    return $changed
 }
+trim_macro_leads 0
 
 # EDGES ON SIGN-OFF'S CAPACITANCE
 # The repairs keep 12% of each edge limit in hand on this extraction, yet in a trial two long nets
 # that ran round the line-buffer macros reached 1.06 and 1.09 ns at sign-off's slow corner. In
-# release 1.2 the routed repair's first round left two pins at or over its limit less the margin,
-# and its next three rounds buffered the same two nets again, each time with the new repeaters
-# where the wires went round the macros; each round was undone by the repair's own rule, as it
-# left the count of pins at the limit unchanged (RCX-0912), and the rounds ended short of the
-# target (RCX-0970). This check then sized the two drivers up, which left 0.992 ns at sign-off.
-# The edges are therefore read here with the capacitance raised as sign-off raises it, data edges
-# against 93% of their limit (0.93 ns) and clock edges against their limit. The driver of each pin
-# over that takes the next size of its kind. Its nets, and those of any cell that the legalizer
-# moved to make room, are routed anew. This timer reads some edges lower than sign-off: at
-# rebuffer1141/A of release 1.3 it read under 0.93 ns where sign-off read 0.9855 ns. Reading the
-# edges with OpenROAD's timer (flow/edge_check.tcl, make edge_report), which equals sign-off's
-# reading, caught that pin, but the layouts of both trials then failed the final stage's
-# line-buffer clock lead check (-0.16 ns), so it reports only.
+# release 1.2 the routed repair's first round left two pins at or over its limit less the margin
+# and its later rounds were undone (RCX-0912), and this check, sizing up drivers of pins over the
+# limit, left 0.992 ns at sign-off. The repair and this tool's timer read some edges far lower than
+# sign-off: at rebuffer1141/A of a release 1.3 trial this timer read 0.58 ns where sign-off read
+# 0.9855 ns, and OpenROAD's timer, on this stage's own parasitics, 0.9853 ns. The edges are
+# therefore read by OpenROAD (flow/edge_check.tcl) on an exact extraction with the capacitance
+# raised as sign-off raises it, data edges against 93% of their limit (0.93 ns), so that sign-off
+# finds none over 0.95 ns, and clock edges against their limit.
 set data_share 0.93
 set clock_share 1.0
 proc sdc_transition_limits {} {
@@ -185,25 +192,31 @@ set data_limit [expr {$data_share * $data_limit}]
 set clock_limit [expr {$clock_share * $clock_limit}]
 
 proc slow_edge_violations {build rules data_limit clock_limit} {
-    extract_parasitics -ext_model_file $rules
+    extract_parasitics -ext_model_file $rules -exact
     write_spef $build/7_route_check.spef
     scale_spef $build/7_route_check.spef $build/7_route_check_slow.spef 1.12
-    read_spef -corner slow $build/7_route_check_slow.spef
-    set_max_transition $data_limit [current_design]
-    set_max_transition -clock_path $clock_limit [all_clocks]
-    report_check_types -max_slew -violators > $build/7_route_edges.rpt
-    set count [sta::max_slew_violation_count]
-    lassign [sdc_transition_limits] data clock
-    set_max_transition $data [current_design]
-    set_max_transition -clock_path $clock [all_clocks]
+    write_def $build/7_route_check.def
+    file delete $build/7_route_edges.rpt
+    set ::env(EDGE_DEF) $build/7_route_check.def
+    set ::env(EDGE_SPEF) $build/7_route_check_slow.spef
+    set ::env(EDGE_SDC) $::env(FLOW_SDC)
+    set ::env(EDGE_DATA_LIMIT) $data_limit
+    set ::env(EDGE_CLOCK_LIMIT) $clock_limit
+    set ::env(EDGE_OUT) $build/7_route_edges.rpt
+    exec openroad -exit -no_splash -no_init -threads $::env(FLOW_THREADS) \
+        [file join $::flow_dir edge_check.tcl] > $build/7_route_edges.log 2>@1
     set channel [open $build/7_route_edges.rpt]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^pins over: ([0-9]+)$} $text -> count]} {
+        error "edges: no count in $build/7_route_edges.rpt"
+    }
     set pins {}
-    foreach line [split [read $channel] "\n"] {
+    foreach line [split $text "\n"] {
         if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
             lappend pins $pin
         }
     }
-    close $channel
     if {[llength $pins] != $count} {
         error "edges: [llength $pins] pins read from $build/7_route_edges.rpt, $count over the limit"
     }
@@ -235,103 +248,123 @@ proc next_drive {master_name} {
     return $best
 }
 
-# A data pin's driver takes the next size of its kind. A clock pin's wire is long and its edge is
-# set by the wire itself (a buf_8 sized up to buf_16 left 0.54 ns), so a buf_8 goes halfway along
-# it and drives the net's pins over the limit; so does any pin whose driver is already the
-# largest. Up to three rounds, each with its nets routed anew.
-set edge_round 0
 set repeater_index 0
-while {1} {
-    set edge_pins [slow_edge_violations $build $::env(RCX_RULES) $data_limit $clock_limit]
-    puts "edges on sign-off's capacitance, round $edge_round: [llength $edge_pins] pins over $data_limit ns (data) or $clock_limit ns (clock)"
-    if {![llength $edge_pins]} break
-    if {$edge_round == 3} {
-        error "edges: [join $edge_pins {, }] over $data_limit ns (data) or $clock_limit ns (clock) on sign-off's capacitance after 3 rounds"
-    }
-    incr edge_round
-    set resized {}
-    set repeated {}
-    foreach pin $edge_pins {
-        set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+# Sizes and repeats until no edge is over; returns the number of rounds that changed the layout.
+proc fix_edges {} {
+    global build block route_drc data_limit clock_limit repeater_index
+    set edge_round 0
+    while {1} {
+        set edge_pins [slow_edge_violations $build $::env(RCX_RULES) $data_limit $clock_limit]
+        puts "edges on sign-off's capacitance, round $edge_round: [llength $edge_pins] pins over $data_limit ns (data) or $clock_limit ns (clock)"
+        if {![llength $edge_pins]} {
+            return $edge_round
+        }
+        if {$edge_round == 3} {
+            error "edges: [join $edge_pins {, }] over $data_limit ns (data) or $clock_limit ns (clock) on sign-off's capacitance after 3 rounds"
+        }
+        incr edge_round
+        set resized {}
+        set repeated {}
+        foreach pin $edge_pins {
+            set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                error "edges: $pin has no driving cell"
+            }
+            set master [next_drive [[$driver getMaster] getName]]
+            if {[$net getSigType] eq "CLOCK" || $master eq ""} {
+                dict lappend repeated [$net getName] $pin
+            } elseif {![dict exists $resized [$driver getName]]} {
+                dict set resized [$driver getName] [list $driver $master $pin]
             }
         }
-        if {$driver eq ""} {
-            error "edges: $pin has no driving cell"
+        remove_fillers
+        global_route -start_incremental
+        set places {}
+        foreach inst [$block getInsts] {
+            dict set places [$inst getName] [$inst getLocation]
         }
-        set master [next_drive [[$driver getMaster] getName]]
-        if {[$net getSigType] eq "CLOCK" || $master eq ""} {
-            dict lappend repeated [$net getName] $pin
-        } elseif {![dict exists $resized [$driver getName]]} {
-            dict set resized [$driver getName] [list $driver $master $pin]
+        set changed {}
+        dict for {name entry} $resized {
+            lassign $entry driver master pin
+            puts "edges: $name [[$driver getMaster] getName] to $master for $pin"
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            lappend changed $driver
         }
-    }
-    remove_fillers
-    global_route -start_incremental
-    set places {}
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [$inst getLocation]
-    }
-    set changed {}
-    dict for {name entry} $resized {
-        lassign $entry driver master pin
-        puts "edges: $name [[$driver getMaster] getName] to $master for $pin"
-        $driver swapMaster [[ord::get_db] findMaster $master]
-        lappend changed $driver
-    }
-    dict for {net_name pins} $repeated {
-        set net [$block findNet $net_name]
-        set dbu [$block getDbUnitsPerMicron]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lassign [[$iterm getInst] getLocation] dx dy
+        dict for {net_name pins} $repeated {
+            set net [$block findNet $net_name]
+            set dbu [$block getDbUnitsPerMicron]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [[$iterm getInst] getLocation] dx dy
+                }
+            }
+            set xs [lmap pin $pins { lindex [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] 0 }]
+            set ys [lmap pin $pins { lindex [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] 1 }]
+            set x [expr {($dx + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu}]
+            set y [expr {($dy + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu}]
+            set kind [expr {[$net getSigType] eq "CLOCK" ? "clkbuf" : "buf"}]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
+                -location [list $x $y] -buffer_name ${kind}_edge_$repeater_index -net_name ${kind}net_edge_$repeater_index
+            set repeater ""
+            set load [get_pins [lindex $pins 0]]
+            set load_iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
+            foreach iterm [[$load_iterm getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set repeater [$iterm getInst]
+                }
+            }
+            if {$repeater eq "" || [[$repeater getMaster] getName] ne "sg13g2_buf_8"} {
+                error "edges: no repeater drives [lindex $pins 0] after insert_buffer"
+            }
+            puts "edges: [$repeater getName] halfway along $net_name for [join $pins {, }]"
+            lappend changed $repeater
+            incr repeater_index
+        }
+        # Only the sized cells and the repeaters may move, so that no clock wire of a neighbour is
+        # routed anew.
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
             }
         }
-        set xs [lmap pin $pins { lindex [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] 0 }]
-        set ys [lmap pin $pins { lindex [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] 1 }]
-        set x [expr {($dx + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu}]
-        set y [expr {($dy + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu}]
-        set kind [expr {[$net getSigType] eq "CLOCK" ? "clkbuf" : "buf"}]
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
-            -location [list $x $y] -buffer_name ${kind}_edge_$repeater_index -net_name ${kind}net_edge_$repeater_index
-        set repeater ""
-        set load [get_pins [lindex $pins 0]]
-        set load_iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
-        foreach iterm [[$load_iterm getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set repeater [$iterm getInst]
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        foreach inst $changed {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
             }
         }
-        if {$repeater eq "" || [[$repeater getMaster] getName] ne "sg13g2_buf_8"} {
-            error "edges: no repeater drives [lindex $pins 0] after insert_buffer"
-        }
-        puts "edges: [$repeater getName] halfway along $net_name for [join $pins {, }]"
-        lappend changed $repeater
-        incr repeater_index
+        global_route -end_incremental
+        filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
     }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] ne [$inst getLocation]} {
-            lappend changed $inst
-        }
-    }
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    global_route -end_incremental
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
 }
-file delete $build/7_route_check.spef $build/7_route_check_slow.spef
+
+# Each detailed route moves clock wires too, which shifted the line-buffer leads by up to 0.2 ns
+# between the lead check and the final stage in trials, so the leads are read again after the
+# edges, and the edges after any change of the leads, up to three times.
+for {set pass 0} {1} {incr pass} {
+    fix_edges
+    if {![trim_macro_leads [expr {3 * ($pass + 1)}]]} break
+    if {$pass == 2} {
+        error "edges and leads: still changing after three passes"
+    }
+}
+file delete $build/7_route_check.spef $build/7_route_check_slow.spef $build/7_route_check.def
 
 set violations [route_markers]
 if {$violations > 0} {
