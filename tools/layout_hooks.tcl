@@ -67,3 +67,9 @@ proc take_netlist {file} {
 proc give_back_spare_slack {} {
     set_opt_config -spend_slack 1
 }
+
+# Extraction that prices every net exactly; the default prices only nets near a limit or the worst
+# slack, and a sample.
+proc extract_exactly {rules} {
+    extract_parasitics -ext_model_file $rules -exact
+}
