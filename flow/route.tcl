@@ -168,13 +168,14 @@ trim_macro_leads 0
 # The repairs keep 12% of each edge limit in hand on this extraction, yet in a trial two long nets
 # that ran round the line-buffer macros reached 1.06 and 1.09 ns at sign-off's slow corner. In
 # release 1.2 the routed repair's first round left two pins at or over its limit less the margin
-# and its later rounds were undone (RCX-0912), and this check, sizing up drivers of pins over the
-# limit, left 0.992 ns at sign-off. The repair and this tool's timer read some edges far lower than
-# sign-off: at rebuffer1141/A of a release 1.3 trial this timer read 0.58 ns where sign-off read
-# 0.9855 ns, and OpenROAD's timer, on this stage's own parasitics, 0.9853 ns. The edges are
-# therefore read by OpenROAD (flow/edge_check.tcl) on an exact extraction with the capacitance
-# raised as sign-off raises it, data edges against 93% of their limit (0.93 ns), so that sign-off
-# finds none over 0.95 ns, and clock edges against their limit.
+# and its later rounds were undone by the repair's own rule, and this check, sizing up drivers of
+# pins over the limit, left 0.992 ns at sign-off. The repair and this tool's timer read some edges
+# far lower than sign-off: at rebuffer1141/A of a release 1.3 trial this timer read 0.58 ns where
+# sign-off read 0.9855 ns, and OpenROAD's timer, on this stage's own parasitics, 0.9853 ns. The
+# edges are therefore read by OpenROAD (flow/edge_check.tcl) on an exact extraction (hook
+# extract_exactly) with the capacitance raised as sign-off raises it, data edges against 93% of
+# their limit (0.93 ns), so that sign-off finds none over 0.95 ns, and clock edges against their
+# limit.
 set data_share 0.93
 set clock_share 1.0
 proc sdc_transition_limits {} {
@@ -192,7 +193,7 @@ set data_limit [expr {$data_share * $data_limit}]
 set clock_limit [expr {$clock_share * $clock_limit}]
 
 proc slow_edge_violations {build rules data_limit clock_limit} {
-    extract_parasitics -ext_model_file $rules -exact
+    extract_exactly $rules
     write_spef $build/7_route_check.spef
     scale_spef $build/7_route_check.spef $build/7_route_check_slow.spef 1.12
     write_def $build/7_route_check.def
