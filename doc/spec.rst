@@ -585,7 +585,8 @@ output is left unconnected. The gates, tie
 cells and tie nets are under dont_touch, so that no repair sizes, buffers or removes them. Their
 inputs are not left floating, and their outputs drive nothing, so they draw leakage alone.
 
-Spare flops are scan flops (sg13g2_sdfrbpq_1). Each group's flops hang below a clock gate of
+Spare flops are scan flops (sg13g2_sdfrbpq_1; the placement repair may size one up, as it did
+the link group's second flop, which drives the gate's enable and the chain). Each group's flops hang below a clock gate of
 their own (sg13g2_slgcp_1) on a leaf of the group's clock: ``link_clk`` for the link group,
 ``clk`` for the others. The gate's test enable ``SCE`` is on ``scan_en``, so the flops shift with
 their chain in the shift mode. Its functional enable ``GATE`` is the output of the group's last
@@ -666,7 +667,11 @@ The tree's upper nets cross the die, so the tree puts one of its cells at least 
 the way; without that bound, four trunk pins reached 0.55 to 0.61 ns once routed.
 
 The layout's repairs of edges and loads keep 12% of each limit in hand, since sign-off's slow
-corner reads 12% more wire capacitance than the flow's extraction.
+corner reads 12% more wire capacitance than the flow's extraction. From release 1.3 the routed
+stage also reads every edge as sign-off does, with OpenROAD's timer on an exact extraction with
+the capacitance raised by 12%, and acts on data edges over 0.93 ns, so that no data edge at
+sign-off exceeds 0.95 ns: the layout tool's own timer read 0.58 ns at a pin where sign-off read
+0.9855 ns.
 
 Microarchitecture
 -----------------

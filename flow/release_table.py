@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--spares-um2", type=float, help="area of the spare cells in the later release")
     parser.add_argument("--out", required=True)
     parser.add_argument("--source", default="")
+    parser.add_argument("--paths-out", help="also write the worst path of every slack check of the later release")
     args = parser.parse_args()
     reports = [load(path) for path in args.before + args.after]  # base, eco, base, eco
     labels = [f"{args.names[0]} base", f"{args.names[0]} revision", f"{args.names[1]} base",
@@ -132,6 +133,21 @@ def main():
         verdicts = [r.get("verdict", "") for r in reports]
         out.write("Verdicts: " + "; ".join(f"{label}: {verdict}" for label, verdict in zip(labels, verdicts)) + "\n")
     print(f"release table: wrote {args.out}")
+    if args.paths_out:
+        with open(args.paths_out, "w") as out:
+            out.write(f".. Written by flow/release_table.py from {args.source}.\n\n")
+            for label, report in zip(labels[2:], reports[2:]):
+                items = report.get("checks", {}).get("slack", {}).get("items", [])
+                if not items:
+                    fail(f"no slack items in the report of {report.get('name')}")
+                rows = []
+                for entry in items:
+                    match = re.match(r"(-?[0-9.]+) ns \(at least [-0-9.]+\), (.*)$", entry["text"])
+                    if not match:
+                        fail(f"unread slack item {entry['name']}: {entry['text']!r}")
+                    rows.append([entry["name"], match.group(1), "``" + match.group(2) + "``"])
+                table(out, f"Worst path of each check, {label}", ["Check", "Slack (ns)", "Path"], rows)
+        print(f"release table: wrote {args.paths_out}")
 
 
 if __name__ == "__main__":

@@ -165,12 +165,25 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - 0 at no adjustment
      - 0 (main rules, macros as black boxes); density rules fail without fill
      - 814,317 / 814,608
+   * - :doc:`release_1_3`
+     - e475c90, clean checkout
+     - ``make signoff`` of both revisions with spare cells and the metal-only revision, then
+       ``--release`` of each, and the kit's extra rules; before-and-after table
+     - +0.450 / +0.444 (base), +0.450 / +0.280 (revision)
+     - 0
+     - +0.134
+     - 0 at no adjustment
+     - 0 (main rules, macros as black boxes)
+     - 847,599 / 847,599
 
 The records :doc:`timing`, :doc:`congestion` and :doc:`ir` give the worst paths, the congestion
-by layer and the drop by rail of both revisions of release 1.2. :doc:`area_power_1_1` and
-:doc:`area_power_1_2` are the tables of ``flow/area_power.py`` for releases 1.1 and 1.2.
+by layer and the drop by rail of both revisions of release 1.3 first, then of release 1.2.
+:doc:`area_power_1_1`, :doc:`area_power_1_2` and :doc:`area_power_1_3` are the tables of
+``flow/area_power.py`` for releases 1.1 to 1.3. :doc:`release_1_3_tables` and
+:doc:`timing_1_3_paths` are written by ``flow/release_table.py``, :doc:`spares` by
+``flow/spare_check.py`` and :doc:`eco_masks` by ``flow/gds_layers.py``.
 
-Layout pictures: ``runs/placed.png`` and ``runs/routed.png`` of the base layout of release 1.2
-(commit bfc36b3, run ``release_1_2``), the congestion maps ``runs/line_buffer_congestion.png`` and
-``runs/rate_buffer_congestion.png`` of the same layout, and ``runs/eco_*_congestion.png`` of the
-idle-word revision on it.
+Layout pictures: ``runs/placed.png`` and ``runs/routed.png`` of the base layout of release 1.3
+(commit e475c90, run ``release_1_3``), ``runs/spares.png`` with its spare cells highlighted, and
+the congestion maps ``runs/line_buffer_congestion.png`` and ``runs/rate_buffer_congestion.png`` of
+the same layout, and ``runs/eco_*_congestion.png`` of the idle-word revision on it.

@@ -1,6 +1,27 @@
 Congestion
 ==========
 
+Release 1.3
+-----------
+
+Base layout of the release 1.3 sign-off (commit e475c90). As in release 1.2, both first tries of
+the route stage left a few gcell edges over their adjusted capacity, all with free tracks, and the
+route went on with no adjustment; overflow is 0 on every layer:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 21 gcell edges exceed the adjusted capacity by 31 tracks; all have free tracks.
+   [INFO GRT-9010] 26 gcell edges exceed the adjusted capacity by 26 tracks; all have free tracks.
+   global route: no overflow with adjustments 0.0 0.0 0.0 0.0 on Metal2 to Metal5
+
+Wire length rose from 3,305,732 to 3,431,047 um (Metal3 carries the most, as before; the lengths
+by layer are in ``runs/release_1_3_tables.rst``). The router left 0 markers. The revision's
+metal-only change rerouted 15 nets (sign-off's frozen check), and its router left 0 markers too.
+The congestion maps
+``runs/line_buffer_congestion.png`` and ``runs/rate_buffer_congestion.png`` are of this layout.
+
+The sections below are release 1.2's.
+
 Base revision
 -------------
 

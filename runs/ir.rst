@@ -10,6 +10,27 @@ Release 1.2 joins the Metal1 rails to the Metal5 straps through double-cut Via4,
 feed points as they were.
 The worst point and median of each rail come from sign-off's ``ir/RAIL.voltage.csv``.
 
+Release 1.3
+-----------
+
+Runs ``full`` and ``eco-full`` of the release 1.3 sign-off (record Release 1.3), with the same
+feed points (the spare cells sit in the rows and change no strap):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Base revision
+     - Idle-word revision
+   * - VDD
+     - 0.059% (0.713 mV at ``output9626``, 2249.3, 207.6 um)
+     - 0.060% (0.724 mV at ``hold15547``, 2244.5, 207.7 um)
+   * - VSS
+     - 0.075% (0.899 mV at ``clkbuf_leaf_9_clk``, 997.4, 997.6 um)
+     - 0.075% (0.899 mV, the same point)
+
+The sections below are release 1.2's.
+
 Base revision
 -------------
 

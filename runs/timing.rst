@@ -8,6 +8,22 @@ constraints hold transition limits of 1.0 ns for data and 0.5 ns for clocks, and
 configurations a goal of 0.10 ns of setup at the slow corner. Release 1.1's figures and paths are
 in the run records Release 1.1 and Release 1.2.
 
+Release 1.3
+-----------
+
+Runs ``full`` and ``eco-full`` of the release 1.3 sign-off (record Release 1.3), layouts of commit
+e475c90. Every check has positive slack in both modes at every corner, so WNS and TNS are 0. The
+worst path of each check of both revisions is in ``runs/timing_1_3_paths.rst`` and the slack of
+each mode and corner beside release 1.2's in ``runs/release_1_3_tables.rst`` (both written by
+``flow/release_table.py``). Per clock at the slow corner, on sign-off's parasitics read by
+OpenROAD (``make worst_paths``): ``clk`` +0.450 ns in both revisions (reset synchronizer to the
+line buffer; packer stage 3 to its pin-face chain +0.473 ns), ``link_clk`` +0.444 ns in the base
+and +0.280 ns in the revision, both on ``link_ready`` to the reader's output registers. Hold at
+the fast corner is +0.134 ns in both. The worst data edge is 0.9288 ns at ``rebuffer1808/A`` and
+the worst load 56.11 fF at a line-buffer SRAM's data output, in both.
+
+The sections below are release 1.2's.
+
 Base revision
 -------------
 

@@ -1,0 +1,141 @@
+.. Written by flow/gds_layers.py from the final GDS files of make gds and make eco_layout.
+
+Placed cells: 461036 in both, the same. Layers that differ: Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS
+     - Shapes, base
+     - Shapes, change
+     - Polygons removed
+     - Polygons added
+     - Differs
+   * - Metal1
+     - 8/0
+     - 165904
+     - 165904
+     - 7
+     - 7
+     - yes
+   * - Metal2
+     - 10/0
+     - 557906
+     - 557899
+     - 28
+     - 32
+     - yes
+   * - Metal2 pin
+     - 10/2
+     - 18
+     - 18
+     - 0
+     - 0
+     - no
+   * - Metal2 text
+     - 10/25
+     - 18
+     - 18
+     - 0
+     - 0
+     - no
+   * - Via1
+     - 19/0
+     - 217563
+     - 217563
+     - 6
+     - 6
+     - yes
+   * - Via2
+     - 29/0
+     - 214418
+     - 214423
+     - 21
+     - 26
+     - yes
+   * - Metal3
+     - 30/0
+     - 352436
+     - 352452
+     - 32
+     - 35
+     - yes
+   * - Metal3 pin
+     - 30/2
+     - 104
+     - 104
+     - 0
+     - 0
+     - no
+   * - Metal3 text
+     - 30/25
+     - 104
+     - 104
+     - 0
+     - 0
+     - no
+   * - Via3
+     - 49/0
+     - 98518
+     - 98522
+     - 18
+     - 22
+     - yes
+   * - Metal4
+     - 50/0
+     - 127824
+     - 127821
+     - 20
+     - 14
+     - yes
+   * - Via4
+     - 66/0
+     - 262310
+     - 262305
+     - 9
+     - 4
+     - yes
+   * - Metal5
+     - 67/0
+     - 89829
+     - 89822
+     - 4
+     - 2
+     - yes
+   * - TopVia1
+     - 125/0
+     - 34833
+     - 34833
+     - 0
+     - 0
+     - no
+   * - TopMetal1
+     - 126/0
+     - 9649
+     - 9649
+     - 0
+     - 0
+     - no
+   * - TopMetal1 pin
+     - 126/2
+     - 60
+     - 60
+     - 0
+     - 0
+     - no
+   * - TopMetal1 text
+     - 126/25
+     - 2
+     - 2
+     - 0
+     - 0
+     - no
+   * - DIEAREA all
+     - 189/4
+     - 1
+     - 1
+     - 0
+     - 0
+     - no
+

@@ -7,70 +7,75 @@ coding with a one-cycle rate loop), and hands 32-bit words to the link layer on 
 clock. It is one flat block, `lyddite_enc`, in IHP SG13G2 with ten SRAM macros, sized for a
 2880x1080 panel at 60 Hz. It is delivered in two revisions: the base, which lowers `link_valid`
 when its rate buffer runs empty, and the idle-word revision, which sends the idle word
-0x00000000 with `link_valid` high instead, laid out as an ECO on the base's routed database.
+0x00000000 with `link_valid` high instead, laid out as a metal-only change of the base's routed
+database, on the base's spare cells.
 
 ![Routed layout of the base revision](runs/routed.png)
 
-**Release 1.2** is commit 856cc58; the commit after it only names it here. Its figures come from
-`make signoff` on a clean checkout of commit bfc36b3 (run record `release_1_2`). Later commits up
-to the release change records, documents, pictures, comments, the wording of the pending rows
-and `tools/README.rst`, and commit 17fce4f moves one setting of the layout tool into a hook. Built
-again after that move, both layouts came out the same: DEF and netlists byte for byte, and the GDS
-equal by KLayout's layout comparison. Neither revision is signed off: the sign-off command gives
-SIGNOFF OPEN for both, with every check passing except the mutant bars and the area goal, which stay on their
-pending rows. With `--release`, which allows nothing open, both give SIGNOFF FAIL on these alone.
+**Release 1.3** is the commit that first carries this paragraph. Its figures come from `make
+signoff` on a clean checkout of commit e475c90 (run record `release_1_3`); later commits up to the
+release change records, documents, the pending rows' wording and the record generators only.
+Neither revision is signed off: the sign-off command gives SIGNOFF OPEN for both, with every
+check passing except the mutant bars and the area goal, which stay on their pending rows. With
+`--release`, which allows nothing open, both give SIGNOFF FAIL on these alone.
 
-| Target | Specification | Base revision | Idle-word revision | Release 1.1 (base / revision) |
+Release 1.3 puts 38 groups of spare cells into the base (11,630 um2, 1.37% of the cell area), so
+that a late change costs metal masks alone, and makes the idle-word revision such a change: no
+cell is added, moved, sized or removed, and only Metal1 to Metal5 and Via1 to Via4 differ from
+the base (run record `release_1_3`, `runs/spares.rst`, `runs/eco_masks.rst`).
+
+![Spare cells of the base, highlighted](runs/spares.png)
+
+| Target | Specification | Base revision | Idle-word revision | Release 1.2 (base / revision) |
 |---|---|---|---|---|
-| Core clock, slow corner | 7.142 ns (140 MHz); goal of 0.10 ns setup | setup slack +0.526 ns | +0.526 ns | +0.333 / +0.333 ns |
-| Link clock, slow corner, its own worst path | 8.0 ns (125 MHz) | +0.428 ns | +0.307 ns | +0.493 / +0.390 ns |
-| Hold, fast corner | 0.05 ns uncertainty; kept at +0.080 ns | hold slack +0.137 ns | +0.137 ns | +0.128 / +0.128 ns |
-| `link_ready` to the reader, slow | 0.3 ns kept for the change order | +0.428 ns | +0.307 ns | +0.493 / +0.390 ns |
-| Data transition, slow | 1.0 ns | none over | none over | 0.993 ns worst |
+| Core clock, slow corner | 7.142 ns (140 MHz); goal of 0.10 ns setup | setup slack +0.450 ns | +0.450 ns | +0.526 / +0.526 ns |
+| Link clock, slow corner, its own worst path | 8.0 ns (125 MHz); goal of 0.10 ns | +0.444 ns | +0.280 ns | +0.428 / +0.307 ns |
+| Hold, fast corner | 0.05 ns uncertainty; kept at +0.080 ns | hold slack +0.134 ns | +0.134 ns | +0.137 / +0.137 ns |
+| `link_ready` to the reader, slow | 0.3 ns kept for the change order | +0.444 ns | +0.280 ns (0.020 ns short of the 0.3 ns kept) | +0.428 / +0.307 ns |
+| Data transition, slow | 1.0 ns; at most 0.95 ns at sign-off (release 1.3) | 0.929 ns worst | 0.929 ns worst | 0.992 ns worst |
 | Clock transition, slow | 0.5 ns | none over | none over | none over |
-| Standard-cell area | goal of 801,000 um2 (release 1.2) | 814,317 um2 (open) | 814,608 um2 (open) | 834,363 / 834,370 um2 |
-| Power on the workload | goal of 61.3 mW (release 1.2) | 59.07 mW | 59.09 mW | 64.6 / 64.6 mW |
-| ECO size | at most 300 cells added or moved | | 47 (15 added, 32 moved) | 1 |
-| Scan shift | 25 MHz, 8 chains | passes, 1,419 bits, 0 wrong | passes, the same chains | the same |
+| Standard-cell area | goal of 801,000 um2 (release 1.2) | 847,599 um2, of which 11,630 spares (open) | the same | 814,317 / 814,608 um2 |
+| Power on the workload | goal of 61.3 mW | 60.08 mW, of which spares 0.08 | 60.09 mW | 59.07 / 59.09 mW |
+| Spare cells | at most 2% of the cell area; every register within 250 um | 38 groups, 776 cells, 1.37%; farthest register 212 um | 1 spare used | none |
+| ECO size | 0 cells added or moved (release 1.3) | | 0 added, 0 moved, 0 resized; 10 nets rewired, 15 rerouted | 15 added, 32 moved |
+| Masks changed by the revision | metal and via layers only | | Metal1 to Metal5, Via1 to Via4 | every layer (placement ECO) |
+| Scan shift | 25 MHz, 8 chains | passes, 1,431 bits, 0 wrong, the spare flops in their chains | passes, the same chains | 1,419 bits, 0 wrong |
 | Throughput | 2 pixels per cycle | 2.0 (bench run `workload`) | 2.0 | 2.0 |
-| Cells | about 31,000 | 32,090 after synthesis, 40,716 placed | the base's and the ECO's | 31,538, 42,289 placed |
+| Cells | about 31,000 | 43,263 placed, of which 776 spares | the base's | 40,716 placed |
 | Outline | 3:2 at 50% starting utilization, die fixed at freeze | 2262.24 x 1508.22 um | the same, frozen | the same |
 | Macros | no two touching | 2.4 um apart in a column; 0 markers of the kit's deck around them | frozen | the same |
-| SRAM clock lead | 0 to 0.5 ns (derived from the SRAM Liberty) | 0.13 to 0.34 ns | the same | 0.13 to 0.31 ns |
-| Routing | no overflow, no marker | 0, 0; the router's own check 0 | 0, 0 | 0, 0; 3,458 router markers on Via4 |
-| Static IR drop | 3% per rail | 0.09% (1.07 mV) | 0.09% (1.13 mV) | 0.12% / 0.12% |
+| SRAM clock lead | 0 to 0.5 ns (derived from the SRAM Liberty) | 0.06 to 0.23 ns | the same | 0.13 to 0.34 ns |
+| Clock skew / port skew, slow | port skew 0.5 ns | 0.89 / 0.22 ns | the same | 0.52 / 0.37 ns |
+| Routing | no overflow, no marker | 0, 0 | 0, 0 | 0, 0 |
+| Static IR drop | 3% per rail | 0.07% (0.90 mV, VSS) | 0.07% (0.90 mV, VSS) | 0.09% / 0.09% |
 | DRC and LVS | clean | 0 markers (main rules, SRAMs as black boxes), LVS clean | the same | the same |
 | Mutants | 85% of all, 70% of control | 83% and 65% (open) | 83% and 65% (open) | the same |
 
-### Changes since release 1.1
+### Changes since release 1.2
 
-Release 1.2 takes area and power off the paths that keep slack, at the causes that release
-1.1's layouts show (run record `area_power`):
-- The packer's stage 1 to 3 data registers (636 bits), which loaded in every cycle and changed in
-  2 to 5% of them on the workload, sit behind three clock gates that their valid flags open. This
-  is the only RTL change. It is proved equal to release 1.1's packer at what the rate buffer reads
-  (`make packer_equivalence`), and the port signatures of all ten bench runs are unchanged.
-- The clock tree's leaves aim at 140 ps, so `sg13g2_buf_2` drives each leaf of eight registers.
-- Each scan strip is ordered by clock gate. In release 1.1, 628 of the 898 shift paths between
-  gate domains needed hold cells; the hold cells on shift paths went from 1,070 to 99.
-- Timed placement, setup repair and the routed repair give slack beyond their targets back for
-  area.
-- Layout reads copies of the line-buffer SRAM views with the read pins' capacitance limit in
-  picofarads, as sign-off reads it, which halves the buffers at those pins.
-- The routed stage reads the constraints again on extracted wires, and sizes up the driver of any
-  pin whose edge passes its limit with sign-off's capacitance scaling.
-- The power grid joins its Metal1 rails to the Metal5 straps through double-cut Via4, which the
-  technology LEF's minimum-cut rule asks for under 2.2 um straps. The router's 3,458 markers of
-  release 1.1 are gone.
-
-Standard-cell area fell by 20,043 um2 (2.4%), not the 4% asked. Power fell by 5.54 mW (8.6%).
+- Spare cells (specification, Floorplan, Spare cells): a group sized for the idle-word change
+  order in the room west of the link reader, and 37 small groups placed from the registers, each
+  with gates tied low, an antenna diode and two scan flops behind a clock gate that the group's
+  own flop, cleared by reset, keeps shut in the functional mode. `make spare_check` and its
+  failing control run in CI.
+- The idle-word revision is a metal-only change (`flow/eco.tcl`): added cells go onto spares,
+  cells that no longer serve stay in place, and the script stops on any cell added, moved, sized
+  or removed. Its sign-off freezes the cell layers and the supply straps' layers.
+- The routed stage reads edges with OpenROAD's timer, as sign-off does (the layout tool's timer
+  read 0.58 ns at a pin where sign-off read 0.9855 ns), acts on data edges over 0.93 ns, sizes up
+  any kind of driver, puts a repeater halfway along a clock wire whose edge is over 0.5 ns, and
+  reads the macro clock leads again after each such change. The worst data edge at sign-off is
+  0.929 ns (release 1.2: 0.992).
+- Standard-cell area rose by 33,282 um2 (4.1%), 11,630 of it spares; power rose by 1.01 mW
+  (0.08 of it the spares').
 
 ### Rebuilding earlier releases
 
-Release 1.1 stays buildable from its commit: `git checkout 41d780b`, then `make signoff` (or
-`make gds` and `make eco_layout` for the layouts alone). The same holds for release 1.0 at commit
-332a103, whose rebuilt layouts gave its sign-off figures to the last digit (run record
-`release_1_1`).
+Release 1.2 (commit 856cc58; its README at commit 5e1a393 gives its changes since 1.1) stays
+buildable from its commit: `git checkout 5e1a393`, then `make signoff` (or `make gds` and `make
+eco_layout` for the layouts alone). Rebuilt so for this release's record, its layouts gave its
+sign-off figures again (run record `release_1_3`). The same holds for release 1.1 at commit
+41d780b and release 1.0 at commit 332a103 (run record `release_1_1`).
 
 ## What is closed and what is open
 
@@ -84,22 +89,28 @@ Closed:
   copy of the RTL.
 - Both layouts to GDS from one command. Timing, electrical rules, clocks, equivalence, crossings,
   structure, routing, antennas, IR drop, DRC and LVS pass the sign-off command for both, and the
-  revision passes its frozen checks against the base's routed layout.
+  revision passes its frozen checks against the base's routed layout, including `base_layers`
+  and `placement`: it is a metal-only change.
+- Spare cells: 38 groups, every register within 212 um of one, the link group beside the link
+  reader, 1.37% of the cell area (`make spare_check`, `runs/spares.rst`).
 - The SRAM macros stand 2.4 um apart. The kit's deck run on the merged layout around every macro
   finds nothing (`make macro_drc`), where the touching layout gave 2,879 markers.
 - The macro clock leads hold after routing: each rate-buffer port has a clock branch of its own,
   and the line-buffer leads are trimmed on global routes and again on the extracted routes.
-- Setup keeps +0.428 ns at the slow corner in the base (+0.307 ns in the revision), above the
-  0.10 ns goal, hold keeps +0.137 ns at the fast corner, every data edge is under 1.0 ns and every
-  clock edge under 0.5 ns (run record `timing`).
-- Power on the workload is 59.07 mW in the base, under the 61.3 mW goal (run record
-  `area_power`).
+- Setup keeps +0.444 ns on `link_clk` and +0.450 ns on `clk` at the slow corner in the base
+  (+0.280 ns on `link_clk` in the revision), above the 0.10 ns goal, hold keeps +0.134 ns at the
+  fast corner, every data edge is under 0.95 ns (worst 0.929 ns) and every clock edge under 0.5 ns
+  (run record `release_1_3`, `runs/timing_1_3_paths.rst`).
+- Power on the workload is 60.08 mW in the base and 60.09 mW in the revision, under the 61.3 mW
+  goal.
 - The router's own check finds no marker: the power grid's joins under the Metal5 straps now
   have the two Via4 cuts that the technology LEF's `MINIMUMCUT 2 WIDTH 1.4` asks for.
-- Hand-off views of both revisions (`make views`), the committed pin order and its check, and
-  the integration notes.
+- Hand-off views of both revisions (`make views`, made again on release 1.3's layouts, with their
+  check and its failing control), the committed pin order and its check, and the integration
+  notes, which say how a later change is made in metal.
 - Sign-off's drc with the kit's extra rules found nothing in the block's own layout of either
-  revision of release 1.1 (run record `extra_drc`). It was not run on release 1.2's layouts.
+  revision of release 1.1 (run record `extra_drc`). On release 1.3's layouts it was still running at
+  this commit (run record `release_1_3`).
 
 Open:
 - Mutants: 25 of 30 and 13 of 20 caught, against bars of 26 and 14, in both revisions. Each
@@ -107,9 +118,9 @@ Open:
   `mutants`, and `signoff/pending`).
 - Sign-off takes the kit's SRAM macros as black boxes for DRC and LVS, even with their GDS named
   (a `tool:` row in `signoff/pending`). The kit's deck on clips of the merged layout stands in.
-- Standard-cell area: 814,317 um2 in the base against the goal of 801,000 um2 (release 1.1:
-  834,363), on its pending row. The scan flops, the fanout limit of 8 and the SRAMs' hold times
-  set most of what is left (run record `area_power`).
+- Standard-cell area: 847,599 um2 in the base against the goal of 801,000 um2 (release 1.2:
+  814,317), of which 11,630 um2 are spare cells, on its pending row. Beyond the spares, buffers,
+  inverters and delay cells grew (`runs/area_power_1_3.rst`); that rise was not traced further.
 - The kit's density rules fail on both layouts, which carry no fill: the global minimum
   densities of Activ, Metal1 to Metal5 and TopMetal1 and TopMetal2 (AFil.g, M1.j to M5.j, TM1.c,
   TM2.c) and the 800 um window coverage of Metal1 to Metal5 (M1Fil.h to M5Fil.h). Fill is left to
@@ -123,17 +134,21 @@ Known weaknesses:
   after it (run record `mutants`).
 - Sign-off's frozen table has no key for macros or the power grid. The ECO holds the TopMetal1
   straps by layer and stops on a moved macro, and the base's floorplan check stands in.
-- The slowest data edge, 0.992 ns at `rebuffer1855/A`, is within 1% of its 1.0 ns limit. The
-  routed stage sizes up the driver of a pin over the limit on sign-off's capacitance scaling,
-  but does nothing for one just under it.
-- The routed repair's own view missed two pins over the edge limit in a trial, which the routed
-  stage's check on sign-off's capacitance scaling now catches (run record `area_power`); the
-  cause of the difference in the repair was not traced.
+- The layout tool's timer reads some edges far lower than sign-off (0.58 against 0.9855 ns at one
+  pin), which is why the routed repair missed edges over the limit in release 1.2; the routed
+  stage now reads them with OpenROAD, but the repairs themselves still work on the tool's timer
+  (run record `release_1_3`).
+- The clock skew at the slow corner rose to 0.89 ns (release 1.2: 0.52); port skew is 0.22 ns.
 - The packer's gated stage registers hold their last step, so the output word, and with it the
   rate-buffer SRAMs' data pins, differ from release 1.1's in cycles without a write. The proof
   covers only what the rate buffer reads.
-- The ECO costs `link_ready` 0.121 ns of its margin, leaving +0.307 ns against the 0.3 ns kept for
-  the change order.
+- The metal-only ECO costs `link_ready` 0.164 ns of its margin, leaving +0.280 ns: the 0.10 ns goal
+  holds, the 0.3 ns kept for the change order is missed by 0.020 ns. The change puts eight loads
+  on one NAND2 (edge 0.27 ns); a spare buffer could take some of them, which was not tried.
+- The revision changes Metal5 and Via4 too: its rerouted nets and their neighbours reach Metal5.
+  A route held to Metal4 was not tried.
+- The revision uses no spare flop, so a spare flop's metal-only turn-on is specified but not
+  exercised in a layout.
 - No layout was run twice with another seed, so the spread of the area and power figures from
   one run to the next is not known.
 
@@ -150,10 +165,13 @@ their versions and which of them runs each step are listed in [tools/README.rst]
 | `make model` | reference model self-test and decoding of every expected stream |
 | `make place` | synthesis, floorplan, scan, power grid, global placement |
 | `make gds` | the base revision's whole flow to GDS |
-| `make eco_layout` | the idle-word revision as an ECO on the base's routed database, to GDS |
+| `make eco_layout` | the idle-word revision as a metal-only change of the base's routed database, to GDS |
 | `make signoff` | both revisions to GDS, their own checks and simulations, and both sign-off runs |
 | `make views` | hand-off views of a revision (`BUILD=build/lyddite_enc` or `build/lyddite_enc_eco`) |
 | `make macro_drc` | the kit's deck around every macro of the merged layout |
+| `make spare_check`, `make spare_table`, `make spares_picture` | the spare groups checked on the placed (or `SPARE_DEF`) layout, their table and picture |
+| `make eco_masks` | the layers on which the revision's GDS differs from the base's |
+| `make edge_report` | edges of the final layout over 0.95 ns, read by OpenROAD's timer |
 | `make packer_equivalence` | the gated packer proved equal to release 1.1's at what the rate buffer reads |
 | `make run_pictures`, `make eco_pictures` | the layout pictures of the run records |
 
