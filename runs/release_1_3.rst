@@ -8,7 +8,7 @@ The sign-off run
 ----------------
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` ran on a clean checkout of commit
-e475c90 with ``build/`` empty (44 minutes). It built the base to GDS, ran the floorplan and
+e475c90 with ``build/`` empty (about 48 minutes). It built the base to GDS, ran the floorplan and
 scan check, the kit's deck around the macros, the packer's proofs and the netlist simulations,
 and signed the base off (``build/signoff/full``). Then it made the idle-word revision as a
 metal-only change of that base, ran its simulations and its equivalence proof, signed it off
@@ -52,8 +52,9 @@ the record.
 Release 1.2 against release 1.3
 -------------------------------
 
-Release 1.2's figures come from ``make signoff`` on a checkout of commit 5e1a393 (its layouts
-rebuilt and equal to the release's), release 1.3's from the run above. The tables are written
+Release 1.2's figures come from ``make signoff`` on a checkout of commit 5e1a393, which rebuilt
+its layouts from the placement on (its setup, hold, area and power came out as in run record
+Release 1.2), release 1.3's from the run above. The tables are written
 by ``flow/release_table.py`` into ``runs/release_1_3_tables.rst``.
 
 .. include:: release_1_3_tables.rst
