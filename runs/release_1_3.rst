@@ -26,7 +26,10 @@ metal-only change of that base, ran its simulations and its equivalence proof, s
    spare check: pass
    gds layers: pass; layers that differ: Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5
 
-The packer's two proofs and the revision's proof gave EQUIVALENT. An earlier clean run of this
+The packer's two proofs and the revision's proof gave EQUIVALENT. Commit caa3e33 then moved the
+layout tool's exact extraction option of the routed stage into a hook of
+``tools/layout_hooks.tcl``; ``make gds`` and ``make eco_layout`` after it, from the same placed
+and clocked stages, gave both final DEF files and the base's final netlist byte for byte. An earlier clean run of this
 release, at commit 4e424f7, was ended by the machine's memory limit (several sign-off runs side
 by side) after the base's checks; its layouts were not the release's.
 

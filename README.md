@@ -13,8 +13,10 @@ database, on the base's spare cells.
 ![Routed layout of the base revision](runs/routed.png)
 
 **Release 1.3** is the commit that first carries this paragraph. Its figures come from `make
-signoff` on a clean checkout of commit e475c90 (run record `release_1_3`); later commits up to the
-release change records, documents, the pending rows' wording and the record generators only.
+signoff` on a clean checkout of commit e475c90 (run record `release_1_3`). Later commits up to the
+release change records, documents, the pending rows' wording and the record generators, and
+commit caa3e33 moves one option of the layout tool into a hook; built again after that move,
+both layouts came out the same, DEF and netlists byte for byte.
 Neither revision is signed off: the sign-off command gives SIGNOFF OPEN for both, with every
 check passing except the mutant bars and the area goal, which stay on their pending rows. With
 `--release`, which allows nothing open, both give SIGNOFF FAIL on these alone.
