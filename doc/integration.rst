@@ -205,8 +205,10 @@ group's clock gate enable leaves the group's last spare flop for the new enable 
 inverter with its input tied low, a constant high). The flop keeps its leaf, reset and chain,
 so the scan chains and the clock tree do not change.
 
-The spares that remain after the idle-word revision, and the masks that such a change alters,
-are in the run records (``runs/spares.rst``, ``runs/eco_masks.rst``). The revision changes
+After the idle-word revision 775 of the 776 spare cells remain: the revision uses one inverter of
+the link group (``spare_link_inv_1_1``), and all 76 spare flops, 38 clock gates and 41 antenna
+diodes are free. The groups and their cells are in ``runs/spares.rst``, and the masks that the
+revision alters in ``runs/eco_masks.rst``. The revision changes
 Metal1 to Metal5 and Via1 to Via4, which the rerouting of the changed nets and their
 neighbours touches; TopVia1 and TopMetal1 (the supply straps) and every cell layer stay as in the
 base.
