@@ -189,6 +189,16 @@ edge_report:
 	grep -q '^pins over: [0-9]*$$' $(BUILD)/edges.rpt
 	cat $(BUILD)/edges.rpt
 
+# DRC MARKERS
+# The markers of sign-off's drc runs by deck and rule, inside and outside the SRAM macros:
+# make drc_markers DRC_RUNS="base=FOLDER revision=FOLDER" [DRC_MARKERS_RST=FILE]
+DRC_RUNS ?= base=build/signoff/full/drc
+DRC_MARKERS_RST ?= $(BUILD)/drc_markers.rst
+.PHONY: drc_markers
+drc_markers:
+	python3 flow/drc_markers.py --def $(BUILD)/final.def $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
+	    $(foreach run,$(DRC_RUNS),--run $(run)) --rst $(DRC_MARKERS_RST) --source "$(DRC_RUNS)"
+
 # SPARE CELLS
 # The groups' places, cells and flops, every register within 250 um of a group, the link group
 # beside link_ready and the reader's outputs, and the spares' share of the cell area
