@@ -173,7 +173,7 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - 0
      - +0.134
      - 0 at no adjustment
-     - 0 (main rules, macros as black boxes)
+     - 0 (main and extra rules, macros as black boxes)
      - 847,599 / 847,599
 
 The records :doc:`timing`, :doc:`congestion` and :doc:`ir` give the worst paths, the congestion
@@ -181,7 +181,8 @@ by layer and the drop by rail of both revisions of release 1.3 first, then of re
 :doc:`area_power_1_1`, :doc:`area_power_1_2` and :doc:`area_power_1_3` are the tables of
 ``flow/area_power.py`` for releases 1.1 to 1.3. :doc:`release_1_3_tables` and
 :doc:`timing_1_3_paths` are written by ``flow/release_table.py``, :doc:`spares` by
-``flow/spare_check.py`` and :doc:`eco_masks` by ``flow/gds_layers.py``.
+``flow/spare_check.py``, :doc:`eco_masks` by ``flow/gds_layers.py`` and :doc:`extra_drc_1_3` by
+``flow/drc_markers.py``.
 
 Layout pictures: ``runs/placed.png`` and ``runs/routed.png`` of the base layout of release 1.3
 (commit e475c90, run ``release_1_3``), ``runs/spares.png`` with its spare cells highlighted, and

@@ -183,9 +183,27 @@ eco_equivalence`` give the revision's netlist equal to its RTL.
 Loose ends of release 1.2
 -------------------------
 
-The kit's extra DRC rules: sign-off's drc with ``extra_rules = true`` (copies of both
-configurations with only that key changed, ``--only drc``, own ``--out``) was started on both
-final layouts and had not ended at this commit.
+The kit's extra DRC rules. Sign-off's drc with ``extra_rules = true`` ran once on each final
+layout: copies of both configurations with only that key changed (``build/extra_cfg``), run as
+``signoff run build/extra_cfg/NAME.toml -j 3 --only drc --out build/signoff/extra_drc_base``
+(``extra_drc_eco`` for the revision), on a working copy whose final DEF files equal the sign-off
+run's byte for byte. Both passed, with the notes of the main runs ("black boxes, not checked
+inside" for the kit's SRAMs, "density was not checked"):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9564 s
+   SIGNOFF PARTIAL lyddite_enc (not signed off): 1 passed; not run: ...
+   PASS  drc          3 of 3 items passed, 8808 s
+   SIGNOFF PARTIAL lyddite_enc_eco (not signed off): 1 passed; not run: ...
+
+Every marker in the decks' report databases, placed against the SRAM macros' outlines by
+``flow/drc_markers.py`` (``runs/extra_drc_1_3.rst``): the main decks ``front`` and ``back`` and
+the six parts of the kit's full deck (``extra0`` to ``extra5``) report nothing, and the
+``wells`` deck reports 1,032 NW.b1 markers in each revision, all wholly inside the line-buffer
+SRAMs, none touching or outside them. The main-rule runs of release 1.2 and 1.3 hold the same
+1,032 markers; sign-off leaves them out, as it reads the kit's SRAMs as black boxes (the
+``tool:`` rows of ``signoff/pending``). Closed.
 
 The slowest data edge. Release 1.2's routed repair, and the routed stage's own check, work on
 the layout tool's timer, which reads some edges far lower than sign-off: on a release 1.3 trial

@@ -50,7 +50,7 @@ the base (run record `release_1_3`, `runs/spares.rst`, `runs/eco_masks.rst`).
 | Clock skew / port skew, slow | port skew 0.5 ns | 0.89 / 0.22 ns | the same | 0.52 / 0.37 ns |
 | Routing | no overflow, no marker | 0, 0 | 0, 0 | 0, 0 |
 | Static IR drop | 3% per rail | 0.07% (0.90 mV, VSS) | 0.07% (0.90 mV, VSS) | 0.09% / 0.09% |
-| DRC and LVS | clean | 0 markers (main rules, SRAMs as black boxes), LVS clean | the same | the same |
+| DRC and LVS | clean | 0 markers (main and extra rules, SRAMs as black boxes), LVS clean | the same | the same (main rules) |
 | Mutants | 85% of all, 70% of control | 83% and 65% (open) | 83% and 65% (open) | the same |
 
 ### Changes since release 1.2
@@ -111,8 +111,9 @@ Closed:
   check and its failing control), the committed pin order and its check, and the integration
   notes, which say how a later change is made in metal.
 - Sign-off's drc with the kit's extra rules found nothing in the block's own layout of either
-  revision of release 1.1 (run record `extra_drc`). On release 1.3's layouts it was still running at
-  this commit (run record `release_1_3`).
+  revision of release 1.3 (run record `release_1_3`, `runs/extra_drc_1_3.rst`), as for release 1.1
+  (run record `extra_drc`). Its wells deck reports 1,032 NW.b1 markers, all inside the kit's
+  line-buffer SRAMs, which sign-off reads as black boxes.
 
 Open:
 - Mutants: 25 of 30 and 13 of 20 caught, against bars of 26 and 14, in both revisions. Each
