@@ -12,7 +12,7 @@ database, on the base's spare cells.
 
 ![Routed layout of the base revision](runs/routed.png)
 
-**Release 1.3** is the commit that first carries this paragraph. Its figures come from `make
+**Release 1.3** is commit a10f8d0; the commit after it only names it here. Its figures come from `make
 signoff` on a clean checkout of commit e475c90 (run record `release_1_3`). Later commits up to the
 release change records, documents, the pending rows' wording and the record generators, and
 commit caa3e33 moves one option of the layout tool into a hook; built again after that move,
