@@ -73,3 +73,13 @@ proc give_back_spare_slack {} {
 proc extract_exactly {rules} {
     extract_parasitics -ext_model_file $rules -exact
 }
+
+# Nets that the routers take first and hold to a wire length in microns.
+proc limit_wire_length {nets length} {
+    set_net_routing -max_length $length $nets
+}
+
+# Global placement with the placer's seed for its random choices (its own default is 1).
+proc place_globally {seed args} {
+    global_placement {*}$args -random_seed $seed
+}
