@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] tree.tcl]
+source $::env(PNR_HOOKS)
 load_stage 5_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,85 +17,141 @@ cut_rows -halo_width_x 2.0 -halo_width_y 2.6
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 detailed_placement
 
+# MACRO CHANNELS
+# Facing rows of macros leave a channel of logic between them. Metal4 and the lower layers cannot
+# cross a macro, so a clock wire reaches a channel only through its open end or through a gap
+# between two macro columns that runs out to the open core, while the tree builder prices the
+# straight way across the macros. In release 1.3 the line-buffer chain registers in that channel
+# were clocked at 2.35 to 2.89 ns at the slow corner once routed, against a mean of 2.16 ns over
+# all registers. Each clock net with loads in a
+# channel and its driver outside hands those loads to a buffer inside the channel at its nearest
+# entry, so that the tree below that buffer stays inside the channel. At a gap a second buffer
+# just outside drives the first, so the wire between them takes the gap.
+set channels [macro_channels]
+set channel_index 0
+set clock_nets {}
+foreach pin [get_pins -quiet -hierarchical {*/CLK */A_CLK */B_CLK}] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+        dict set clock_nets [get_full_name $net] 1
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach channel $channels {
+    lassign $channel x_min y_min x_max y_max entries
+    puts "macro channel: [format {%.1f %.1f %.1f %.1f} {*}[lmap value [lrange $channel 0 3] { expr {$value / double($dbu)} }]] with [llength $entries] entries"
+    # Nets with the most loads in the channel take the gaps first.
+    set counts {}
+    foreach name [dict keys $clock_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set count 0
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found && ![$iterm isOutputSignal] && [inside_channel $channel $x $y]} {
+                incr count
+            }
+        }
+        lappend counts [list $name $count]
+    }
+    foreach entry [lsort -integer -decreasing -index 1 $counts] {
+        set name [lindex $entry 0]
+        set net [$block findNet $name]
+        set driver_inside 0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver_inside [inside_channel $channel $x $y [expr {20 * $dbu}]]
+            } elseif {[inside_channel $channel $x $y]} {
+                lappend loads [list $iterm $x $y]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set driver_inside [inside_channel $channel [$box xMin] [$box yMin] [expr {20 * $dbu}]]
+        }
+        if {$driver_inside || ![llength $loads]} continue
+        # Each load goes to the nearest entry that still has room, and each entry used gets its
+        # own buffers. Fewer than two leaves of loads stay together at the entry nearest to
+        # their middle, since each entry starts leaves of its own.
+        set open_entries [lmap entry $entries { expr {[lindex $entry 3] > 0 ? $entry : [continue]} }]
+        set groups {}
+        if {[llength $loads] < 16} {
+            set points [list [list {} [mean [lmap load $loads { lindex $load 1 }]] [mean [lmap load $loads { lindex $load 2 }]]]]
+        } else {
+            set points $loads
+        }
+        foreach point $points {
+            lassign $point iterm x y
+            set best ""
+            foreach entry $open_entries {
+                set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $entry
+                    set best_distance $distance
+                }
+            }
+            if {[llength $points] == 1} {
+                dict set groups $best [lmap load $loads { lindex $load 0 }]
+            } else {
+                dict lappend groups $best $iterm
+            }
+        }
+        dict for {entry iterms} $groups {
+            lassign $entry x y outside
+            set buffer [place_clock_buffer clkbuf_channel_$channel_index clknet_channel_$channel_index $x $y]
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect [[$buffer findITerm X] getNet]
+            }
+            set cells [list clkbuf_channel_$channel_index]
+            if {[llength $outside]} {
+                set door [place_clock_buffer clkbuf_door_$channel_index clknet_door_$channel_index {*}$outside]
+                [$door findITerm A] connect $net
+                [$buffer findITerm A] connect [[$door findITerm X] getNet]
+                lappend cells clkbuf_door_$channel_index
+            } else {
+                [$buffer findITerm A] connect $net
+            }
+            set_dont_touch [get_cells $cells]
+            puts [format "macro channel: %s at %.1f %.1f takes %d loads of %s%s" clkbuf_channel_$channel_index \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $iterms] $name \
+                [expr {[llength $outside] ? " through a gap" : ""}]]
+            set index [lsearch -exact $entries $entry]
+            lset entries $index 3 [expr {[lindex $entry 3] - 1}]
+            incr channel_index
+        }
+    }
+}
+detailed_placement
+
 # MACRO CLOCK PINS
 # A macro must be clocked 0 to 0.5 ns ahead of its chain registers at the slow corner, which
-# covers part of the hold time of its data inputs. Where those registers sit behind a clock gate,
-# the macro stays on the tree and the gated branch is delayed after the gate. Elsewhere the macro
-# port and its chain registers get a branch of their own, described below.
+# covers part of the hold time of its data inputs. The trees are built balanced, and the leads are
+# set afterwards on global routes (below).
 set gate_pattern {_(slgcp|lgcp)_}
-set delayed_gates {}
 set gated_macros {}
 set macro_pins {}
 foreach entry [macro_clock_pins] {
     lassign $entry iterm port
-    set gates {}
+    set gated 0
     foreach pin [chain_clock_pins [$iterm getInst] $port] {
         set inst [$block findInst [lindex [split $pin /] 0]]
         set driver [clock_driver [[$inst findITerm CLK] getNet]]
         if {$driver ne "" && [regexp $gate_pattern [[$driver getMaster] getName]]} {
-            dict set gates [$driver getName] $driver
+            set gated 1
         }
     }
-    if {[dict size $gates]} {
-        set delayed_gates [dict merge $delayed_gates $gates]
+    if {$gated} {
         lappend gated_macros [list $iterm $port]
-        continue
-    }
-    lappend macro_pins [list $iterm $port [$iterm getNet]]
-    $iterm disconnect
-}
-
-# MACRO BRANCHES
-# A buffer just off the macro's clock pin drives the pin and the chain registers of that port. The
-# tree builder adds the leaves below it while the pin is off the net, so the macro leads its
-# registers by one leaf stage and its wires. Both ends of that difference lie within the pin face,
-# which keeps the lead close to its estimate once routed.
-# Registers that several macro ports share, such as the read data behind the bank multiplexer,
-# stay on the main tree.
-set claims {}
-foreach entry $macro_pins {
-    lassign $entry iterm port
-    foreach pin [chain_clock_pins [$iterm getInst] $port] {
-        dict lappend claims $pin $iterm
-    }
-}
-set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
-set branch_offset 6.0
-set branches {}
-set branch_index 0
-foreach entry $macro_pins {
-    lassign $entry iterm port root
-    set macro [$iterm getInst]
-    set chain [lmap pin [chain_clock_pins $macro $port] {
-        expr {[llength [dict get $claims $pin]] == 1 ? $pin : [continue]}
-    }]
-    lassign [$iterm getAvgXY] found x y
-    set box [$macro getBBox]
-    if {[$macro getOrient] eq "MX"} {
-        set y [expr {[$box yMax] + round($branch_offset * $dbu)}]
     } else {
-        set y [expr {[$box yMin] - round($branch_offset * $dbu)}]
+        lappend macro_pins [list $iterm $port]
     }
-    set name clkbuf_branch_$branch_index
-    set buffer [odb::dbInst_create $block $branch_master $name]
-    set net [odb::dbNet_create $block clknet_branch_$branch_index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $root
-    [$buffer findITerm X] connect $net
-    foreach pin $chain {
-        set register [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        set clock_pin [$register findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $net
-    }
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set_dont_touch [get_cells $name]
-    lappend branches [list $iterm $net $root]
-    puts "macro branch: $name for [$macro getName]/${port}_CLK and [llength $chain] chain registers"
-    incr branch_index
 }
-detailed_placement
 
 # CLOCK TREES
 # The kit's fanout limit of 8 binds clock nets too. The link clock is built again with six sinks a
@@ -113,93 +170,49 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set leaf_slew 0.14
 set tree_distance 600
+set link_nets [list link_clk]
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_channel_* [$inst getName]] &&
+        [[[$inst findITerm A] getNet] getName] eq "link_clk"} {
+        lappend link_nets [[[$inst findITerm X] getNet] getName]
+    }
+}
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -max_slew $leaf_slew -buf_list $tree_cells \
     -root_buf sg13g2_buf_16 -distance_between_buffers $tree_distance
-set link_nets [list link_clk]
-foreach branch $branches {
-    if {[[lindex $branch 2] getName] eq "link_clk"} {
-        lappend link_nets [[lindex $branch 1] getName]
-    }
-}
 clock_tree_synthesis -clk_nets $link_nets -sink_clustering_size 6 -max_skew 0.15 -max_slew $leaf_slew \
     -buf_list $tree_cells -root_buf sg13g2_buf_16 -distance_between_buffers $tree_distance
-
-# CHAIN DELAY
-# A buffer after each such gate puts its registers later than the macros beside them.
 set delay_cell sg13g2_buf_8
 set delay_index 0
-dict for {name gate} $delayed_gates {
-    insert_buffer -buffer_cell $delay_cell -net [[[$gate findITerm GCLK] getNet] getName] \
-        -buffer_name clkbuf_chain_$delay_index -net_name clknet_chain_$delay_index
-    puts "chain delay: buffer after $name"
-    incr delay_index
-}
-
-# MACRO CLOCKS
-# Each macro pin joins its branch where the leaves of its chain registers begin. Where the tree
-# builder put single buffers above the leaves (a second level, or delay for hold), the pin follows
-# them down.
-proc leaf_parent {net} {
-    while 1 {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [$iterm getInst]
-            }
+set delayed_gates {}
+foreach entry $gated_macros {
+    lassign $entry iterm port
+    foreach pin [chain_clock_pins [$iterm getInst] $port] {
+        set inst [$block findInst [lindex [split $pin /] 0]]
+        set driver [clock_driver [[$inst findITerm CLK] getNet]]
+        if {$driver ne "" && [regexp $gate_pattern [[$driver getMaster] getName]]} {
+            dict set delayed_gates [$driver getName] $driver
         }
-        if {[llength $loads] != 1 || ![regexp {_buf_} [[[lindex $loads 0] getMaster] getName]]} {
-            return $net
-        }
-        set net [[[lindex $loads 0] findITerm X] getNet]
     }
-}
-
-set branches [lmap branch $branches {
-    lassign $branch iterm net root
-    set net [leaf_parent $net]
-    $iterm connect $net
-    list $iterm $net $root
-}]
-estimate_parasitics -placement
-foreach branch $branches {
-    lassign $branch iterm net
-    set macro [$iterm getInst]
-    set port [string index [[$iterm getMTerm] getName] 0]
-    set pin "[$macro getName]/${port}_CLK"
-    set chain [chain_clock_pins $macro $port]
-    set lead [expr {[mean [lmap other $chain { clock_arrival $other }]] - [clock_arrival $pin]}]
-    puts [format "macro clock: %s on %s with %d loads, %.3f ns ahead of %d chain registers" $pin [$net getName] \
-        [expr {[llength [$net getITerms]] - 1}] $lead [llength $chain]]
 }
 detailed_placement
 
 # MACRO LEADS
-# Clock wires into the macro channels run round the macros, which the placement estimate does not
-# see, so the leads are judged on global routes. These read a line-buffer macro's lead up to
-# 0.15 ns off its routed value either way, and rounds of the same layout move by as much, so a
-# line-buffer macro aims at 0.10 to 0.45 ns. A macro branch has its registers beside it and needs
-# 0.05 ns. In each round a pin that leads by more than 0.45 ns gets a buffer of its own, and one
-# that leads by too little moves up to the net above its leaf; a move that lost lead is taken
-# back, and that pin stays. Where no pin could move and a line-buffer macro still leads by too
-# little, each gate's chain gets one more delay buffer, which moves all of them. The tree builder
-# balances the gated branches against the macros coarsely: the first leads of a layout lay
-# anywhere from -0.42 to +0.66 ns.
+# The leads are judged on global routes, which read a line-buffer macro's lead up to 0.15 ns off
+# its routed value either way, so every macro aims at 0.10 to 0.45 ns. In each round a pin that
+# leads by more than 0.45 ns gets a buffer of its own, and one that leads by too little moves up
+# to the net above its leaf; a move that lost lead is taken back, and that pin stays. Where no pin
+# could move and a line-buffer macro still leads by too little, each of its chain gates gets a
+# delay buffer, which moves all of their registers.
 set lead_high 0.45
 set lead_index 0
-set lead_pins {}
-foreach entry $gated_macros {
-    lappend lead_pins [list {*}$entry 0.10]
-}
-foreach branch $branches {
-    set iterm [lindex $branch 0]
-    lappend lead_pins [list $iterm [string index [[$iterm getMTerm] getName] 0] 0.05]
-}
+set lead_pins [lmap entry [concat $gated_macros $macro_pins] { list {*}$entry 0.10 }]
 foreach layer {Metal2 Metal3 Metal4 Metal5} value {0.15 0.15 0.0 0.1} {
     set_global_routing_layer_adjustment $layer $value
 }
 set moved_from {}
 set settled {}
 for {set round 0} {$round < 12} {incr round} {
+    bound_clock_wires
     global_route -allow_congestion
     estimate_parasitics -global_routing
     set leads {}
@@ -301,9 +314,10 @@ foreach entry $macro_pins {
 }
 detailed_placement
 check_placement
-check_clock_tree 8 link_clk u_buffer.u_reader.* 50.0 6
+if {[catch {check_clock_tree 8 link_clk u_buffer.u_reader.* 50.0 6} message]} { write_db $build/6_clock_debug.odb; error $message }
 
 # REPORTS
+bound_clock_wires
 global_route -allow_congestion
 estimate_parasitics -global_routing
 report_clock_skew > $build/6_clock_skew.rpt

@@ -1,6 +1,7 @@
 DESIGN_TOP ?= lyddite_enc
 BUILD ?= build/$(DESIGN_TOP)
 FLOW_THREADS ?= 8
+PLACE_SEED ?= 1
 
 # SOURCES
 ifndef RTL_FILES
@@ -63,7 +64,7 @@ SYNTH_OUT := $(BUILD)
 SYNTH_NETLIST := $(BUILD)/1_synth.v
 LAST_NETLIST := 5_place.v
 
-export DESIGN_TOP BUILD FLOW_THREADS RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS \
+export DESIGN_TOP BUILD FLOW_THREADS PLACE_SEED RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS \
        SYNTH_LIBS RC_FILE DONT_USE_CELLS LAYOUT_DONT_USE_CELLS SYNTH_SDC FLOW_SDC SYNTH_OUT \
        SYNTH_NETLIST CORE_WIDTH CORE_HEIGHT RCX_RULES
 
@@ -94,7 +95,7 @@ pdn: scan
 	    $(PNR_CMD) flow/pdn.tcl
 
 place: pdn
-	@$(STAGE) 5_place "$(BUILD)/4_pdn.odb $(FLOW_TCL) $(PNR_HOOKS) flow/place.tcl flow/scan.tcl flow/spares.tcl" "$(LAYOUT_SETTINGS)" -- \
+	@$(STAGE) 5_place "$(BUILD)/4_pdn.odb $(FLOW_TCL) $(PNR_HOOKS) flow/place.tcl flow/scan.tcl flow/spares.tcl" "$(LAYOUT_SETTINGS) seed $(PLACE_SEED)" -- \
 	    $(PNR_CMD) flow/place.tcl
 	@$(STAGE) 5_shift "$(BUILD)/5_place.odb $(KIT_FILES) flow/setup.tcl flow/checks.tcl flow/modes.tcl $(SHIFT_SDC)" "" -- \
 	    env FLOW_SDC=$(SHIFT_SDC) $(PNR_CMD) flow/modes.tcl
@@ -106,7 +107,7 @@ congestion: place
 
 # The clock tree is not part of the placement target that CI runs.
 clock: place
-	@$(STAGE) 6_clock "$(BUILD)/5_place.odb $(FLOW_TCL) flow/clock.tcl flow/tree.tcl" "$(LAYOUT_SETTINGS)" -- \
+	@$(STAGE) 6_clock "$(BUILD)/5_place.odb $(FLOW_TCL) $(PNR_HOOKS) flow/clock.tcl flow/tree.tcl" "$(LAYOUT_SETTINGS)" -- \
 	    $(PNR_CMD) flow/clock.tcl
 
 # ROUTING

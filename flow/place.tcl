@@ -52,12 +52,14 @@ puts "tie cells of logic: $tie_count added"
 global_connect
 
 # GLOBAL PLACEMENT
+# The placer's draw follows PLACE_SEED, which the release keeps at 1; another seed gives the
+# spread of the figures.
 set placement_density 0.62
 # Timed placement and setup repair give the slack beyond their targets back for area and power.
 # Release 1.1 kept the median of the 50 worst clk paths above +0.47 ns at sign-off, against a
 # goal of 0.10 ns.
 give_back_spare_slack
-global_placement -density $placement_density -timing_driven
+place_globally $::env(PLACE_SEED) -density $placement_density -timing_driven
 
 # The pin face regions and the partial blockages of the channels have done their work once
 # global placement has spread the cells. Both are removed before legalization, because the

@@ -14,18 +14,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # CLOCK WIRE LENGTHS
-# Some routed clock nets of release 1.0 ran up to eight times their span round the macro groups,
-# and their edges went past the clock transition limit. Each clock net may be at most twice its
-# span plus 100 um long, which the router takes first.
-set clock_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 2} continue
-    set box [$net getTermBBox]
-    set span [expr {double([$box dx] + [$box dy]) / [$block getDbUnitsPerMicron]}]
-    set_net_routing -max_length [format %.0f [expr {2.0 * $span + 100.0}]] [get_nets -quiet [$net getName]]
-    incr clock_nets
-}
-puts "clock wire lengths: $clock_nets nets bounded"
+puts "clock wire lengths: [bound_clock_wires] nets bounded"
 set adjustments {
     {0.15 0.15 0.0 0.1}
     {0.1 0.1 0.0 0.05}
@@ -89,11 +78,14 @@ with_scan_free {repair_on_routes $::env(RCX_RULES) 0.12 0.5 $hold_margin $route_
 # 0.05 ns each gate's chain gets one more delay buffer. The changed nets are routed anew, and
 # timing is repaired again.
 set chain_gates {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_chain_* [$inst getName]]} continue
-    set driver [clock_driver_cell [[$inst findITerm A] getNet]]
-    if {$driver ne "" && [regexp {_(slgcp|lgcp)_} [[$driver getMaster] getName]]} {
-        dict set chain_gates [$driver getName] $driver
+foreach entry [macro_clock_pins] {
+    lassign $entry iterm port
+    foreach pin [chain_clock_pins [$iterm getInst] $port] {
+        set inst [$block findInst [lindex [split $pin /] 0]]
+        set driver [clock_driver [[$inst findITerm CLK] getNet]]
+        if {$driver ne "" && [regexp {_(slgcp|lgcp)_} [[$driver getMaster] getName]]} {
+            dict set chain_gates [$driver getName] $driver
+        }
     }
 }
 set routed_lead_index 0
