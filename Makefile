@@ -55,7 +55,7 @@ signoff: gds power_sources check_floorplan macro_drc packer_equivalence
 
 # RUN PICTURES
 # The layout pictures of the run records, cut to a 32-colour palette so that they stay small.
-RUN_PICTURES := placed routed line_buffer_congestion rate_buffer_congestion
+RUN_PICTURES := placed routed layout line_buffer_congestion rate_buffer_congestion
 
 run_pictures: picture pictures
 	for name in $(RUN_PICTURES); do \

@@ -141,11 +141,13 @@ picture: place
 	@$(STAGE) 7_picture "$(BUILD)/placed.def flow/picture.tcl" "" -- \
 	    env QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl
 
-# The routed layout, and the congestion of a global route of the line-buffer stack after the clock
-# tree. The heat map is drawn only with the GUI started.
+# The routed layout, the layout with its spare cells and pins marked, and the congestion of a
+# global route of the line-buffer stack after the clock tree. Highlights and the heat map are
+# drawn only with the GUI started.
 pictures: final
-	@$(STAGE) 9_pictures "$(BUILD)/final.def $(BUILD)/6_clock.def flow/routed_picture.tcl flow/congestion_picture.tcl" "" -- \
+	@$(STAGE) 9_pictures "$(BUILD)/final.def $(BUILD)/6_clock.def flow/routed_picture.tcl flow/layout_picture.tcl flow/congestion_picture.tcl" "" -- \
 	    sh -c 'QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/routed_picture.tcl && \
+	           QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init flow/layout_picture.tcl && \
 	           QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -no_init flow/congestion_picture.tcl'
 
 # FLOORPLAN AND SCAN CHECK
