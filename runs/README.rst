@@ -175,14 +175,25 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - 0 at no adjustment
      - 0 (main and extra rules, macros as black boxes)
      - 847,599 / 847,599
+   * - :doc:`growth_1_3`
+     - builds of 5e1a393 and e475c90 (``release_1_2``, ``release_1_3``)
+     - where release 1.3's cells, wire and worst shift-mode figure grew against release 1.2's: cells
+       of the clock and routed stages by reason, wire by net class and stage, the reset tree
+     - see record
+     - 0
+     - see record
+     - 0
+     - not run
+     - 814,317 / 847,599 (base)
 
 The records :doc:`timing`, :doc:`congestion` and :doc:`ir` give the worst paths, the congestion
 by layer and the drop by rail of both revisions of release 1.3 first, then of release 1.2.
 :doc:`area_power_1_1`, :doc:`area_power_1_2` and :doc:`area_power_1_3` are the tables of
 ``flow/area_power.py`` for releases 1.1 to 1.3. :doc:`release_1_3_tables` and
 :doc:`timing_1_3_paths` are written by ``flow/release_table.py``, :doc:`spares` by
-``flow/spare_check.py``, :doc:`eco_masks` by ``flow/gds_layers.py`` and :doc:`extra_drc_1_3` by
-``flow/drc_markers.py``.
+``flow/spare_check.py``, :doc:`eco_masks` by ``flow/gds_layers.py``, :doc:`extra_drc_1_3` by
+``flow/drc_markers.py``, and :doc:`stage_changes_1_3` and :doc:`wire_changes_1_3` by
+``flow/stage_changes.py`` and ``flow/wire_changes.py``.
 
 Layout pictures: ``runs/placed.png`` and ``runs/routed.png`` of the base layout of release 1.3
 (commit e475c90, run ``release_1_3``), ``runs/spares.png`` with its spare cells highlighted, and
