@@ -19,6 +19,7 @@ LOAD = r"(load_slew|max_cap|fanout)\d+$"
 STAGES = [
     ("clock", "Clock stage", "5_place", "6_clock", [
         ("clock tree", r"clkbuf_(leaf_|branch_|\d)"),
+        ("channel entries", r"clkbuf_(channel|door)_\d+$"),
         ("port buffers", r"(input|output)\d+$"),
         ("macro leads and chain delay", r"clkbuf_(lead|chain)_\d+$"),
         ("hold", HOLD), ("setup", SETUP), ("load limits", LOAD)]),
@@ -37,10 +38,13 @@ KINDS = ("inserted", "resized", "removed")
 EDGE_RESIZE = re.compile(r"edges: (\S+) (\S+) to (\S+) for (\S+)")
 EDGE_REPEATER = re.compile(r"edges: (\S+) halfway along (\S+) for (.+)")
 LEAD_LINES = {
-    "macro lead: ": re.compile(r"macro lead: (\S+) [\d.]+ ns on global routes, buffered at its pin"),
-    "chain delay: ": re.compile(r"chain delay: buffer after (\S+)"),
+    "macro lead: ": re.compile(r"macro lead: (\S+) -?[\d.]+ ns on global routes, (buffered at its pin|moved up to \S+"
+                               r"|no room above its leaf|[\d.-]+ ns before its move, (moved back|stays))"),
+    "chain delay: ": re.compile(r"chain delay: (buffer after \S+|one more buffer after each gate, .*)"),
     "macro lead on routes: ": re.compile(r"macro lead on routes: (\S+ buffered|one more delay buffer after \S+)"),
 }
+CHANNEL_LINE = re.compile(r"macro channel: (clkbuf_channel_\d+ at [\d.]+ [\d.]+ takes \d+ loads of \S+( through a gap)?"
+                          r"|[\d.]+ [\d.]+ [\d.]+ [\d.]+ with \d+ entries)")
 
 
 def fail(message):
@@ -98,9 +102,17 @@ def read_log(path, lead_reason, patterns):
                 fail(f"{path}:{number}: cannot read '{line[:80]}'")
         for start, pattern in LEAD_LINES.items():
             if line.startswith(start):
-                if not pattern.fullmatch(line):
+                match = pattern.fullmatch(line)
+                if not match:
                     fail(f"{path}:{number}: cannot read '{line[:80]}'")
-                counts[lead_reason]["inserted"] += 1
+                if "buffer" in match.group(0).split(" ns ")[-1] or start != "macro lead: ":
+                    counts[lead_reason]["inserted"] += 1
+        if line.startswith("macro channel: "):
+            match = CHANNEL_LINE.fullmatch(line)
+            if not match:
+                fail(f"{path}:{number}: cannot read '{line[:80]}'")
+            if match.group(1).startswith("clkbuf_channel_"):
+                counts["channel entries"]["inserted"] += 2 if match.group(2) else 1
     keep()
     return counts, sized, written
 
