@@ -9,6 +9,7 @@ include eco/eco.mk
 include flow/eco_flow.mk
 include flow/macro_drc.mk
 include tools/proof.mk
+include flow/records.mk
 
 SIGNOFF_CONFIG := signoff/lyddite_enc.toml
 SIGNOFF_CORES ?= 8
