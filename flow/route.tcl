@@ -267,7 +267,12 @@ proc fix_edges {} {
                 }
             }
             if {$driver eq ""} {
-                error "edges: $pin has no driving cell"
+                if {![llength [$net getBTerms]]} {
+                    error "edges: $pin has no driver"
+                }
+                # A port drives the net, so a repeater takes the pins.
+                dict lappend repeated [$net getName] $pin
+                continue
             }
             set master [next_drive [[$driver getMaster] getName]]
             if {[$net getSigType] eq "CLOCK" || $master eq ""} {
@@ -292,6 +297,11 @@ proc fix_edges {} {
         dict for {net_name pins} $repeated {
             set net [$block findNet $net_name]
             set dbu [$block getDbUnitsPerMicron]
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                set dx [$box xCenter]
+                set dy [$box yCenter]
+            }
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
                     lassign [[$iterm getInst] getLocation] dx dy
