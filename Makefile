@@ -54,6 +54,19 @@ signoff: gds power_sources check_floorplan macro_drc packer_equivalence
 	$(MAKE) eco_signoff eco_equivalence ECO_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)
 	$(MAKE) spare_table eco_masks eco_masks_fails
 
+# EXTRA DRC
+# Sign-off's drc with the kit's extra rules, from a copy of a configuration with only that key
+# changed: make extra_drc [EXTRA_CONFIG=signoff/lyddite_enc_eco.toml] [EXTRA_OUT=FOLDER]
+EXTRA_CONFIG ?= $(SIGNOFF_CONFIG)
+EXTRA_OUT ?= build/signoff/extra_drc_$(basename $(notdir $(EXTRA_CONFIG)))
+EXTRA_CORES ?= 3
+.PHONY: extra_drc
+extra_drc:
+	@mkdir -p build/extra_cfg
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(EXTRA_CONFIG) > build/extra_cfg/$(notdir $(EXTRA_CONFIG))
+	grep -q '^extra_rules = true$$' build/extra_cfg/$(notdir $(EXTRA_CONFIG))
+	signoff run build/extra_cfg/$(notdir $(EXTRA_CONFIG)) -j $(EXTRA_CORES) --only drc --out $(EXTRA_OUT)
+
 # RUN PICTURES
 # The layout pictures of the run records, cut to a 32-colour palette so that they stay small.
 RUN_PICTURES := placed routed layout line_buffer_congestion rate_buffer_congestion
