@@ -240,6 +240,46 @@ foreach net [$block getNets] {
     incr split
 }
 
+# LINK_READY LOADS
+# link_ready arrives late, and the change order keeps 0.3 ns on its paths to the reader. A net of
+# its worst path to which the update gave loads keeps those within 0.3 ns of its worst load, and
+# a spare buffer near its driver takes the rest. A load behind the buffer loses up to 0.25 ns.
+set link_path [lindex [find_timing_paths -from [get_ports link_ready] -path_delay max] 0]
+foreach point [get_property $link_path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    lassign [split [get_full_name $pin] /] inst_name pin_name
+    set driver [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$driver getNet]
+    set start_count [expr {[dict exists $start_pins [$net getName]] ? [llength [dict get $start_pins [$net getName]]] : 0}]
+    if {[$net getITermCount] <= $start_count} continue
+    set keyed {}
+    foreach load [$net getITerms] {
+        if {$load eq $driver} continue
+        set slack [get_property [get_pins [pin_name $load]] slack_max]
+        if {$slack eq "" || $slack eq "INF"} {
+            set slack 1e9
+        }
+        lappend keyed [list $slack $load]
+    }
+    set keyed [lsort -real -index 0 $keyed]
+    set worst [lindex $keyed 0 0]
+    set moved [lmap entry $keyed { expr {[lindex $entry 0] > $worst + 0.3 ? $entry : [continue]} }]
+    if {[llength $moved] < 2} continue
+    lassign [centre_of [$driver getInst]] x y
+    set buffer [take_spare sg13g2_buf $x $y]
+    set new_net [odb::dbNet_create $block "eco_split_$split"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    foreach entry $moved {
+        set load [lindex $entry 1]
+        $load disconnect
+        $load connect $new_net
+    }
+    puts "eco: [$net getName] on the link_ready path had [llength $keyed] loads; spare [$buffer getName] takes [llength $moved]"
+    incr split
+}
+
 # GLOBAL ROUTE
 # Nets whose pins changed lose their wires and are routed anew; so do the tie nets that the
 # spares left.
