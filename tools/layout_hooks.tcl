@@ -83,3 +83,9 @@ proc limit_wire_length {nets length} {
 proc place_globally {seed args} {
     global_placement {*}$args -random_seed $seed
 }
+
+# Nets held to a range of routing layers, FIRST-LAST, in global and detailed routing
+# (set_net_routing); ways into pins may leave it.
+proc keep_nets_to_layers {nets layers} {
+    set_net_routing -layers $layers [lmap net $nets { $net getName }]
+}
