@@ -1,8 +1,9 @@
 # METAL-ONLY ECO
 # The routed base takes on the revision's netlist. Every cell that the change needs is a spare
-# cell of the base (flow/spares.tcl), so no cell is added, moved, sized or removed: only wires,
-# vias and the spares' pins change. The script stops where that cannot hold.
+# cell of the base (flow/spares.tcl), so no cell is added, moved, sized or removed: only wires and
+# vias below Metal5 and the spares' pins change. The script stops where cells would change.
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_wires.tcl]
 source $::env(PNR_HOOKS)
 set ::clock_tree_built 1
 read_db $::env(ECO_START)/final.odb
@@ -32,8 +33,12 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set start_pins {}
+set start_wires {}
 foreach net [$block getNets] {
     dict set start_pins [$net getName] [net_pins $net]
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+        dict set start_wires [$net getName] [wire_shapes [$net getWire]]
+    }
 }
 
 # NETLIST
@@ -280,31 +285,193 @@ foreach point [get_property $link_path points] {
     incr split
 }
 
-# GLOBAL ROUTE
-# Nets whose pins changed lose their wires and are routed anew; so do the tie nets that the
-# spares left.
+# REWIRED NETS
+# Nets whose pins changed, the tie nets that the spares left among them.
 set touched_nets {}
+set touched {}
 foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
         lappend touched_nets $net
+        dict set touched $name $net
     }
 }
+puts "eco: [llength $touched_nets] nets with other pins"
+
+# START WIRING
+# The change leaves the layers above Metal4 as they are. A net with the start's pins gets back
+# the start wiring that the update took off. A rewired net keeps the start wiring between the
+# pins that stay on it, and a pin that moved takes the start wiring that led to it over those
+# layers along to its new net. The rest of the rewired nets is routed anew below them.
+set change_top Metal4
+set change_level [[[ord::get_db_tech] findLayer $change_top] getRoutingLevel]
+set wires_restored 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $touched $name] || ![dict exists $start_wires $name]} continue
+    if {[$net getWire] eq "NULL" || [wire_shapes [$net getWire]] ne [dict get $start_wires $name]} {
+        write_wire $net [dict get $start_wires $name]
+        incr wires_restored
+    }
+}
+puts "eco: $wires_restored nets with the start's pins get their start wiring back"
+
+set kept_shapes {}
+foreach net $touched_nets {
+    dict set kept_shapes [$net getName] {}
+}
+foreach net $touched_nets {
+    set name [$net getName]
+    if {![dict exists $start_wires $name]} continue
+    set pins {}
+    foreach pin [dict get $start_pins $name] {
+        set inst [$block findInst [lindex $pin 0]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [lindex $pin 1]]
+        lappend pins [list $iterm [$iterm getNet]]
+    }
+    lassign [split_wire $net [dict get $start_wires $name] $pins $change_level] kept moves
+    dict lappend kept_shapes $name {*}$kept
+    dict for {owner shapes} $moves {
+        dict lappend kept_shapes [$owner getName] {*}$shapes
+        puts "eco: [llength $shapes] start shapes of $name go with its pin to [$owner getName]"
+    }
+}
+
 foreach net $touched_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: [llength $touched_nets] nets with other pins"
 save_stage 11_eco_netlist
+
+# STAND-INS
+# The router reroutes a net whose wire leaves its layers or ends in the open, so each kept piece
+# of start wiring is fixed for the route, as special wire of its net. Its pins leave the net
+# meanwhile, and a port of the net on the piece, below Metal5 and nearest the mean place of the
+# net's other pins and pieces, stands in for them.
+set stand_ins {}
+dict for {name shapes} $kept_shapes {
+    if {![llength $shapes]} continue
+    set net [dict get $touched $name]
+    set pieces [shape_pieces $shapes]
+    set served {}
+    set piece_pins {}
+    foreach piece $pieces {
+        set boxes [concat {*}[lmap shape $piece { shape_boxes $shape }]]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[boxes_touch [pin_boxes $iterm] $boxes]} {
+                lappend pins $iterm
+                dict set served $iterm 1
+            }
+        }
+        lappend piece_pins $pins
+    }
+    set loose {}
+    foreach iterm [$net getITerms] {
+        if {![dict exists $served $iterm]} {
+            lappend loose [centre_of [$iterm getInst]]
+        }
+    }
+    foreach piece $pieces pins $piece_pins {
+        set places $loose
+        foreach other $pieces {
+            if {$other ne $piece} {
+                lappend places [shapes_centre $other]
+            }
+        }
+        if {![llength $places]} {
+            set places [list [shapes_centre $piece]]
+        }
+        lassign [mean_place $places] x y
+        lappend stand_ins [list $net $piece $pins [join_point $piece $change_level $x $y]]
+    }
+}
+# Spare tie cells and their nets are under dont_touch, which the stand-ins lift for the route.
+set ports 0
+set lifted {}
+foreach entry $stand_ins {
+    lassign $entry net piece pins point
+    foreach object [concat [list $net] [lmap iterm $pins { $iterm getInst }]] {
+        if {[$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend lifted $object
+        }
+    }
+    foreach iterm $pins {
+        $iterm disconnect
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $piece {
+        add_special_shape $swire $shape
+    }
+    lassign $point layer x1 y1 x2 y2
+    set bterm [odb::dbBTerm_create $net eco_stand_in_$ports]
+    $bterm setIoType INOUT
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+    incr ports
+}
+puts "eco: $ports kept pieces of start wiring stand in for their pins"
+keep_nets_to_layers $touched_nets Metal2-$change_top
+
+# HELD WIRING
+# The router moves other nets' wires to make way, under dont_touch too. So every net that the
+# change does not rewire is special for the route, with its wiring as special wires in place of
+# its own, and the rewired nets are routed around them.
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes [$net getWire]] {
+        add_special_shape $swire $shape
+    }
+    $net setSpecial
+    lappend held [list $net [$net getWire]]
+    [$net getWire] detach
+}
+puts "eco: [llength $held] nets held"
+
+# GLOBAL ROUTE
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_wns
 report_tns
 
 # DETAILED ROUTE
+# The route's own report holds the kept pieces' vias on the pins that are off their nets
+# meanwhile, which it cannot clear. The markers after the pieces are joined judge the route.
 set route_drc $build/13_eco_route_drc.rpt
 detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
+foreach entry $held {
+    lassign $entry net wire
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+}
+foreach entry $stand_ins {
+    lassign $entry net piece pins
+    foreach bterm [$net getBTerms] {
+        if {[string match eco_stand_in_* [$bterm getName]]} {
+            odb::dbBTerm_destroy $bterm
+        }
+    }
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+}
+foreach object $lifted {
+    $object setDoNotTouch 1
+}
+dict for {name shapes} $kept_shapes {
+    if {![llength $shapes]} continue
+    set net [dict get $touched $name]
+    $net destroySWires
+    set routed [expr {[$net getWire] eq "NULL" ? {} : [wire_shapes [$net getWire]]}]
+    write_wire $net [concat $routed $shapes]
+}
 set violations [route_markers]
 if {$violations > 0} {
     error "detailed route: $violations violations left, see $route_drc"
@@ -332,7 +499,7 @@ check_macros
 # CHANGE COUNTS
 # Cells and nets of the routed ECO against the start layout: a metal-only change adds, moves,
 # sizes and removes none.
-set final_counts {cells_added 0 cells_resized 0 cells_moved 0 cells_removed 0 nets_rewired 0 spares_used 0 cells_left_unconnected 0}
+set final_counts {cells_added 0 cells_resized 0 cells_moved 0 cells_removed 0 nets_rewired 0 nets_rerouted 0 spares_used 0 cells_left_unconnected 0}
 set kept {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -361,6 +528,56 @@ foreach net [$block getNets] {
     }
 }
 dict set final_counts spares_used [llength $used_spares]
+dict set final_counts nets_rerouted [llength $touched_nets]
+
+# Shapes above the change's top layer, by kind and place whatever their net, against the start.
+set high_names {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] > $change_level} {
+        dict set high_names [$layer getName] 1
+    }
+}
+foreach via [[ord::get_db_tech] getVias] {
+    if {[[$via getTopLayer] getRoutingLevel] > $change_level} {
+        dict set high_names [$via getName] 1
+    }
+}
+set start_high {}
+dict for {name shapes} $start_wires {
+    foreach shape $shapes {
+        if {[dict exists $high_names [lindex $shape 1]]} {
+            lappend start_high $shape
+        }
+    }
+}
+set final_high {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+    foreach shape [wire_shapes [$net getWire]] {
+        if {[dict exists $high_names [lindex $shape 1]]} {
+            lappend final_high $shape
+        }
+    }
+}
+set high_shapes {}
+foreach shape [joined_shapes $start_high] {
+    dict incr high_shapes $shape
+}
+foreach shape [joined_shapes $final_high] {
+    dict incr high_shapes $shape -1
+}
+set high_key [string tolower "shapes_above_${change_top}"]
+dict set final_counts ${high_key}_removed 0
+dict set final_counts ${high_key}_added 0
+dict for {shape count} $high_shapes {
+    if {$count > 0} {
+        dict incr final_counts ${high_key}_removed $count
+        puts "eco: start shape $shape above $change_top is gone"
+    } elseif {$count < 0} {
+        dict incr final_counts ${high_key}_added [expr {-$count}]
+        puts "eco: shape $shape above $change_top is new"
+    }
+}
 dict set final_counts cells_left_unconnected [llength $kept_dead]
 
 set channel [open $build/13_eco_changes.rpt w]

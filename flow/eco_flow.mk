@@ -26,7 +26,7 @@ eco_target: eco_synth
 # edits from the netlist update to the route. It saves 11_eco_netlist, 12_eco_place and
 # 13_eco_route.
 eco_route: eco_target
-	@$(ECO_STAGE) 13_eco_route "$(ECO_START_FILES) $(ECO_BUILD)/10_eco_target.v $(FLOW_TCL) $(RCX_RULES) $(PNR_HOOKS) flow/eco.tcl" "$(LAYOUT_SETTINGS)" -- \
+	@$(ECO_STAGE) 13_eco_route "$(ECO_START_FILES) $(ECO_BUILD)/10_eco_target.v $(FLOW_TCL) $(RCX_RULES) $(PNR_HOOKS) flow/eco.tcl flow/eco_wires.tcl" "$(LAYOUT_SETTINGS)" -- \
 	    $(ECO_ENV) $(PNR_CMD) flow/eco.tcl
 
 # The base's final checks and reports, on the routed ECO.

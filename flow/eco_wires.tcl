@@ -1,0 +1,373 @@
+# WIRES AS SHAPES
+# Steps of flow/eco.tcl that keep the start's wiring. A net's wiring is a list of shapes:
+# {segment LAYER xmin ymin xmax ymax}, {patch LAYER xmin ymin xmax ymax} or {via NAME x y}.
+
+proc wire_shapes {wire} {
+    set shapes {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                error "eco: [[$wire getNet] getName] has a via of its own, which the wire steps cannot copy"
+            }
+            lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
+        } else {
+            lappend shapes [list [expr {[$iterator isPatch] ? "patch" : "segment"}] [[$shape getTechLayer] getName] \
+                [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
+# The net's wiring replaced by the shapes, each its own path. A segment of the layer's width goes
+# back as a path with the default extension, which gives the same rectangle; any other as a patch.
+proc write_wire {net shapes} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {![llength $shapes]} return
+    set tech [ord::get_db_tech]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach shape $shapes {
+        lassign $shape kind name x1 y1 x2 y2
+        if {$kind eq "via"} {
+            set via [$tech findVia $name]
+            $encoder newPath [$via getBottomLayer] ROUTED
+            $encoder addPoint $x1 $y1
+            $encoder addTechVia $via
+            continue
+        }
+        set layer [$tech findLayer $name]
+        set half [expr {[$layer getWidth] / 2}]
+        $encoder newPath $layer ROUTED
+        if {$kind eq "segment" && $y2 - $y1 == 2 * $half && $x2 - $x1 > 2 * $half} {
+            $encoder addPoint [expr {$x1 + $half}] [expr {$y1 + $half}]
+            $encoder addPoint [expr {$x2 - $half}] [expr {$y1 + $half}]
+        } elseif {$kind eq "segment" && $x2 - $x1 == 2 * $half && $y2 - $y1 > 2 * $half} {
+            $encoder addPoint [expr {$x1 + $half}] [expr {$y1 + $half}]
+            $encoder addPoint [expr {$x1 + $half}] [expr {$y2 - $half}]
+        } else {
+            set x [expr {($x1 + $x2) / 2}]
+            set y [expr {($y1 + $y2) / 2}]
+            $encoder addPoint $x $y
+            $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+        }
+    }
+    $encoder end
+}
+
+# Rectangles of a shape as {LAYER xmin ymin xmax ymax}.
+proc shape_boxes {shape} {
+    lassign $shape kind name x y
+    if {$kind ne "via"} {
+        return [list [lrange $shape 1 5]]
+    }
+    lmap box [[[ord::get_db_tech] findVia $name] getBoxes] {
+        list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+    }
+}
+
+proc boxes_touch {boxes others} {
+    foreach box $boxes {
+        lassign $box layer x1 y1 x2 y2
+        foreach other $others {
+            lassign $other other_layer u1 v1 u2 v2
+            if {$layer eq $other_layer && $x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Whether a shape lies on a routing layer above the given level, or is a via up to one.
+proc above_level {shape level} {
+    lassign $shape kind name
+    set tech [ord::get_db_tech]
+    if {$kind eq "via"} {
+        return [expr {[[[$tech findVia $name] getTopLayer] getRoutingLevel] > $level}]
+    }
+    expr {[[$tech findLayer $name] getRoutingLevel] > $level}
+}
+
+# The shortest chain of touching shapes from any of the sources to any of the targets, as indices
+# from source to target; empty if none joins them.
+proc shape_chain {neighbours sources targets} {
+    set from {}
+    set queue {}
+    foreach source $sources {
+        dict set from $source -1
+        lappend queue $source
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue here]
+        if {$here in $targets} {
+            set chain {}
+            for {set at $here} {$at >= 0} {set at [dict get $from $at]} {
+                set chain [linsert $chain 0 $at]
+            }
+            return $chain
+        }
+        foreach next [lindex $neighbours $here] {
+            if {![dict exists $from $next]} {
+                dict set from $next $here
+                lappend queue $next
+            }
+        }
+    }
+    return {}
+}
+
+# Shapes of a start wiring that a rewired net keeps, and those that its moved pins take along.
+# pins holds {ITERM NET} for each pin of the start's net, NET being where the pin is now. Returns
+# {kept {NET shapes ...}}: kept are the shapes that join the pins still on the net; a pin now on
+# another net takes the shapes that led to it, up to the last that lies above the level, with it,
+# unless that one touches kept shapes above the level, which keep it. Kept shapes that touch a
+# taken one or lie over a pin that left, and kept pieces that reach no pin, are given up.
+proc split_wire {net shapes pins level} {
+    set boxes [lmap shape $shapes { shape_boxes $shape }]
+    set count [llength $shapes]
+    set neighbours {}
+    for {set i 0} {$i < $count} {incr i} {
+        set near {}
+        for {set j 0} {$j < $count} {incr j} {
+            if {$i != $j && [boxes_touch [lindex $boxes $i] [lindex $boxes $j]]} {
+                lappend near $j
+            }
+        }
+        lappend neighbours $near
+    }
+    # Shapes on each pin.
+    set staying {}
+    set leaving {}
+    set left_boxes {}
+    foreach entry $pins {
+        lassign $entry iterm owner
+        set pin_boxes [pin_boxes $iterm]
+        set on {}
+        for {set i 0} {$i < $count} {incr i} {
+            if {[boxes_touch [lindex $boxes $i] $pin_boxes]} {
+                lappend on $i
+            }
+        }
+        if {![llength $on]} continue
+        if {$owner eq $net} {
+            lappend staying $on
+        } else {
+            lappend left_boxes {*}$pin_boxes
+            if {$owner ne "NULL"} {
+                lappend leaving [list $on $owner]
+            }
+        }
+    }
+    # Shapes between the pins that stay.
+    set kept {}
+    foreach on [lrange $staying 1 end] {
+        foreach i [shape_chain $neighbours [lindex $staying 0] $on] {
+            dict set kept $i 1
+        }
+    }
+    # Shapes that go with a moved pin, towards the kept ones or, if none, the next pin.
+    set taken {}
+    set moves {}
+    foreach entry $leaving {
+        lassign $entry on owner
+        if {[dict size $kept]} {
+            set targets [dict keys $kept]
+        } else {
+            set targets {}
+            foreach other [concat $staying [lmap move $leaving { lindex $move 0 }]] {
+                if {$other ne $on} {
+                    lappend targets {*}$other
+                }
+            }
+        }
+        set chain [lrange [shape_chain $neighbours $on $targets] 0 end-1]
+        set last -1
+        for {set position 0} {$position < [llength $chain]} {incr position} {
+            set i [lindex $chain $position]
+            if {![above_level [lindex $shapes $i] $level]} continue
+            set joined 0
+            foreach j [lindex $neighbours $i] {
+                if {[dict exists $kept $j] && [above_level [lindex $shapes $j] $level]} {
+                    set joined 1
+                }
+            }
+            if {$joined} {
+                dict set kept $i 1
+                break
+            }
+            set last $position
+        }
+        foreach i [lrange $chain 0 $last] {
+            if {![dict exists $taken $i]} {
+                dict set taken $i 1
+                dict lappend moves $owner [lindex $shapes $i]
+            }
+        }
+    }
+    # Kept shapes clear of the taken ones and of the way into pins that left, in pieces that
+    # reach a pin.
+    set over_left {}
+    foreach box $left_boxes {
+        lassign $box - x1 y1 x2 y2
+        foreach layer {Metal1 Via1 Metal2} {
+            lappend over_left [list $layer $x1 $y1 $x2 $y2]
+        }
+    }
+    set clear {}
+    foreach i [dict keys $kept] {
+        if {[dict exists $taken $i] || [boxes_touch [lindex $boxes $i] $over_left]} continue
+        set free 1
+        foreach j [dict keys $taken] {
+            if {$j in [lindex $neighbours $i]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            lappend clear $i
+        }
+    }
+    set reached {}
+    foreach on $staying {
+        set queue [lmap i $on { expr {$i in $clear ? $i : [continue]} }]
+        while {[llength $queue]} {
+            set queue [lassign $queue here]
+            if {[dict exists $reached $here]} continue
+            dict set reached $here 1
+            foreach next [lindex $neighbours $here] {
+                if {$next in $clear && ![dict exists $reached $next]} {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    list [lmap i [lsort -integer [dict keys $reached]] { lindex $shapes $i }] $moves
+}
+
+# Rectangles of a pin in the design, as {LAYER xmin ymin xmax ymax}.
+proc pin_boxes {iterm} {
+    lmap geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+    }
+}
+
+# Shapes grouped into pieces that touch.
+proc shape_pieces {shapes} {
+    set boxes [lmap shape $shapes { shape_boxes $shape }]
+    set left [lsearch -all $shapes *]
+    set pieces {}
+    while {[llength $left]} {
+        set queue [list [lindex $left 0]]
+        set piece {}
+        while {[llength $queue]} {
+            set queue [lassign $queue here]
+            if {$here ni $left} continue
+            set left [lsearch -all -inline -not -exact $left $here]
+            lappend piece $here
+            foreach other $left {
+                if {[boxes_touch [lindex $boxes $here] [lindex $boxes $other]]} {
+                    lappend queue $other
+                }
+            }
+        }
+        lappend pieces [lmap i $piece { lindex $shapes $i }]
+    }
+    return $pieces
+}
+
+# The rectangle of a piece, on a routing layer from Metal2 up to the given level, nearest a point.
+proc join_point {piece level x y} {
+    set tech [ord::get_db_tech]
+    set best ""
+    set best_distance 1e18
+    foreach shape $piece {
+        foreach box [shape_boxes $shape] {
+            lassign $box layer x1 y1 x2 y2
+            set routing_level [[$tech findLayer $layer] getRoutingLevel]
+            if {$routing_level < 2 || $routing_level > $level} continue
+            set distance [expr {hypot(($x1 + $x2) / 2.0 - $x, ($y1 + $y2) / 2.0 - $y)}]
+            if {$distance < $best_distance} {
+                set best $box
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco: a kept piece of start wiring has no shape between Metal2 and level $level"
+    }
+    return $best
+}
+
+# A shape added to a special wire.
+proc add_special_shape {swire shape} {
+    set tech [ord::get_db_tech]
+    lassign $shape kind name x1 y1 x2 y2
+    if {$kind eq "via"} {
+        odb::dbSBox_create $swire [$tech findVia $name] $x1 $y1 NONE
+    } else {
+        odb::dbSBox_create $swire [$tech findLayer $name] $x1 $y1 $x2 $y2 NONE
+    }
+}
+
+# The mean centre of shapes, and the mean of places {x y}.
+proc shapes_centre {shapes} {
+    mean_place [lmap shape $shapes {
+        lassign [lindex [shape_boxes $shape] 0] - x1 y1 x2 y2
+        list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]
+    }]
+}
+
+proc mean_place {places} {
+    set count [llength $places]
+    list [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / $count}]
+}
+
+# Shapes with the segments that overlap along one track of a layer joined into one, as the masks
+# see them.
+proc joined_shapes {shapes} {
+    set tracks {}
+    set others {}
+    foreach shape $shapes {
+        lassign $shape kind layer x1 y1 x2 y2
+        if {$kind ne "segment"} {
+            lappend others $shape
+        } elseif {$x2 - $x1 >= $y2 - $y1} {
+            dict lappend tracks [list $layer across $y1 $y2] [list $x1 $x2]
+        } else {
+            dict lappend tracks [list $layer along $x1 $x2] [list $y1 $y2]
+        }
+    }
+    dict for {track spans} $tracks {
+        lassign $track layer way low high
+        set start ""
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span from to
+            if {$start ne "" && $from <= $end} {
+                set end [expr {max($end, $to)}]
+                continue
+            }
+            if {$start ne ""} {
+                lappend others [track_segment $layer $way $low $high $start $end]
+            }
+            lassign $span start end
+        }
+        lappend others [track_segment $layer $way $low $high $start $end]
+    }
+    return $others
+}
+
+proc track_segment {layer way low high start end} {
+    if {$way eq "across"} {
+        return [list segment $layer $start $low $end $high]
+    }
+    list segment $layer $low $start $high $end
+}
