@@ -112,16 +112,18 @@ eco_pictures: eco_final
 
 # MASKS
 # The layers on which the revision's GDS differs from the base's, with their shapes, written to
-# the run records; it fails if a placed cell differs or a layer outside ECO_MAY_CHANGE does.
-ECO_MAY_CHANGE ?= Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
+# the run records; it fails if a placed cell differs or a layer outside ECO_MAY_CHANGE does. The
+# change is routed on Metal2 to Metal4 and keeps Via4 and above.
+ECO_MAY_CHANGE ?= Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
 .PHONY: eco_masks eco_masks_fails
 eco_masks: eco_gds
 	python3 flow/gds_layers.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds --top $(DESIGN_TOP) --map $(KLAYOUT_MAP) \
 	    --may-change $(ECO_MAY_CHANGE) --rst runs/eco_masks.rst --source "the final GDS files of make gds and make eco_layout"
 
-# The same comparison with TopMetal1 alone allowed to change must fail.
+# The same comparison with Metal4 taken out of the layers that may change must fail on it.
+comma := ,
 eco_masks_fails: eco_gds
 	! python3 flow/gds_layers.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds --top $(DESIGN_TOP) --map $(KLAYOUT_MAP) \
-	    --may-change TopMetal1 > $(ECO_BUILD)/masks_bad.txt
-	grep -q '^MISS Metal' $(ECO_BUILD)/masks_bad.txt
+	    --may-change $(subst $(comma)Metal4,,$(ECO_MAY_CHANGE)) > $(ECO_BUILD)/masks_bad.txt
+	grep -q '^MISS Metal4 ' $(ECO_BUILD)/masks_bad.txt
 	@echo "the mask comparison fails where the change's metal layers may not change, as it must"

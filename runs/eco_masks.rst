@@ -1,6 +1,6 @@
 .. Written by flow/gds_layers.py from the final GDS files of make gds and make eco_layout.
 
-Placed cells: 461036 in both, the same. Layers that differ: Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5.
+Placed cells: 461631 in both, the same. Layers that differ: Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4.
 
 .. list-table::
    :header-rows: 1
@@ -14,17 +14,17 @@ Placed cells: 461036 in both, the same. Layers that differ: Metal1, Metal2, Via1
      - Differs
    * - Metal1
      - 8/0
-     - 165904
-     - 165904
-     - 7
+     - 164922
+     - 164923
+     - 6
      - 7
      - yes
    * - Metal2
      - 10/0
-     - 557906
-     - 557899
-     - 28
-     - 32
+     - 554175
+     - 554218
+     - 14
+     - 30
      - yes
    * - Metal2 pin
      - 10/2
@@ -42,24 +42,24 @@ Placed cells: 461036 in both, the same. Layers that differ: Metal1, Metal2, Via1
      - no
    * - Via1
      - 19/0
-     - 217563
-     - 217563
-     - 6
+     - 216581
+     - 216582
+     - 5
      - 6
      - yes
    * - Via2
      - 29/0
-     - 214418
-     - 214423
-     - 21
-     - 26
+     - 213689
+     - 213701
+     - 7
+     - 19
      - yes
    * - Metal3
      - 30/0
-     - 352436
-     - 352452
-     - 32
-     - 35
+     - 350712
+     - 350762
+     - 12
+     - 28
      - yes
    * - Metal3 pin
      - 30/2
@@ -77,32 +77,32 @@ Placed cells: 461036 in both, the same. Layers that differ: Metal1, Metal2, Via1
      - no
    * - Via3
      - 49/0
-     - 98518
-     - 98522
-     - 18
-     - 22
+     - 98466
+     - 98483
+     - 7
+     - 24
      - yes
    * - Metal4
      - 50/0
-     - 127824
-     - 127821
-     - 20
-     - 14
+     - 127752
+     - 127777
+     - 5
+     - 12
      - yes
    * - Via4
      - 66/0
-     - 262310
-     - 262305
-     - 9
-     - 4
+     - 262332
+     - 262331
+     - 1
+     - 0
      - yes
    * - Metal5
      - 67/0
-     - 89829
-     - 89822
-     - 4
-     - 2
-     - yes
+     - 89512
+     - 89510
+     - 0
+     - 0
+     - no
    * - TopVia1
      - 125/0
      - 34833

@@ -11,12 +11,12 @@ def = "build/lyddite_enc_eco/final.def"
 gds = "build/lyddite_enc_eco/final.gds"
 
 # The same cells in the same places, fill too, and the layers that the change does not need:
-# the supply straps on TopMetal1 and their vias. The clock tree, ports, pins, pin order and
-# outline stay as well.
+# Via4 and Metal5, since the change is routed below them, and the supply straps on TopMetal1 with
+# their vias. The clock tree, ports, pins, pin order and outline stay as well.
 [frozen]
 start = "build/lyddite_enc/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
 reason = "the idle-word change order is a metal-only change of the routed base, made with its spare cells, which keeps every cell, the clock tree, ports, pins, outline and supply straps"
 
 [[goal]]
