@@ -317,6 +317,7 @@ foreach net [$block getNets] {
 puts "eco: $wires_restored nets with the start's pins get their start wiring back"
 
 set kept_shapes {}
+set open_ends {}
 foreach net $touched_nets {
     dict set kept_shapes [$net getName] {}
 }
@@ -330,11 +331,25 @@ foreach net $touched_nets {
         set iterm [$inst findITerm [lindex $pin 1]]
         lappend pins [list $iterm [$iterm getNet]]
     }
-    lassign [split_wire $net [dict get $start_wires $name] $pins $change_level] kept moves
+    lassign [split_wire $net [dict get $start_wires $name] $pins $change_level] kept moves ends
     dict lappend kept_shapes $name {*}$kept
+    if {[llength $ends]} {
+        dict set open_ends $name $ends
+    }
     dict for {owner shapes} $moves {
         dict lappend kept_shapes [$owner getName] {*}$shapes
         puts "eco: [llength $shapes] start shapes of $name go with its pin to [$owner getName]"
+    }
+}
+
+# A kept via whose wiring below served only a pin that left would end in the open, and the
+# router takes such ends off. The nearest free spare diode joins its net there instead.
+dict for {name ends} $open_ends {
+    foreach shape $ends {
+        lassign [lindex [shape_boxes $shape] 0] - x1 y1 x2 y2
+        set diode [take_spare sg13g2_antennanp [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+        [$diode findITerm A] connect [dict get $touched $name]
+        puts "eco: spare [$diode getName] joins $name below its kept [lindex $shape 1] at [lrange $shape 2 3]"
     }
 }
 
@@ -348,8 +363,8 @@ save_stage 11_eco_netlist
 # STAND-INS
 # The router reroutes a net whose wire leaves its layers or ends in the open, so each kept piece
 # of start wiring is fixed for the route, as special wire of its net. Its pins leave the net
-# meanwhile, and a port of the net on the piece, below Metal5 and nearest the mean place of the
-# net's other pins and pieces, stands in for them.
+# meanwhile, and a port of the net on the piece stands in for them: below Metal5 at the piece's
+# open via if it has one, else nearest the mean place of the net's other pins and pieces.
 set stand_ins {}
 dict for {name shapes} $kept_shapes {
     if {![llength $shapes]} continue
@@ -374,7 +389,14 @@ dict for {name shapes} $kept_shapes {
             lappend loose [centre_of [$iterm getInst]]
         }
     }
+    set ends [expr {[dict exists $open_ends $name] ? [dict get $open_ends $name] : {}}]
     foreach piece $pieces pins $piece_pins {
+        set end [lsearch -inline -all $piece [list via *]]
+        set end [lmap shape $end { expr {$shape in $ends ? $shape : [continue]} }]
+        if {[llength $end]} {
+            lappend stand_ins [list $net $piece $pins [join_point [list [lindex $end 0]] $change_level 0 0]]
+            continue
+        }
         set places $loose
         foreach other $pieces {
             if {$other ne $piece} {

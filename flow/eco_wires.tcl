@@ -125,10 +125,11 @@ proc shape_chain {neighbours sources targets} {
 
 # Shapes of a start wiring that a rewired net keeps, and those that its moved pins take along.
 # pins holds {ITERM NET} for each pin of the start's net, NET being where the pin is now. Returns
-# {kept {NET shapes ...}}: kept are the shapes that join the pins still on the net; a pin now on
-# another net takes the shapes that led to it, up to the last that lies above the level, with it,
-# unless that one touches kept shapes above the level, which keep it. Kept shapes that touch a
-# taken one or lie over a pin that left, and kept pieces that reach no pin, are given up.
+# {kept {NET shapes ...} ends}: kept are the shapes that join the pins still on the net; a pin now
+# on another net takes the shapes that led to it, up to the last that lies above the level, with
+# it, unless that one touches kept shapes above the level: the net then keeps it, and it is among
+# the ends, which lead down to nothing of the net. Kept shapes that touch a taken one or lie over
+# a pin that left, and kept pieces that reach no pin, are given up.
 proc split_wire {net shapes pins level} {
     set boxes [lmap shape $shapes { shape_boxes $shape }]
     set count [llength $shapes]
@@ -175,6 +176,7 @@ proc split_wire {net shapes pins level} {
     # Shapes that go with a moved pin, towards the kept ones or, if none, the next pin.
     set taken {}
     set moves {}
+    set ends {}
     foreach entry $leaving {
         lassign $entry on owner
         if {[dict size $kept]} {
@@ -200,6 +202,7 @@ proc split_wire {net shapes pins level} {
             }
             if {$joined} {
                 dict set kept $i 1
+                lappend ends $i
                 break
             }
             set last $position
@@ -248,7 +251,8 @@ proc split_wire {net shapes pins level} {
             }
         }
     }
-    list [lmap i [lsort -integer [dict keys $reached]] { lindex $shapes $i }] $moves
+    set ends [lmap i $ends { expr {[dict exists $reached $i] ? [lindex $shapes $i] : [continue]} }]
+    list [lmap i [lsort -integer [dict keys $reached]] { lindex $shapes $i }] $moves $ends
 }
 
 # Rectangles of a pin in the design, as {LAYER xmin ymin xmax ymax}.

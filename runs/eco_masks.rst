@@ -1,6 +1,6 @@
 .. Written by flow/gds_layers.py from the final GDS files of make gds and make eco_layout.
 
-Placed cells: 461631 in both, the same. Layers that differ: Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4.
+Placed cells: 461631 in both, the same. Layers that differ: Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4.
 
 .. list-table::
    :header-rows: 1
@@ -15,16 +15,16 @@ Placed cells: 461631 in both, the same. Layers that differ: Metal1, Metal2, Via1
    * - Metal1
      - 8/0
      - 164922
-     - 164923
+     - 164924
      - 6
-     - 7
+     - 8
      - yes
    * - Metal2
      - 10/0
      - 554175
-     - 554218
-     - 14
-     - 30
+     - 554225
+     - 15
+     - 33
      - yes
    * - Metal2 pin
      - 10/2
@@ -43,23 +43,23 @@ Placed cells: 461631 in both, the same. Layers that differ: Metal1, Metal2, Via1
    * - Via1
      - 19/0
      - 216581
-     - 216582
+     - 216583
      - 5
-     - 6
+     - 7
      - yes
    * - Via2
      - 29/0
      - 213689
-     - 213701
+     - 213704
      - 7
-     - 19
+     - 22
      - yes
    * - Metal3
      - 30/0
      - 350712
-     - 350762
+     - 350774
      - 12
-     - 28
+     - 31
      - yes
    * - Metal3 pin
      - 30/2
@@ -78,28 +78,28 @@ Placed cells: 461631 in both, the same. Layers that differ: Metal1, Metal2, Via1
    * - Via3
      - 49/0
      - 98466
-     - 98483
+     - 98486
      - 7
-     - 24
+     - 27
      - yes
    * - Metal4
      - 50/0
      - 127752
-     - 127777
+     - 127784
      - 5
-     - 12
+     - 14
      - yes
    * - Via4
      - 66/0
      - 262332
-     - 262331
-     - 1
+     - 262332
      - 0
-     - yes
+     - 0
+     - no
    * - Metal5
      - 67/0
      - 89512
-     - 89510
+     - 89512
      - 0
      - 0
      - no
