@@ -67,6 +67,21 @@ extra_drc:
 	grep -q '^extra_rules = true$$' build/extra_cfg/$(notdir $(EXTRA_CONFIG))
 	signoff run build/extra_cfg/$(notdir $(EXTRA_CONFIG)) -j $(EXTRA_CORES) --only drc --out $(EXTRA_OUT)
 
+# ANOTHER PLACEMENT SEED
+# The base laid out with another placement seed in a build folder of its own, and sign-off's
+# slack, clocks, electrical and power checks on it, for the spread of the figures:
+# make spread [SPREAD_SEED=N]
+SPREAD_SEED ?= 3
+SPREAD_BUILD = build/seed$(SPREAD_SEED)/$(DESIGN_TOP)
+.PHONY: spread
+spread:
+	$(MAKE) gds BUILD=$(SPREAD_BUILD) PLACE_SEED=$(SPREAD_SEED)
+	@mkdir -p build/spread_cfg
+	sed 's|"build/lyddite_enc/|"$(SPREAD_BUILD)/|' $(SIGNOFF_CONFIG) > build/spread_cfg/$(notdir $(SIGNOFF_CONFIG))
+	grep -q '^def = "$(SPREAD_BUILD)/final.def"$$' build/spread_cfg/$(notdir $(SIGNOFF_CONFIG))
+	signoff run build/spread_cfg/$(notdir $(SIGNOFF_CONFIG)) -j $(SIGNOFF_CORES) --only slack,clocks,electrical,power \
+	    --out build/signoff/seed$(SPREAD_SEED)
+
 # RUN PICTURES
 # The layout pictures of the run records, cut to a 32-colour palette so that they stay small.
 RUN_PICTURES := placed routed layout line_buffer_congestion rate_buffer_congestion
