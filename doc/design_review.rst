@@ -126,9 +126,9 @@ now carries its fix. The last column names the test or run that covers it.
        once routed, because clock wires into the macro channels run round the macros. Buffers in
        front of the chain registers held the leads but made registers on port paths late.
      - serious
-     - each rate-buffer port has its own branch with its chain registers, the line-buffer leads are
-       measured and trimmed on global routes, and the lead window is derived from the SRAM
-       Liberty as 0 to 0.5 ns
+     - the leads are measured and set on global routes and again on the extracted routes, and
+       the lead window is derived from the SRAM Liberty as 0 to 0.5 ns; from release 1.4 clock
+       nets enter the macro channels only through their entries (S9)
      - the clock and final stages' lead checks, run record ``macro_gap``
    * - S7
      - Release 1.2 carried no spare cells, so any late change, the idle-word rule among them,
@@ -148,4 +148,14 @@ now carries its fix. The last column names the test or run that covers it.
      - sign-off of the revision with ``[frozen]`` keeping ``base_layers``, ``placement`` and the
        unchanged layers, the ECO's change counts, and the masks compared by layer
        (``make eco_masks``)
-
+   * - S9
+     - The tree builder prices a clock wire straight across a macro row, where the router takes it
+       round the row. In release 1.3 the line-buffer chain registers were clocked up to 0.73 ns
+       after the mean of the tree, the skew over the registers was 0.86 ns, and the routed stage
+       added 1,799 cells where release 1.2 added 620.
+     - serious
+     - each clock net with loads in a channel between macro rows hands them to a buffer inside the
+       channel at an open end or at a gap between columns (specification, Floorplan, Macro
+       clocking)
+     - the final stage's clock report (skew over the registers, with the macros' leads apart),
+       the lead checks of the clock, route and final stages, and run record ``release_1_4``

@@ -526,21 +526,27 @@ into the channels read up to 0.15 ns differently once routed, so the window is 0
 paths a tenth of their slack. The final stage stops on a lead outside this window, and the
 clock stage on one more than 0.15 ns outside it on global routes.
 
-Two structures deliver the lead:
+The lead is set on the built tree. The tree builder balances every register and macro clock
+pin, and each macro pin is then moved one level up its tree, towards the root, until it leads by
+at least 0.10 ns on global routes (and back, if a move lost lead). A pin that leads by more than
+0.45 ns gets a buffer of its own, and where a line-buffer macro still leads by too little with no
+pin left to move, each of its chain gates gets a delay buffer. Global routes read these leads up
+to 0.15 ns off their routed values, so the route stage reads them again on the extracted routes:
+a pin over 0.45 ns gets a buffer, and where one is under 0.05 ns the chain gates get a delay
+buffer; the changed clock nets are routed anew and timing is repaired again.
 
-* A rate-buffer port has a branch of its own. A buffer placed just off the macro's clock pin
-  drives the pin and, through the leaves that the tree builder adds below it, the port's chain
-  registers. The macro therefore leads its registers by one leaf stage, and both ends lie at the
-  pin face, so the lead moves by less than 0.03 ns from placement to routing.
-* The line-buffer chains sit behind the two line-buffer clock gates, and a buffer after each gate
-  delays them. Their trees span the whole stack, so each line-buffer macro's lead is set twice.
-  In the clock stage, on global routes, a pin that leads by more than 0.45 ns gets a buffer of its
-  own, one that leads by less than 0.10 ns moves one level up its tree (and back, if that lost
-  lead), and where no pin can move, each gate's chain gets one more delay buffer. Global routes
-  read these leads up to 0.15 ns off their routed values, and the tree builder leaves the first
-  leads anywhere from -0.42 to +0.66 ns, so the route stage reads the leads again on the
-  extracted routes: a pin over 0.45 ns gets a buffer, and where one is under 0.05 ns each chain
-  gets one more delay buffer; the changed clock nets are routed anew and timing is repaired again.
+For the tree builder to balance what the router builds, no clock wire may have to go round a
+macro row. Metal4 and the lower layers cannot cross a macro, so a channel between facing rows is
+reached only at an open end or through a gap between two columns that runs out to the open core
+(the 2.4 um gap of the line-buffer stack, the 20 um corridor of the rate buffer, and the strip
+between the die edge and a stack flush with the core edge). Before the tree is built, each clock
+net with loads in a channel and its driver outside hands those loads to a buffer inside the
+channel at the nearest entry, and at a gap a second buffer outside its far end drives the first.
+A 2.4 um gap carried one clock net on global routes, so the nets with the most loads in the
+channel take the gaps first, and a net of fewer than 16 loads stays whole. In release 1.3, whose
+tree builder priced the straight way across the macros, the line-buffer chain registers were
+clocked at 2.35 to 2.89 ns at the slow corner against a mean of 2.16 ns, and the skew over the
+registers was 0.86 ns.
 
 The RTL is frozen from that commit on. A later RTL change needs a reason from a sign-off report,
 a review finding or a failing test, and its commit message gives it.
