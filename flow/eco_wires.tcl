@@ -125,11 +125,12 @@ proc shape_chain {neighbours sources targets} {
 
 # Shapes of a start wiring that a rewired net keeps, and those that its moved pins take along.
 # pins holds {ITERM NET} for each pin of the start's net, NET being where the pin is now. Returns
-# {kept {NET shapes ...} ends}: kept are the shapes that join the pins still on the net; a pin now
-# on another net takes the shapes that led to it, up to the last that lies above the level, with
-# it, unless that one touches kept shapes above the level: the net then keeps it, and it is among
-# the ends, which lead down to nothing of the net. Kept shapes that touch a taken one or lie over
-# a pin that left, and kept pieces that reach no pin, are given up.
+# {kept {NET shapes ...} ends}: kept are the shapes that join the pins still on the net, with the
+# rest of the wiring that hangs on them; a pin now on another net takes the shapes that led to it,
+# up to the last that lies above the level, with it, unless that one touches kept shapes above the
+# level: the net then keeps it, and it is among the ends, which lead down to nothing of the net.
+# Kept shapes that touch a taken one or lie over a pin that left, and kept pieces that reach no
+# pin, are given up.
 proc split_wire {net shapes pins level} {
     set boxes [lmap shape $shapes { shape_boxes $shape }]
     set count [llength $shapes]
@@ -214,8 +215,6 @@ proc split_wire {net shapes pins level} {
             }
         }
     }
-    # Kept shapes clear of the taken ones and of the way into pins that left, in pieces that
-    # reach a pin.
     set over_left {}
     foreach box $left_boxes {
         lassign $box - x1 y1 x2 y2
@@ -223,6 +222,43 @@ proc split_wire {net shapes pins level} {
             lappend over_left [list $layer $x1 $y1 $x2 $y2]
         }
     }
+    # Wiring off the chains that hangs on kept shapes, such as patches and the second wire of a
+    # joint, stays with them: the area, width and notch rules see them as one shape, and a kept
+    # piece without them carries markers that the route cannot clear on fixed wiring. A piece that
+    # reaches a taken shape or a pin that left stays out.
+    set seen {}
+    for {set first 0} {$first < $count} {incr first} {
+        if {[dict exists $kept $first] || [dict exists $taken $first] || [dict exists $seen $first]} continue
+        set piece {}
+        set joins 0
+        set barred 0
+        set queue [list $first]
+        while {[llength $queue]} {
+            set queue [lassign $queue here]
+            if {[dict exists $seen $here]} continue
+            dict set seen $here 1
+            lappend piece $here
+            if {[boxes_touch [lindex $boxes $here] $over_left]} {
+                set barred 1
+            }
+            foreach next [lindex $neighbours $here] {
+                if {[dict exists $kept $next]} {
+                    set joins 1
+                } elseif {[dict exists $taken $next]} {
+                    set barred 1
+                } elseif {![dict exists $seen $next]} {
+                    lappend queue $next
+                }
+            }
+        }
+        if {$joins && !$barred} {
+            foreach i $piece {
+                dict set kept $i 1
+            }
+        }
+    }
+    # Kept shapes clear of the taken ones and of the way into pins that left, in pieces that
+    # reach a pin.
     set clear {}
     foreach i [dict keys $kept] {
         if {[dict exists $taken $i] || [boxes_touch [lindex $boxes $i] $over_left]} continue
