@@ -201,51 +201,17 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
 puts "eco: $mapped cells of the update put on spares"
 
 # LOADS
-# A net that the update left over the fanout limit keeps its timing-critical loads, and a spare
-# buffer near its driver takes the rest.
+# The link_ready rule goes before the fanout rule, so that one spare buffer serves a net of that
+# path. The other way round, the fanout rule's buffer became a load of the second one, and their
+# three long nets crossed the reader from the corner of the spare buffers, where the route ran
+# out of tracks below Metal5.
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 estimate_parasitics -placement
 set split 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [string match spare_* [$net getName]]} continue
-    set loads {}
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } else {
-            lappend loads $iterm
-        }
-    }
-    set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
-    if {$count <= $max_fanout || $driver eq ""} continue
-    # Loads with the most setup slack go behind the buffer.
-    set keyed {}
-    foreach load $loads {
-        set slack [get_property [get_pins [pin_name $load]] slack_max]
-        if {$slack eq "" || $slack eq "INF"} {
-            set slack 1e9
-        }
-        lappend keyed [list $slack $load]
-    }
-    set moved [lrange [lsort -real -decreasing -index 0 $keyed] 0 [expr {$count - $max_fanout}]]
-    lassign [centre_of [$driver getInst]] x y
-    set buffer [take_spare sg13g2_buf $x $y]
-    set new_net [odb::dbNet_create $block "eco_split_$split"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    foreach entry $moved {
-        set load [lindex $entry 1]
-        $load disconnect
-        $load connect $new_net
-    }
-    puts "eco: [$net getName] had $count loads; spare [$buffer getName] takes [llength $moved]"
-    incr split
-}
 
-# LINK_READY LOADS
+# Link_ready loads
 # link_ready arrives late, and the change order keeps 0.3 ns on its paths to the reader. A net of
 # its worst path to which the update gave loads keeps those within 0.3 ns of its worst load, and
 # a spare buffer near its driver takes the rest. A load behind the buffer loses up to 0.25 ns.
@@ -282,6 +248,46 @@ foreach point [get_property $link_path points] {
         $load connect $new_net
     }
     puts "eco: [$net getName] on the link_ready path had [llength $keyed] loads; spare [$buffer getName] takes [llength $moved]"
+    incr split
+}
+
+# Fanout limit
+# A net that the update left over the fanout limit keeps its timing-critical loads, and a spare
+# buffer near its driver takes the rest.
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [string match spare_* [$net getName]]} continue
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
+    if {$count <= $max_fanout || $driver eq ""} continue
+    # Loads with the most setup slack go behind the buffer.
+    set keyed {}
+    foreach load $loads {
+        set slack [get_property [get_pins [pin_name $load]] slack_max]
+        if {$slack eq "" || $slack eq "INF"} {
+            set slack 1e9
+        }
+        lappend keyed [list $slack $load]
+    }
+    set moved [lrange [lsort -real -decreasing -index 0 $keyed] 0 [expr {$count - $max_fanout}]]
+    lassign [centre_of [$driver getInst]] x y
+    set buffer [take_spare sg13g2_buf $x $y]
+    set new_net [odb::dbNet_create $block "eco_split_$split"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    foreach entry $moved {
+        set load [lindex $entry 1]
+        $load disconnect
+        $load connect $new_net
+    }
+    puts "eco: [$net getName] had $count loads; spare [$buffer getName] takes [llength $moved]"
     incr split
 }
 
@@ -464,15 +470,12 @@ report_tns
 
 # DETAILED ROUTE
 # The route's own report holds the kept pieces' vias on the pins that are off their nets
-# meanwhile, which it cannot clear. The markers after the pieces are joined judge the route.
+# meanwhile, and the landing of a kept via whose branch went with a moved pin, which it cannot
+# clear on fixed wiring. The pieces are joined and their pins come back before the last cleanup,
+# which runs while the other nets are still held, since without the holds it reworked wires of
+# nets that the change does not rewire.
 set route_drc $build/13_eco_route_drc.rpt
 detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
-foreach entry $held {
-    lassign $entry net wire
-    $net destroySWires
-    $net clearSpecial
-    $wire attach $net
-}
 foreach entry $stand_ins {
     lassign $entry net piece pins
     foreach bterm [$net getBTerms] {
@@ -495,6 +498,12 @@ dict for {name shapes} $kept_shapes {
     write_wire $net [concat $routed $shapes]
 }
 set violations [route_markers]
+foreach entry $held {
+    lassign $entry net wire
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+}
 if {$violations > 0} {
     error "detailed route: $violations violations left, see $route_drc"
 }
