@@ -1,7 +1,8 @@
 # METAL-ONLY ECO
 # The routed base takes on the revision's netlist. Every cell that the change needs is a spare
 # cell of the base (flow/spares.tcl), so no cell is added, moved, sized or removed: only wires and
-# vias below Metal5 and the spares' pins change. The script stops where cells would change.
+# vias below Metal5 and the spares' pins change. The script stops where cells or the shapes
+# above Metal4 would change.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_wires.tcl]
 source $::env(PNR_HOOKS)
@@ -623,9 +624,9 @@ foreach spare $used_spares {
 }
 close $channel
 puts "eco: $final_counts"
-foreach key {cells_added cells_resized cells_moved cells_removed} {
+foreach key [list cells_added cells_resized cells_moved cells_removed ${high_key}_removed ${high_key}_added] {
     if {[dict get $final_counts $key] != 0} {
-        error "eco: $key [dict get $final_counts $key], expected 0 in a metal-only change"
+        error "eco: $key [dict get $final_counts $key], expected 0 in a metal-only change below $change_top"
     }
 }
 
