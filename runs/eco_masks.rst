@@ -1,6 +1,6 @@
 .. Written by flow/gds_layers.py from the final GDS files of make gds and make eco_layout.
 
-Placed cells: 461631 in both, the same. Layers that differ: Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4.
+Placed cells: 465312 in both, the same. Layers that differ: Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4.
 
 .. list-table::
    :header-rows: 1
@@ -14,16 +14,16 @@ Placed cells: 461631 in both, the same. Layers that differ: Metal1, Metal2, Via1
      - Differs
    * - Metal1
      - 8/0
-     - 164922
-     - 164924
-     - 6
-     - 8
+     - 162407
+     - 162409
+     - 2
+     - 4
      - yes
    * - Metal2
      - 10/0
-     - 554175
-     - 554225
-     - 15
+     - 541387
+     - 541430
+     - 19
      - 33
      - yes
    * - Metal2 pin
@@ -42,24 +42,24 @@ Placed cells: 461631 in both, the same. Layers that differ: Metal1, Metal2, Via1
      - no
    * - Via1
      - 19/0
-     - 216581
-     - 216583
-     - 5
-     - 7
+     - 214066
+     - 214068
+     - 2
+     - 4
      - yes
    * - Via2
      - 29/0
-     - 213689
-     - 213704
-     - 7
-     - 22
+     - 210476
+     - 210490
+     - 11
+     - 25
      - yes
    * - Metal3
      - 30/0
-     - 350712
-     - 350774
-     - 12
-     - 31
+     - 343336
+     - 343379
+     - 3
+     - 27
      - yes
    * - Metal3 pin
      - 30/2
@@ -77,29 +77,29 @@ Placed cells: 461631 in both, the same. Layers that differ: Metal1, Metal2, Via1
      - no
    * - Via3
      - 49/0
-     - 98466
-     - 98486
-     - 7
-     - 27
+     - 97092
+     - 97107
+     - 1
+     - 16
      - yes
    * - Metal4
      - 50/0
-     - 127752
-     - 127784
-     - 5
-     - 14
+     - 123725
+     - 123750
+     - 1
+     - 8
      - yes
    * - Via4
      - 66/0
-     - 262332
-     - 262332
+     - 261194
+     - 261194
      - 0
      - 0
      - no
    * - Metal5
      - 67/0
-     - 89512
-     - 89512
+     - 87583
+     - 87583
      - 0
      - 0
      - no
