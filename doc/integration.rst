@@ -187,7 +187,7 @@ Later changes in metal
 
 From release 1.3 the base carries spare cells (specification, Floorplan, Spare cells), so a
 small change to a delivered revision changes metal and via layers alone. The idle-word revision
-is made so (``flow/eco.tcl``, run record ``release_1_3``), and a later change follows the same
+is made so (``flow/eco.tcl``, run record ``release_1_4``), and a later change follows the same
 steps:
 
 1. Change the RTL and synthesize it; the revision's netlist takes the base's scan flops, chains
@@ -197,21 +197,22 @@ steps:
    serves stays in place with its output on nothing. A net over the fanout limit hands its
    loads with the most slack to a spare buffer. The script stops if any cell would be added,
    moved, sized or removed.
-3. The changed nets are routed anew (global routing, then detailed routing), and the masks are
-   compared layer by layer (``make eco_masks``).
+3. Every net that the change does not rewire is held as it stands, a rewired net keeps its start
+   wiring between the pins that stay on it, and the new wiring is routed on Metal2 to Metal4. The
+   script stops if a shape above Metal4 is removed or added, and the masks are compared layer by
+   layer (``make eco_masks``).
 
 A new flop takes a spare flop: its data input leaves the tie cell for the new logic, and its
 group's clock gate enable leaves the group's last spare flop for the new enable (or for a spare
 inverter with its input tied low, a constant high). The flop keeps its leaf, reset and chain,
 so the scan chains and the clock tree do not change.
 
-After the idle-word revision 775 of the 776 spare cells remain: the revision uses one inverter of
-the link group (``spare_link_inv_1_1``), and all 76 spare flops, 38 clock gates and 41 antenna
-diodes are free. The groups and their cells are in ``runs/spares.rst``, and the masks that the
-revision alters in ``runs/eco_masks.rst``. The revision changes
-Metal1 to Metal5 and Via1 to Via4, which the rerouting of the changed nets and their
-neighbours touches; TopVia1 and TopMetal1 (the supply straps) and every cell layer stay as in the
-base.
+After the idle-word revision of release 1.4, 774 of the 776 spare cells remain: the revision uses
+one inverter (``spare_link_inv_1_0``) and one buffer (``spare_link_buf_2_3``) of the link group,
+and all 76 spare flops, 38 clock gates and 41 antenna diodes are free. The groups and their cells
+are in ``runs/spares.rst``, and the masks that the revision alters in ``runs/eco_masks.rst``: Metal1
+to Metal4 and Via1 to Via3. Via4, Metal5, TopVia1 and TopMetal1 (the supply straps) and every cell
+layer stay as in the base, so a later change of the same kind touches these seven masks alone.
 
 SRAM timing views
 -----------------

@@ -46,7 +46,7 @@ line-buffer stack where the chains pass from row 3 to row 2. 0.7% of the die is 
    Metal3          736033        147367           20.02%
    Metal4          686024         74685           10.89%
    Metal5          892925        167962           18.81%
-   [INFO GRT-9011] Tightest area (1584.0, 964.8) (1612.8, 993.6) um: 116% of what detailed
+   global route try: tightest area (1584.0, 964.8) (1612.8, 993.6) um: 116% of what detailed
    routing can fill; 0.7% of the die is above 100%.
 
 Earlier trials of the same floorplan showed two faults of the flow, both fixed before this run.
