@@ -1,30 +1,30 @@
 name,figure,value
 lyddite_enc,bench_pixels_per_cycle,2
-lyddite_enc,cell_area_um2,847599
+lyddite_enc,cell_area_um2,825666
 lyddite_enc,core_area_um2,3.35625e+06
 lyddite_enc,die_area_um2,3.41196e+06
 lyddite_enc,excepted_endpoints,16152
 lyddite_enc,exceptions,14
-lyddite_enc,hold_slack_ns,0.134416
+lyddite_enc,hold_slack_ns,0.122475
 lyddite_enc,max_delays_ns,7
 lyddite_enc,period_ns,7.142
-lyddite_enc,power_mw,60.0767
-lyddite_enc,setup_slack_ns,0.418282
+lyddite_enc,power_mw,59.2202
+lyddite_enc,setup_slack_ns,0.382739
 lyddite_enc,synth_cells,32090
 lyddite_enc,timed_endpoints,49668
-lyddite_enc,wire_length_um,3.43105e+06
+lyddite_enc,wire_length_um,3.3376e+06
 lyddite_enc_eco,bench_pixels_per_cycle,2
-lyddite_enc_eco,cell_area_um2,847599
+lyddite_enc_eco,cell_area_um2,825666
 lyddite_enc_eco,core_area_um2,3.35625e+06
 lyddite_enc_eco,die_area_um2,3.41196e+06
 lyddite_enc_eco,eco_cells,0
 lyddite_enc_eco,excepted_endpoints,16152
 lyddite_enc_eco,exceptions,14
-lyddite_enc_eco,hold_slack_ns,0.134416
+lyddite_enc_eco,hold_slack_ns,0.122475
 lyddite_enc_eco,max_delays_ns,7
 lyddite_enc_eco,period_ns,7.142
-lyddite_enc_eco,power_mw,60.0868
-lyddite_enc_eco,setup_slack_ns,0.279851
+lyddite_enc_eco,power_mw,59.2306
+lyddite_enc_eco,setup_slack_ns,0.37962
 lyddite_enc_eco,synth_cells,32064
 lyddite_enc_eco,timed_endpoints,49668
-lyddite_enc_eco,wire_length_um,3.43112e+06
+lyddite_enc_eco,wire_length_um,3.3378e+06
