@@ -185,17 +185,30 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - 0
      - not run
      - 814,317 / 847,599 (base)
+   * - :doc:`release_1_4`
+     - 9d4b1aa, clean checkout
+     - ``make signoff`` of both revisions with the clock tree entering the macro channels and the
+       revision held to seven masks, then ``--release`` of each, the kit's extra rules, and two
+       other placement seeds; before-and-after table
+     - +0.494 / +0.490 (base), +0.494 / +0.380 (revision)
+     - 0
+     - +0.122
+     - 0 at no adjustment
+     - 0 (main and extra rules, macros as black boxes)
+     - 825,666 / 825,666
 
 The records :doc:`timing`, :doc:`congestion` and :doc:`ir` give the worst paths, the congestion
-by layer and the drop by rail of both revisions of release 1.3 first, then of release 1.2.
-:doc:`area_power_1_1`, :doc:`area_power_1_2` and :doc:`area_power_1_3` are the tables of
-``flow/area_power.py`` for releases 1.1 to 1.3. :doc:`release_1_3_tables` and
-:doc:`timing_1_3_paths` are written by ``flow/release_table.py``, :doc:`spares` by
-``flow/spare_check.py``, :doc:`eco_masks` by ``flow/gds_layers.py``, :doc:`extra_drc_1_3` by
-``flow/drc_markers.py``, and :doc:`stage_changes_1_3` and :doc:`wire_changes_1_3` by
-``flow/stage_changes.py`` and ``flow/wire_changes.py``.
+by layer and the drop by rail of both revisions of release 1.4 first, then of releases 1.3 and
+1.2. :doc:`area_power_1_1` to :doc:`area_power_1_4` are the tables of ``flow/area_power.py`` for
+releases 1.1 to 1.4. :doc:`release_1_3_tables`, :doc:`release_1_4_tables`,
+:doc:`timing_1_3_paths` and :doc:`timing_1_4_paths` are written by ``flow/release_table.py``,
+:doc:`spares` by ``flow/spare_check.py``, :doc:`eco_masks` by ``flow/gds_layers.py``,
+:doc:`extra_drc_1_3` and :doc:`extra_drc_1_4` by ``flow/drc_markers.py``, and
+:doc:`stage_changes_1_3`, :doc:`stage_changes_1_4`, :doc:`wire_changes_1_3` and
+:doc:`wire_changes_1_4` by ``flow/stage_changes.py`` and ``flow/wire_changes.py``.
 
-Layout pictures: ``runs/placed.png`` and ``runs/routed.png`` of the base layout of release 1.3
-(commit e475c90, run ``release_1_3``), ``runs/spares.png`` with its spare cells highlighted, and
-the congestion maps ``runs/line_buffer_congestion.png`` and ``runs/rate_buffer_congestion.png`` of
-the same layout, and ``runs/eco_*_congestion.png`` of the idle-word revision on it.
+Layout pictures: ``runs/placed.png``, ``runs/routed.png`` and ``runs/layout.png`` (with the spare
+groups and the signal pins marked) of the base layout of release 1.4 (run ``release_1_4``), and
+``runs/spares.png`` with its spare cells highlighted, the congestion maps
+``runs/line_buffer_congestion.png`` and ``runs/rate_buffer_congestion.png`` of the same layout, and
+``runs/eco_*_congestion.png`` of the idle-word revision on it.

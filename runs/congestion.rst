@@ -1,6 +1,28 @@
 Congestion
 ==========
 
+Release 1.4
+-----------
+
+Base layout of the release 1.4 sign-off (record Release 1.4). The clock stage's channel entries
+take one clock net through the 2.4 um gap between the line-buffer columns and three through the
+strip between that stack and the die's west edge, two more into the channel's east end, and, in
+the rate buffer, one through the 20 um corridor, one through the strip at the east edge and one
+into the channel's west end. Both
+first tries of the route stage again left a few gcell edges over their adjusted capacity, all
+with free tracks, and the route went on with no adjustment; overflow is 0 on every layer:
+
+.. code-block:: text
+
+   global route try: 25 gcell edges over their adjusted capacity by 41 tracks, all with free tracks
+   global route try: 23 gcell edges over their adjusted capacity by 24 tracks, all with free tracks
+   global route: no overflow with adjustments 0.0 0.0 0.0 0.0 on Metal2 to Metal5
+
+Wire length fell from 3,431,047 to 3,337,599 um, on every layer (``runs/wire_changes_1_4.rst``).
+The router left 0 markers. The revision's metal-only change rerouted 10 nets (sign-off's frozen
+check) below Metal5, and its router left 0 markers too. The congestion maps
+``runs/line_buffer_congestion.png`` and ``runs/rate_buffer_congestion.png`` are of this layout.
+
 Release 1.3
 -----------
 
@@ -10,8 +32,8 @@ route went on with no adjustment; overflow is 0 on every layer:
 
 .. code-block:: text
 
-   [INFO GRT-9010] 21 gcell edges exceed the adjusted capacity by 31 tracks; all have free tracks.
-   [INFO GRT-9010] 26 gcell edges exceed the adjusted capacity by 26 tracks; all have free tracks.
+   global route try: 21 gcell edges over their adjusted capacity by 31 tracks, all with free tracks
+   global route try: 26 gcell edges over their adjusted capacity by 26 tracks, all with free tracks
    global route: no overflow with adjustments 0.0 0.0 0.0 0.0 on Metal2 to Metal5
 
 Wire length rose from 3,305,732 to 3,431,047 um (Metal3 carries the most, as before; the lengths
@@ -33,10 +55,10 @@ in releases 1.0 and 1.1:
 
 .. code-block:: text
 
-   [INFO GRT-9010] 26 gcell edges exceed the adjusted capacity by 43 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (2232.0, 345.6) (2262.2, 374.4) um: 114% of what detailed routing can fill; 0.7% of the die is above 100%.
-   [INFO GRT-9010] 18 gcell edges exceed the adjusted capacity by 19 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (1555.2, 1008.0) (1584.0, 1036.8) um: 117% of what detailed routing can fill; 1.0% of the die is above 100%.
+   global route try: 26 gcell edges over their adjusted capacity by 43 tracks, all with free tracks
+   global route try: tightest area (2232.0, 345.6) (2262.2, 374.4) um: 114% of what detailed routing can fill; 0.7% of the die is above 100%.
+   global route try: 18 gcell edges over their adjusted capacity by 19 tracks, all with free tracks
+   global route try: tightest area (1555.2, 1008.0) (1584.0, 1036.8) um: 117% of what detailed routing can fill; 1.0% of the die is above 100%.
    global route: no overflow with adjustments 0.0 0.0 0.0 0.0 on Metal2 to Metal5
 
 .. list-table:: Global route without adjustment, by layer (release 1.1 in brackets)

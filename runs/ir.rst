@@ -10,6 +10,25 @@ Release 1.2 joins the Metal1 rails to the Metal5 straps through double-cut Via4,
 feed points as they were.
 The worst point and median of each rail come from sign-off's ``ir/RAIL.voltage.csv``.
 
+Release 1.4
+-----------
+
+Runs ``full`` and ``eco-full`` of the release 1.4 sign-off (record Release 1.4), with the same
+feed points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Base revision
+     - Idle-word revision
+   * - VDD
+     - 0.062% (0.738 mV at ``clkbuf_door_5``, 15.3, 994.6 um)
+     - 0.062% (0.738 mV, the same point)
+   * - VSS
+     - 0.070% (0.841 mV at ``clkbuf_5_6__f_clk``, 971.5, 997.6 um)
+     - 0.070% (0.841 mV, the same point)
+
 Release 1.3
 -----------
 

@@ -8,6 +8,24 @@ constraints hold transition limits of 1.0 ns for data and 0.5 ns for clocks, and
 configurations a goal of 0.10 ns of setup at the slow corner. Release 1.1's figures and paths are
 in the run records Release 1.1 and Release 1.2.
 
+Release 1.4
+-----------
+
+Runs ``full`` and ``eco-full`` of the release 1.4 sign-off (record Release 1.4). Every check has
+positive slack in both modes at every corner, so WNS and TNS are 0. The worst path of each check
+of both revisions is in ``runs/timing_1_4_paths.rst`` and the slack of each mode and corner beside
+release 1.3's in ``runs/release_1_4_tables.rst``. Per clock at the slow corner, on sign-off's
+parasitics read by OpenROAD (``make worst_paths``): ``clk`` +0.494 ns in both revisions
+(line-buffer macro 3 read to ``read_chain[249]``), ``link_clk`` +0.490 ns in the base and
++0.380 ns in the revision, both on ``link_ready`` to ``link_data[5]``. The shift mode's worst is
+the recovery from ``rst_n`` to ``write_chain[231]``, +0.383 ns against its 7.0 ns bound (the
+reset trunk, record Release 1.4). Hold at the fast corner is +0.122 ns in both, on
+``u_front.u_haar.high_luma[12]`` to ``u_wavelet.u_transform.high_delay[37]``. The worst data edge
+is 0.9313 ns at ``write_chain[330]/D`` and the worst load 53.51 fF at a line-buffer SRAM's data
+output, in both. Clock skew over the registers is 0.478 ns at a mean insertion of 1.974 ns
+(sign-off's figure 0.460 ns), port skew 0.13 ns, and the SRAM leads lie between 0.030 and
+0.307 ns.
+
 Release 1.3
 -----------
 
