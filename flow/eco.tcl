@@ -34,13 +34,10 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set start_pins {}
-set start_wires {}
 foreach net [$block getNets] {
     dict set start_pins [$net getName] [net_pins $net]
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
-        dict set start_wires [$net getName] [wire_shapes [$net getWire]]
-    }
 }
+set start_wires [signal_wires $block]
 
 # NETLIST
 # Incremental global routing is open from here, so that it follows every edit up to the route.
@@ -563,53 +560,10 @@ dict set final_counts spares_used [llength $used_spares]
 dict set final_counts nets_rerouted [llength $touched_nets]
 
 # Shapes above the change's top layer, by kind and place whatever their net, against the start.
-set high_names {}
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getRoutingLevel] > $change_level} {
-        dict set high_names [$layer getName] 1
-    }
-}
-foreach via [[ord::get_db_tech] getVias] {
-    if {[[$via getTopLayer] getRoutingLevel] > $change_level} {
-        dict set high_names [$via getName] 1
-    }
-}
-set start_high {}
-dict for {name shapes} $start_wires {
-    foreach shape $shapes {
-        if {[dict exists $high_names [lindex $shape 1]]} {
-            lappend start_high $shape
-        }
-    }
-}
-set final_high {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
-    foreach shape [wire_shapes [$net getWire]] {
-        if {[dict exists $high_names [lindex $shape 1]]} {
-            lappend final_high $shape
-        }
-    }
-}
-set high_shapes {}
-foreach shape [joined_shapes $start_high] {
-    dict incr high_shapes $shape
-}
-foreach shape [joined_shapes $final_high] {
-    dict incr high_shapes $shape -1
-}
 set high_key [string tolower "shapes_above_${change_top}"]
-dict set final_counts ${high_key}_removed 0
-dict set final_counts ${high_key}_added 0
-dict for {shape count} $high_shapes {
-    if {$count > 0} {
-        dict incr final_counts ${high_key}_removed $count
-        puts "eco: start shape $shape above $change_top is gone"
-    } elseif {$count < 0} {
-        dict incr final_counts ${high_key}_added [expr {-$count}]
-        puts "eco: shape $shape above $change_top is new"
-    }
-}
+set start_high [upper_shapes $start_wires $change_level]
+set final_high [upper_shapes [signal_wires $block] $change_level]
+set final_counts [dict merge $final_counts [upper_shape_changes $start_high $final_high $change_top]]
 dict set final_counts cells_left_unconnected [llength $kept_dead]
 
 set channel [open $build/13_eco_changes.rpt w]

@@ -411,3 +411,67 @@ proc track_segment {layer way low high start end} {
     }
     list segment $layer $low $start $high $end
 }
+
+# SHAPES ABOVE THE CHANGE
+# The stop of flow/eco.tcl and make eco_upper_shapes both compare through these procs.
+
+# Wiring of the signal nets by name: nets with a wire of their own and no non-default rule.
+proc signal_wires {block} {
+    set wires {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+            dict set wires [$net getName] [wire_shapes [$net getWire]]
+        }
+    }
+    return $wires
+}
+
+# Shapes of the wirings on routing layers above the level and vias up to them, whatever their
+# net, joined as the masks see them.
+proc upper_shapes {wires level} {
+    set tech [ord::get_db_tech]
+    set names {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getRoutingLevel] > $level} {
+            dict set names [$layer getName] 1
+        }
+    }
+    foreach via [$tech getVias] {
+        if {[[$via getTopLayer] getRoutingLevel] > $level} {
+            dict set names [$via getName] 1
+        }
+    }
+    set upper {}
+    dict for {name shapes} $wires {
+        foreach shape $shapes {
+            if {[dict exists $names [lindex $shape 1]]} {
+                lappend upper $shape
+            }
+        }
+    }
+    joined_shapes $upper
+}
+
+# Start and final shapes above a layer compared by kind and place. Each shape that is gone or new
+# is printed, and the counts come back as {shapes_above_LAYER_removed N shapes_above_LAYER_added N}.
+proc upper_shape_changes {start final top} {
+    set balance {}
+    foreach shape $start {
+        dict incr balance $shape
+    }
+    foreach shape $final {
+        dict incr balance $shape -1
+    }
+    set key [string tolower "shapes_above_${top}"]
+    set counts [dict create ${key}_removed 0 ${key}_added 0]
+    dict for {shape count} $balance {
+        if {$count > 0} {
+            dict incr counts ${key}_removed $count
+            puts "eco: start shape $shape above $top is gone"
+        } elseif {$count < 0} {
+            dict incr counts ${key}_added [expr {-$count}]
+            puts "eco: shape $shape above $top is new"
+        }
+    }
+    return $counts
+}
