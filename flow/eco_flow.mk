@@ -127,3 +127,32 @@ eco_masks_fails: eco_gds
 	    --may-change $(subst $(comma)Metal4,,$(ECO_MAY_CHANGE)) > $(ECO_BUILD)/masks_bad.txt
 	grep -q '^MISS Metal4 ' $(ECO_BUILD)/masks_bad.txt
 	@echo "the mask comparison fails where the change's metal layers may not change, as it must"
+
+# SHAPES ABOVE METAL4
+# The ECO's stop on a shape above Metal4 that was added or removed, run on the final layouts of
+# the base and the revision.
+UPPER_DIR = $(ECO_BUILD)/upper_shapes
+.PHONY: eco_upper_shapes eco_upper_shapes_fails
+eco_upper_shapes: eco_final
+	@mkdir -p $(UPPER_DIR)
+	env UPPER_LAYOUT=$(BUILD)/final.odb UPPER_OUT=$(UPPER_DIR)/start.txt \
+	    $(PNR_CMD) flow/eco_upper_shapes.tcl > $(UPPER_DIR)/start.log 2>&1 || { tail -5 $(UPPER_DIR)/start.log; exit 1; }
+	env UPPER_LAYOUT=$(ECO_BUILD)/final.odb UPPER_OUT=$(UPPER_DIR)/revision.txt UPPER_START=$(UPPER_DIR)/start.txt \
+	    $(PNR_CMD) flow/eco_upper_shapes.tcl > $(UPPER_DIR)/revision.log 2>&1; \
+	    status=$$?; grep '^eco: ' $(UPPER_DIR)/revision.log || tail -5 $(UPPER_DIR)/revision.log; exit $$status
+
+# A copy of the revision with one Metal5 segment moved up a track must fail against the same
+# start, with that segment named as gone and its copy as new.
+UPPER_BAD = $(ECO_BUILD)/upper_bad
+eco_upper_shapes_fails: eco_upper_shapes
+	rm -rf $(UPPER_BAD)
+	mkdir -p $(UPPER_BAD)
+	env UPPER_LAYOUT=$(ECO_BUILD)/final.odb UPPER_BAD=$(UPPER_BAD) \
+	    $(PNR_CMD) flow/eco_upper_bad.tcl > $(UPPER_BAD)/bad.log 2>&1 || { tail -5 $(UPPER_BAD)/bad.log; exit 1; }
+	! env UPPER_LAYOUT=$(UPPER_BAD)/final.odb UPPER_OUT=$(UPPER_BAD)/revision.txt UPPER_START=$(UPPER_DIR)/start.txt \
+	    $(PNR_CMD) flow/eco_upper_shapes.tcl > $(UPPER_BAD)/check.log 2>&1
+	grep -qxF "eco: start shape $$(sed -n 1p $(UPPER_BAD)/moved.txt) above Metal4 is gone" $(UPPER_BAD)/check.log
+	grep -qxF "eco: shape $$(sed -n 2p $(UPPER_BAD)/moved.txt) above Metal4 is new" $(UPPER_BAD)/check.log
+	grep -qx 'eco: shapes_above_metal4_removed 1' $(UPPER_BAD)/check.log
+	grep -qx 'eco: shapes_above_metal4_added 1' $(UPPER_BAD)/check.log
+	@echo "the comparison above Metal4 fails on a Metal5 segment moved up a track, and names it"
