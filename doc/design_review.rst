@@ -146,8 +146,8 @@ now carries its fix. The last column names the test or run that covers it.
      - the revision is a metal-only change of the base with spares (``flow/eco.tcl``), which stops
        if a cell is added, moved, sized or removed
      - sign-off of the revision with ``[frozen]`` keeping ``base_layers``, ``placement`` and the
-       unchanged layers, the ECO's change counts, and the masks compared by layer
-       (``make eco_masks``)
+       unchanged layers, the ECO's change counts, the shapes above Metal4 compared on the final
+       layouts (``make eco_upper_shapes``), and the masks compared by layer (``make eco_masks``)
    * - S9
      - The tree builder prices a clock wire straight across a macro row, where the router takes it
        round the row. In release 1.3 the line-buffer chain registers were clocked up to 0.73 ns

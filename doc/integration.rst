@@ -202,6 +202,14 @@ steps:
    script stops if a shape above Metal4 is removed or added, and the masks are compared layer by
    layer (``make eco_masks``).
 
+The stop on shapes above Metal4 can also be run on its own. ``make eco_upper_shapes`` compares the
+Via4, Metal5 and higher shapes of every signal net between the base's final layout and the
+revision's, with the same procedure as the ECO script, and fails naming each shape that was added
+or removed. On the release 1.4 layouts both hold 51,542 such shapes and none differs. Its control
+``make eco_upper_shapes_fails`` moves one Metal5 segment of a copy of the revision up a track and
+passes only if the comparison fails with that segment gone and its copy new. Both run in
+``make signoff`` beside ``eco_masks`` and ``eco_masks_fails``.
+
 A new flop takes a spare flop: its data input leaves the tie cell for the new logic, and its
 group's clock gate enable leaves the group's last spare flop for the new enable (or for a spare
 inverter with its input tied low, a constant high). The flop keeps its leaf, reset and chain,

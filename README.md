@@ -149,8 +149,7 @@ Known weaknesses:
   rate-buffer SRAMs' data pins, differ from release 1.1's in cycles without a write. The proof
   covers only what the rate buffer reads.
 - The revision uses no spare flop, so a spare flop's metal-only turn-on is specified but not
-  exercised in a layout. The ECO's stop on a changed shape above Metal4 was seen to work on a
-  copy changed by hand, but has no make target of its own.
+  exercised in a layout.
 
 ## Building and testing
 
@@ -171,6 +170,7 @@ their versions and which of them runs each step are listed in [tools/README.rst]
 | `make macro_drc` | the kit's deck around every macro of the merged layout |
 | `make spare_check`, `make spare_table`, `make spares_picture` | the spare groups checked on the placed (or `SPARE_DEF`) layout, their table and picture |
 | `make eco_masks` | the layers on which the revision's GDS differs from the base's |
+| `make eco_upper_shapes` | the ECO's stop on a changed shape above Metal4, on the final layouts of both revisions |
 | `make edge_report` | edges of the final layout over 0.95 ns, read by OpenROAD's timer |
 | `make extra_drc` | sign-off's drc with the kit's extra rules (`EXTRA_CONFIG` names the revision's configuration) |
 | `make spread` | the base with another placement seed (`SPREAD_SEED`) and sign-off's timing and power checks on it |
