@@ -82,6 +82,20 @@ spread:
 	signoff run build/spread_cfg/$(notdir $(SIGNOFF_CONFIG)) -j $(SIGNOFF_CORES) --only slack,clocks,electrical,power \
 	    --out build/signoff/seed$(SPREAD_SEED)
 
+# RATE-BUFFER READ PATH
+# Where each bank's read path stands after placement, for the release and the spread's seeds:
+# make read_path_table [READ_PATH_BUILDS="1=build/lyddite_enc 2=..."]
+READ_PATH_BUILDS ?= 1=$(BUILD) 2=build/seed2/$(DESIGN_TOP) 3=build/seed3/$(DESIGN_TOP)
+.PHONY: read_path_table
+read_path_table:
+	for entry in $(READ_PATH_BUILDS); do \
+	    seed=$${entry%%=*}; build=$${entry#*=}; \
+	    env READ_PATH_DB=$$build/5_place.odb READ_PATH_OUT=$$build/read_path.txt READ_PATH_LABEL=$$seed \
+	        $(PNR_CMD) flow/read_path.tcl > $$build/read_path.log 2>&1 || { tail -5 $$build/read_path.log; exit 1; }; \
+	done
+	python3 flow/read_path_table.py $(foreach entry,$(READ_PATH_BUILDS),$(lastword $(subst =, ,$(entry)))/read_path.txt) \
+	    --source "the placed layouts of $(READ_PATH_BUILDS)" > runs/read_path.rst
+
 # RUN PICTURES
 # The layout pictures of the run records, cut to a 32-colour palette so that they stay small.
 RUN_PICTURES := placed routed layout line_buffer_congestion rate_buffer_congestion

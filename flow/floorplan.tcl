@@ -159,6 +159,11 @@ create_blockage -max_density $channel_density -region [list $rate_west_x [expr {
 # enables) stay free. Each region is only as deep as its registers need, because other cells
 # are kept out of it. Its depth counts the registers as scan flops, a third larger, and one row
 # more, since the macro edges do not fall on row boundaries.
+# The gates between a macro's outputs and its own registers join the region too. Left free, the
+# rate buffer's capture multiplexers (a22oi and inverter, 64 a macro) were pushed out of the
+# full channel at placement seed 2, over the upper macro row, while their registers stayed at
+# the pin face: 18 cells north of the row, 2.1 and 2.9 ns of wire on two stages of one bit. At
+# seed 1 nothing but the draw kept them in the channel.
 set face_fill 0.35
 set scan_growth 1.3
 proc is_register {inst} {
@@ -238,6 +243,59 @@ proc neighbour_registers {macro} {
     lsort -unique $found
 }
 
+# Gates that only a macro's outputs reach, within the same three levels, and whose loads are all
+# its own registers or such gates.
+proc read_path_gates {macro members} {
+    set cone {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set front [list $net]
+        for {set level 0} {$level < 3 && [llength $front]} {incr level} {
+            set next_front {}
+            foreach front_net $front {
+                foreach load [$front_net getITerms] {
+                    set inst [$load getInst]
+                    if {![$load isInputSignal] || [[$inst getMaster] isBlock] || [is_register $inst]} continue
+                    dict set cone $inst 1
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next_front [$output getNet]
+                        }
+                    }
+                }
+            }
+            set front $next_front
+        }
+    }
+    set kept [dict keys $cone]
+    while {1} {
+        set allowed [concat $members $kept]
+        set next_kept {}
+        foreach gate $kept {
+            set inside 1
+            foreach output [$gate getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach load [[$output getNet] getITerms] {
+                    if {$load ne $output && [$load getInst] ni $allowed} {
+                        set inside 0
+                    }
+                }
+                if {[llength [[$output getNet] getBTerms]]} {
+                    set inside 0
+                }
+            }
+            if {$inside} {
+                lappend next_kept $gate
+            }
+        }
+        if {[llength $next_kept] == [llength $kept]} {
+            return $kept
+        }
+        set kept $next_kept
+    }
+}
+
 set claims {}
 foreach macro [concat $line_macros $rate_macros] {
     foreach register [neighbour_registers $macro] {
@@ -245,20 +303,40 @@ foreach macro [concat $line_macros $rate_macros] {
     }
 }
 set face_index 0
+set gate_claims {}
 foreach macro [concat $line_macros $rate_macros] {
     set members {}
-    set member_area 0
     dict for {register owners} $claims {
         if {[llength $owners] == 1 && [lindex $owners 0] eq $macro} {
             lappend members $register
-            set master [$register getMaster]
-            incr member_area [expr {[$master getWidth] * [$master getHeight]}]
         }
+    }
+    dict set face_members $macro $members
+    foreach gate [read_path_gates $macro $members] {
+        dict lappend gate_claims $gate $macro
+    }
+}
+foreach macro [concat $line_macros $rate_macros] {
+    set members [dict get $face_members $macro]
+    set gates {}
+    dict for {gate owners} $gate_claims {
+        if {[llength $owners] == 1 && [lindex $owners 0] eq $macro} {
+            lappend gates $gate
+        }
+    }
+    set member_area 0
+    foreach register $members {
+        set master [$register getMaster]
+        incr member_area [expr {round($scan_growth * [$master getWidth] * [$master getHeight])}]
+    }
+    foreach gate $gates {
+        set master [$gate getMaster]
+        incr member_area [expr {[$master getWidth] * [$master getHeight]}]
     }
     set box [$macro getBBox]
     set x1 [$box xMin]
     set x2 [$box xMax]
-    set depth [expr {$scan_growth * $member_area / ($x2 - $x1) / $face_fill / $dbu}]
+    set depth [expr {double($member_area) / ($x2 - $x1) / $face_fill / $dbu}]
     set depth [expr {$pin_gap + $row_height * (ceil($depth / $row_height) + 1)}]
     if {[$macro getOrient] eq "MX"} {
         set y1 [expr {[$box yMax] + round($pin_gap * $dbu)}]
@@ -271,10 +349,10 @@ foreach macro [concat $line_macros $rate_macros] {
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region $x1 $y1 $x2 $y2
     set group [odb::dbGroup_create $region "pin_face_$face_index"]
-    foreach register $members {
-        $group addInst $register
+    foreach inst [concat $members $gates] {
+        $group addInst $inst
     }
-    puts "pin face of [$macro getName]: [llength $members] registers, [format %.1f $depth] um deep"
+    puts "pin face of [$macro getName]: [llength $members] registers, [llength $gates] gates, [format %.1f $depth] um deep"
     incr face_index
 }
 
