@@ -195,13 +195,24 @@ proc stitch_scan_chains {report} {
         for {set strip 0} {$strip < $count} {incr strip} {
             set ordered [order_by_gate [lrange $members [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]]
             set insts [lmap entry $ordered { lindex $entry 0 }]
-            if {[is_first_stage [lindex $insts end]]} {
-                set last [lindex $insts end]
-                set insts [linsert [lrange $insts 0 end-1] end-1 $last]
+            # The chain ends on its flop nearest the scan output pin. The functional mode times
+            # that flop's output to the pin against the port's output delay, and a last flop
+            # 1 mm away cost 0.3 ns on global routes at two placement seeds.
+            set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+            set nearest ""
+            foreach inst $insts {
+                if {[is_first_stage $inst]} continue
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $inst
+                    set nearest_distance $distance
+                }
             }
-            if {[is_first_stage [lindex $insts end]]} {
-                error "scan: chain $chain ends on a synchronizer"
+            if {$nearest eq ""} {
+                error "scan: chain $chain has only synchronizer first stages"
             }
+            set insts [concat [lsearch -all -inline -exact -not $insts $nearest] [list $nearest]]
 
             set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
             if {$previous eq "NULL"} {
