@@ -69,14 +69,18 @@ via_resistance
 # sign-off reads them.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 read_constraints
+with_scan_free {report_checks -path_delay max -group_path_count 3 -corner slow > $build/7_route_first_setup.rpt}
 with_scan_free {repair_on_routes $::env(RCX_RULES) 0.12 0.5 $hold_margin $route_drc}
 
 # MACRO LEADS ON ROUTES
-# The clock stage sets the line-buffer leads on global routes, which read them up to 0.15 ns off
-# their routed values. Here they are read on the extracted routes and set again: a pin that leads
-# by more than 0.45 ns gets a buffer of its own, and where a line-buffer macro leads by less than
-# 0.05 ns each gate's chain gets one more delay buffer. The changed nets are routed anew, and
-# timing is repaired again.
+# The clock stage sets the line-buffer leads on global routes, which read them up to 0.3 ns off
+# their routed values. Here they are read on the extracted routes and set again so that every
+# lead keeps 0.05 ns inside its window of 0 to 0.5 ns after the later reroutes: a pin that leads
+# by more than 0.40 ns gets a buffer of its own, and a pin that leads by less than 0.10 ns moves
+# up to the net above its leaf. Only where a line-buffer pin can't move and leads by less than
+# 0.05 ns does each gate's chain get one more delay buffer, which delays some 500 registers
+# (release 1.4 left line-buffer macro 5 at 0.030 ns after two such buffers). The changed nets
+# are routed anew, and timing is repaired again.
 set chain_gates {}
 foreach entry [macro_clock_pins] {
     lassign $entry iterm port
@@ -97,17 +101,15 @@ proc trim_macro_leads {first} {
     for {set round $first} {$round < $first + 3} {incr round} {
         extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
         set high {}
-        set line_leads {}
+        set low {}
         dict for {pin lead} [macro_clock_offsets $build/7_route_macros_$round.rpt] {
-            if {$lead > 0.45} {
+            if {$lead > 0.40} {
                 lappend high $pin
-            }
-            if {[string match *u_line_buffer* $pin]} {
-                lappend line_leads $lead
+            } elseif {$lead < 0.10} {
+                lappend low [list $pin $lead]
             }
         }
-        set low [expr {[llength $line_leads] && [tcl::mathfunc::min {*}$line_leads] < 0.05}]
-        if {![llength $high] && !$low} {
+        if {![llength $high] && ![llength $low]} {
             return $changed
         }
         set changed 1
@@ -115,6 +117,40 @@ proc trim_macro_leads {first} {
         global_route -start_incremental
         # The tool may append a number to a new buffer's name, so each is found as the new driver.
         set new_cells {}
+        set moved_nets {}
+        set stuck_line_lead 0
+        foreach entry [macro_clock_pins] {
+            lassign $entry iterm port
+            set pin "[[$iterm getInst] getName]/${port}_CLK"
+            set index [lsearch -exact -index 0 $low $pin]
+            if {$index < 0} continue
+            set lead [lindex $low $index 1]
+            set leaf [$iterm getNet]
+            set driver [clock_driver_cell $leaf]
+            set parent [expr {[regexp {_buf_} [[$driver getMaster] getName]] ? [[$driver findITerm A] getNet] : "NULL"}]
+            if {$parent eq "NULL" || [llength [$parent getITerms]] > 8} {
+                puts [format "macro lead on routes: %s %.3f ns, no room above its leaf" $pin $lead]
+                if {[string match *u_line_buffer* $pin] && $lead < 0.05} {
+                    set stuck_line_lead 1
+                }
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $parent
+            lappend moved_nets $parent
+            if {[llength [$leaf getITerms]] == 1} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $leaf
+            } else {
+                lappend moved_nets $leaf
+            }
+            puts [format "macro lead on routes: %s %.3f ns, moved up to %s" $pin $lead [$parent getName]]
+        }
+        foreach net $moved_nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
         foreach entry [macro_clock_pins] {
             lassign $entry iterm port
             set pin "[[$iterm getInst] getName]/${port}_CLK"
@@ -125,7 +161,7 @@ proc trim_macro_leads {first} {
             puts "macro lead on routes: $pin buffered"
             incr routed_lead_index
         }
-        if {$low} {
+        if {$stuck_line_lead} {
             dict for {name gate} $chain_gates {
                 insert_buffer -buffer_cell sg13g2_buf_8 -net [[[$gate findITerm GCLK] getNet] getName] \
                     -buffer_name clkbuf_chain_routed_$routed_lead_index -net_name clknet_chain_routed_$routed_lead_index

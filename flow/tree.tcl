@@ -107,17 +107,19 @@ proc report_clock_latency {report} {
             }
         }
         foreach corner {slow fast} {
-            set times {}
+            set timed {}
             foreach pin $pins {
                 set time [clock_arrival $pin $corner $clock]
                 if {$time ne ""} {
-                    lappend times $time
+                    lappend timed [list $time $pin]
                 }
             }
-            set least [tcl::mathfunc::min {*}$times]
-            set most [tcl::mathfunc::max {*}$times]
-            puts $channel [format "%-9s %-5s registers %5d  insertion %6.3f to %6.3f ns  mean %6.3f ns  skew %6.3f ns" \
-                $clock $corner [llength $times] $least $most [mean $times] [expr {$most - $least}]]
+            set timed [lsort -real -index 0 $timed]
+            set times [lmap entry $timed { lindex $entry 0 }]
+            lassign [lindex $timed 0] least first_pin
+            lassign [lindex $timed end] most last_pin
+            puts $channel [format "%-9s %-5s registers %5d  insertion %6.3f to %6.3f ns  mean %6.3f ns  skew %6.3f ns  earliest %s  latest %s" \
+                $clock $corner [llength $times] $least $most [mean $times] [expr {$most - $least}] $first_pin $last_pin]
         }
     }
     close $channel
