@@ -7,7 +7,10 @@ ECO_PATCH := eco/idle_word.patch
 ECO_BENCH_PATCH := eco/idle_word_bench.patch
 ECO_CONFIG := signoff/lyddite_enc_eco.toml
 ECO_CORES ?= 2
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+# A revision laid out in another ECO_BUILD reads its own copy of the files, not the one in the
+# release folder.
+ECO_LISTED_SRC := build/lyddite_enc_eco/src
+ECO_RTL = $(patsubst $(ECO_LISTED_SRC)/%,$(ECO_SRC)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
 ECO_RUNS = $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("eco/design.json"))["bench"]["plusargs"]))')
 ECO_TOP = $(SIM_TOP) lyddite_enc_tb +period_ns=7.142
 ECO_BENCH = $(ECO_SRC)/tb/lyddite_enc_tb.sv $(ECO_TOP)

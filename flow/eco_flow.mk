@@ -115,10 +115,12 @@ eco_pictures: eco_final
 # the run records; it fails if a placed cell differs or a layer outside ECO_MAY_CHANGE does. The
 # change is routed on Metal2 to Metal4 and keeps Via4 and above.
 ECO_MAY_CHANGE ?= Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+ECO_MASKS_RST ?= runs/eco_masks.rst
+ECO_MASKS_SOURCE ?= the final GDS files of make gds and make eco_layout
 .PHONY: eco_masks eco_masks_fails
 eco_masks: eco_gds
 	python3 flow/gds_layers.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds --top $(DESIGN_TOP) --map $(KLAYOUT_MAP) \
-	    --may-change $(ECO_MAY_CHANGE) --rst runs/eco_masks.rst --source "the final GDS files of make gds and make eco_layout"
+	    --may-change $(ECO_MAY_CHANGE) --rst $(ECO_MASKS_RST) --source "$(ECO_MASKS_SOURCE)"
 
 # The same comparison with Metal4 taken out of the layers that may change must fail on it.
 comma := ,
