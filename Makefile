@@ -68,19 +68,75 @@ extra_drc:
 	signoff run build/extra_cfg/$(notdir $(EXTRA_CONFIG)) -j $(EXTRA_CORES) --only drc --out $(EXTRA_OUT)
 
 # ANOTHER PLACEMENT SEED
-# The base laid out with another placement seed in a build folder of its own, and sign-off's
-# slack, clocks, electrical and power checks on it, for the spread of the figures:
-# make spread [SPREAD_SEED=N]
+# Both revisions laid out with another placement seed in folders of their own, with the base's
+# whole sign-off and the revision's layout checks: make spread [SPREAD_SEED=N]. A sign-off run
+# that fails stops make, and make -k spread still lays out and judges the revision.
 SPREAD_SEED ?= 3
-SPREAD_BUILD = build/seed$(SPREAD_SEED)/$(DESIGN_TOP)
-.PHONY: spread
-spread:
-	$(MAKE) gds BUILD=$(SPREAD_BUILD) PLACE_SEED=$(SPREAD_SEED)
-	@mkdir -p build/spread_cfg
-	sed 's|"build/lyddite_enc/|"$(SPREAD_BUILD)/|' $(SIGNOFF_CONFIG) > build/spread_cfg/$(notdir $(SIGNOFF_CONFIG))
-	grep -q '^def = "$(SPREAD_BUILD)/final.def"$$' build/spread_cfg/$(notdir $(SIGNOFF_CONFIG))
-	signoff run build/spread_cfg/$(notdir $(SIGNOFF_CONFIG)) -j $(SIGNOFF_CORES) --only slack,clocks,electrical,power \
-	    --out build/signoff/seed$(SPREAD_SEED)
+
+# Folders of a seed: base, revision, base sign-off, revision sign-off, mask table
+spread_build = build/seed$(1)/$(DESIGN_TOP)
+spread_folders = $(call spread_build,$(1)) $(call spread_build,$(1))_eco build/signoff/seed$(1) \
+    build/signoff/seed$(1)_eco $(call spread_build,$(1))_eco/eco_masks.rst
+
+SPREAD_BUILD = $(word 1,$(call spread_folders,$(SPREAD_SEED)))
+SPREAD_ECO_BUILD = $(word 2,$(call spread_folders,$(SPREAD_SEED)))
+SPREAD_OUT = $(word 3,$(call spread_folders,$(SPREAD_SEED)))
+SPREAD_ECO_OUT = $(word 4,$(call spread_folders,$(SPREAD_SEED)))
+SPREAD_MASKS = $(word 5,$(call spread_folders,$(SPREAD_SEED)))
+SPREAD_CFG = build/spread_cfg/seed$(SPREAD_SEED)
+SPREAD_VARS = --no-print-directory BUILD=$(SPREAD_BUILD) ECO_BUILD=$(SPREAD_ECO_BUILD) PLACE_SEED=$(SPREAD_SEED)
+
+# A rewritten copy must hold the new folder wherever the original held the release's, and the
+# release's nowhere, so that a sed that matched nothing stops the target.
+# $(1) copy, $(2) original, $(3) release folder, $(4) new folder
+spread_moved = test $$(grep -c '"$(3)/' $(2)) -gt 0 && test $$(grep -c '"$(4)/' $(1)) -eq $$(grep -c '"$(3)/' $(2)) \
+    && ! grep -q '"$(3)/' $(1)
+
+.PHONY: spread spread_layout spread_signoff spread_eco spread_eco_signoff spread_masks
+
+spread: spread_signoff spread_eco_signoff spread_masks
+
+# LAYOUT
+# The base to GDS, and what the signoff target builds beside it. Every call names the seed,
+# because the placement stage runs again whenever its seed changes.
+spread_layout:
+	$(MAKE) $(SPREAD_VARS) gds power_sources check_floorplan macro_drc
+	$(MAKE) $(SPREAD_VARS) packer_equivalence PROOF_DIR=$(SPREAD_BUILD)/packer_proof
+	$(MAKE) $(SPREAD_VARS) own_sims SIM_NETLIST=$(SPREAD_BUILD)/final.v
+
+spread_eco: spread_layout
+	$(MAKE) $(SPREAD_VARS) eco_layout
+
+spread_masks: spread_eco
+	$(MAKE) $(SPREAD_VARS) eco_masks ECO_MASKS_RST=$(SPREAD_MASKS) \
+	    ECO_MASKS_SOURCE='the final GDS files of make spread SPREAD_SEED=$(SPREAD_SEED)'
+
+# SIGN-OFF
+spread_signoff: spread_layout
+	@mkdir -p $(SPREAD_CFG)
+	sed 's|"build/$(DESIGN_TOP)/|"$(SPREAD_BUILD)/|' $(SIGNOFF_CONFIG) > $(SPREAD_CFG)/$(notdir $(SIGNOFF_CONFIG))
+	$(call spread_moved,$(SPREAD_CFG)/$(notdir $(SIGNOFF_CONFIG)),$(SIGNOFF_CONFIG),build/$(DESIGN_TOP),$(SPREAD_BUILD))
+	grep -qx 'def = "$(SPREAD_BUILD)/final.def"' $(SPREAD_CFG)/$(notdir $(SIGNOFF_CONFIG))
+	grep -qx 'built = "$(SPREAD_BUILD)/sources.toml"' $(SPREAD_CFG)/$(notdir $(SIGNOFF_CONFIG))
+	signoff validate $(SPREAD_CFG)/$(notdir $(SIGNOFF_CONFIG))
+	signoff run $(SPREAD_CFG)/$(notdir $(SIGNOFF_CONFIG)) -j $(SIGNOFF_CORES) --out $(SPREAD_OUT)
+
+# The revision's configuration starts from the seed's base, and its design file lists the RTL
+# copy in the seed's revision folder.
+spread_eco_signoff: spread_eco
+	@mkdir -p $(SPREAD_CFG)
+	sed 's|"build/$(DESIGN_TOP)_eco/|"$(SPREAD_ECO_BUILD)/|' eco/design.json > $(SPREAD_CFG)/design.json
+	$(call spread_moved,$(SPREAD_CFG)/design.json,eco/design.json,build/$(DESIGN_TOP)_eco,$(SPREAD_ECO_BUILD))
+	sed -e 's|"build/$(DESIGN_TOP)_eco/|"$(SPREAD_ECO_BUILD)/|' -e 's|"build/$(DESIGN_TOP)/|"$(SPREAD_BUILD)/|' \
+	    -e 's|^design = "eco/design.json"$$|design = "$(SPREAD_CFG)/design.json"|' $(ECO_CONFIG) > $(SPREAD_CFG)/$(notdir $(ECO_CONFIG))
+	$(call spread_moved,$(SPREAD_CFG)/$(notdir $(ECO_CONFIG)),$(ECO_CONFIG),build/$(DESIGN_TOP)_eco,$(SPREAD_ECO_BUILD))
+	$(call spread_moved,$(SPREAD_CFG)/$(notdir $(ECO_CONFIG)),$(ECO_CONFIG),build/$(DESIGN_TOP),$(SPREAD_BUILD))
+	grep -qx 'design = "$(SPREAD_CFG)/design.json"' $(SPREAD_CFG)/$(notdir $(ECO_CONFIG))
+	grep -qx 'def = "$(SPREAD_ECO_BUILD)/final.def"' $(SPREAD_CFG)/$(notdir $(ECO_CONFIG))
+	grep -qx 'start = "$(SPREAD_BUILD)/final.def"' $(SPREAD_CFG)/$(notdir $(ECO_CONFIG))
+	grep -qx 'built = "$(SPREAD_ECO_BUILD)/sources.toml"' $(SPREAD_CFG)/$(notdir $(ECO_CONFIG))
+	signoff validate $(SPREAD_CFG)/$(notdir $(ECO_CONFIG))
+	signoff run $(SPREAD_CFG)/$(notdir $(ECO_CONFIG)) --only $(ECO_LAYOUT_CHECKS) -j $(ECO_CORES) --out $(SPREAD_ECO_OUT)
 
 # RATE-BUFFER READ PATH
 # Where each bank's read path stands after placement, for the release and the spread's seeds:
