@@ -138,6 +138,38 @@ spread_eco_signoff: spread_eco
 	signoff validate $(SPREAD_CFG)/$(notdir $(ECO_CONFIG))
 	signoff run $(SPREAD_CFG)/$(notdir $(ECO_CONFIG)) --only $(ECO_LAYOUT_CHECKS) -j $(ECO_CORES) --out $(SPREAD_ECO_OUT)
 
+# SPREAD TABLE
+# The figures of both revisions at each seed, the release's marked, written to SPREAD_TABLE. The
+# release's seed is read from the folders of make signoff, the others from those of make spread;
+# SPREAD_FOLDERS_N points seed N elsewhere, in the order of spread_folders.
+SPREAD_TABLE_SEEDS ?= 1 2 3
+SPREAD_RELEASE_SEED ?= 1
+SPREAD_TABLE ?= runs/spread_1_5.rst
+SPREAD_FOLDERS_1 ?= $(BUILD) $(ECO_BUILD) build/signoff/full $(ECO_FULL_OUT) $(ECO_MASKS_RST)
+SPREAD_FOLDERS_2 ?= $(call spread_folders,2)
+SPREAD_FOLDERS_3 ?= $(call spread_folders,3)
+spread_table_folders = $(or $(SPREAD_FOLDERS_$(1)),$(call spread_folders,$(1)))
+
+.PHONY: spread_table spread_table_fails
+spread_table:
+	python3 flow/spread_table.py $(foreach seed,$(SPREAD_TABLE_SEEDS),--seed $(seed) $(call spread_table_folders,$(seed))) \
+	    --release $(SPREAD_RELEASE_SEED) --out $(SPREAD_TABLE)
+
+# The release's base report without its cell area must stop the table, which then names it.
+SPREAD_BAD = build/spread_table_bad
+SPREAD_BAD_FROM = $(call spread_table_folders,$(SPREAD_RELEASE_SEED))
+
+spread_table_fails:
+	rm -rf $(SPREAD_BAD)
+	mkdir -p $(SPREAD_BAD)
+	sed '/^  "cell_area_um2": /d' $(word 3,$(SPREAD_BAD_FROM))/report.json > $(SPREAD_BAD)/report.json
+	! cmp -s $(word 3,$(SPREAD_BAD_FROM))/report.json $(SPREAD_BAD)/report.json
+	! python3 flow/spread_table.py --seed 1 $(wordlist 1,2,$(SPREAD_BAD_FROM)) $(SPREAD_BAD) $(wordlist 4,5,$(SPREAD_BAD_FROM)) \
+	    --release 1 --out $(SPREAD_BAD)/table.rst 2> $(SPREAD_BAD)/table.txt
+	grep -qx 'spread table: no figure cell_area_um2 in $(SPREAD_BAD)/report.json' $(SPREAD_BAD)/table.txt
+	test ! -e $(SPREAD_BAD)/table.rst
+	@echo "the spread table stops on a report without its cell area, and names the figure"
+
 # RATE-BUFFER READ PATH
 # Where each bank's read path stands after placement, for the release and the spread's seeds:
 # make read_path_table [READ_PATH_BUILDS="1=build/lyddite_enc 2=..."]
