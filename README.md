@@ -173,7 +173,8 @@ their versions and which of them runs each step are listed in [tools/README.rst]
 | `make eco_upper_shapes` | the ECO's stop on a changed shape above Metal4, on the final layouts of both revisions |
 | `make edge_report` | edges of the final layout over 0.95 ns, read by OpenROAD's timer |
 | `make extra_drc` | sign-off's drc with the kit's extra rules (`EXTRA_CONFIG` names the revision's configuration) |
-| `make spread` | the base with another placement seed (`SPREAD_SEED`) and sign-off's timing and power checks on it |
+| `make spread` | both revisions laid out with another placement seed (`SPREAD_SEED`) in `build/seedN/`, with the base's whole sign-off and the revision's layout checks |
+| `make spread_table` | the figures of both revisions at seeds 1 to 3 side by side, the release's seed marked (`runs/spread_1_5.rst`) |
 | `make stage_changes`, `make wire_changes` | cells added and resized by the clock and routed stages, and routed wire by net class and layer, beside an earlier build (`CHANGES_BEFORE`) |
 | `make packer_equivalence` | the gated packer proved equal to release 1.1's at what the rate buffer reads |
 | `make run_pictures`, `make eco_pictures` | the layout pictures of the run records |
