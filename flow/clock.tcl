@@ -308,7 +308,10 @@ repair_timing -setup -setup_margin 0.5
 foreach entry $macro_pins {
     set_clock_uncertainty -hold 0.12 [get_pins "[[[lindex $entry 0] getInst] getName]/[lindex $entry 1]_CLK"]
 }
-repair_timing -hold -hold_margin 0.03
+# Hold keeps 0.08 ns on these estimates, with the scan controls free as in the routed repair.
+# With 0.03 ns the routed stage, which keeps 0.11 ns on extracted routes, added 927 hold buffers
+# at seed 1; with 0.08 ns it added 788, and this stage 6 more.
+with_scan_free {repair_timing -hold -hold_margin 0.08}
 foreach entry $macro_pins {
     unset_clock_uncertainty -hold [get_pins "[[[lindex $entry 0] getInst] getName]/[lindex $entry 1]_CLK"]
 }

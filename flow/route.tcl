@@ -63,6 +63,21 @@ detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
 # stage's reading, so the hold margin is 0.11 ns. The scan controls are free, so that the nets
 # they hold constant are repaired too (setup.tcl).
 set hold_margin 0.11
+# The macros' data inputs keep 0.07 ns more, by a pin uncertainty that only the repair sees, as in
+# the clock stage. An SRAM input holds for 0.47 ns at the fast corner, and the edge check's sizing
+# after the last repair sped up a shared address path at seed 1 and left 0.04 ns at a line-buffer
+# macro.
+proc repair_routed {} {
+    global hold_margin route_drc
+    set pins [lmap entry [macro_clock_pins] { get_pins "[[[lindex $entry 0] getInst] getName]/[lindex $entry 1]_CLK" }]
+    foreach pin $pins {
+        set_clock_uncertainty -hold 0.12 $pin
+    }
+    with_scan_free {repair_on_routes $::env(RCX_RULES) 0.12 0.5 $hold_margin $route_drc}
+    foreach pin $pins {
+        unset_clock_uncertainty -hold $pin
+    }
+}
 via_resistance
 # Port budgets count from the mean clock arrival, which the constraints read when the stage was
 # loaded, before any wire was estimated. They are read again on the extracted routes, as
@@ -70,7 +85,7 @@ via_resistance
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 read_constraints
 with_scan_free {report_checks -path_delay max -group_path_count 3 -corner slow > $build/7_route_first_setup.rpt}
-with_scan_free {repair_on_routes $::env(RCX_RULES) 0.12 0.5 $hold_margin $route_drc}
+repair_routed
 
 # MACRO LEADS ON ROUTES
 # The clock stage sets the line-buffer leads on global routes, which read them up to 0.3 ns off
@@ -186,7 +201,7 @@ proc trim_macro_leads {first} {
         filler_placement {sg13g2_fill_2 sg13g2_fill_1}
         global_connect
         detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
-        with_scan_free {repair_on_routes $::env(RCX_RULES) 0.12 0.5 $hold_margin $route_drc}
+        repair_routed
     }
     return $changed
 }

@@ -41,7 +41,8 @@ LEAD_LINES = {
     "macro lead: ": re.compile(r"macro lead: (\S+) -?[\d.]+ ns on global routes, (buffered at its pin|moved up to \S+"
                                r"|no room above its leaf|[\d.-]+ ns before its move, (moved back|stays))"),
     "chain delay: ": re.compile(r"chain delay: (buffer after \S+|one more buffer after each gate, .*)"),
-    "macro lead on routes: ": re.compile(r"macro lead on routes: (\S+ buffered|one more delay buffer after \S+)"),
+    "macro lead on routes: ": re.compile(r"macro lead on routes: (\S+ buffered|one more delay buffer after \S+"
+                                         r"|\S+ -?[\d.]+ ns, (moved up to \S+|no room above its leaf))"),
 }
 CHANNEL_LINE = re.compile(r"macro channel: (clkbuf_channel_\d+ at [\d.]+ [\d.]+ takes \d+ loads of \S+( through a gap)?"
                           r"|[\d.]+ [\d.]+ [\d.]+ [\d.]+ with \d+ entries)")
@@ -105,7 +106,7 @@ def read_log(path, lead_reason, patterns):
                 match = pattern.fullmatch(line)
                 if not match:
                     fail(f"{path}:{number}: cannot read '{line[:80]}'")
-                if "buffer" in match.group(0).split(" ns ")[-1] or start != "macro lead: ":
+                if start == "chain delay: " or "buffer" in match.group(0).split(" ns")[-1]:
                     counts[lead_reason]["inserted"] += 1
         if line.startswith("macro channel: "):
             match = CHANNEL_LINE.fullmatch(line)
