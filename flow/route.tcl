@@ -15,6 +15,23 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # CLOCK WIRE LENGTHS
 puts "clock wire lengths: [bound_clock_wires] nets bounded"
+
+# GAP CLOCK NETS
+# The net from each door buffer to its channel buffer is held to Metal4, the only clock layer that
+# runs along a gap. The 2.4 um line-buffer gap fits four Metal4 tracks (792.00 to 793.44 um) and
+# four Metal2 tracks. Metal5 is free there only for wrong-way wire, in a strip between the macro
+# grids' strap ends (787.4 to 798.3 um). At placement seed 3 signals took all four Metal4 tracks,
+# and clknet_door_5 wove through that strip in 62 Metal5 pieces over both macros. The signals
+# that crossed the stack there on Metal5 (13 of 21 nets) were then left too little room, and after
+# the edge repair net1786 shorted net10435 over macro 1. A held net goes first and keeps its track.
+set gap_nets {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_door_* [$inst getName]]} {
+        lappend gap_nets [[$inst findITerm X] getNet]
+    }
+}
+keep_nets_to_layers $gap_nets Metal4
+puts "gap clock nets: [llength $gap_nets] held to Metal4"
 set adjustments {
     {0.15 0.15 0.0 0.1}
     {0.1 0.1 0.0 0.05}
