@@ -293,10 +293,23 @@ proc fix_edges {} {
             }
             set master [next_drive [[$driver getMaster] getName]]
             if {[$net getSigType] eq "CLOCK" || $master eq ""} {
-                dict lappend repeated [$net getName] $pin
+                # A driver's own pin over the limit carries the whole net, so every load goes
+                # behind the repeater.
+                if {[get_property [get_pins $pin] direction] eq "output"} {
+                    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin]]] {
+                        if {[get_property $load direction] eq "input"} {
+                            dict lappend repeated [$net getName] [get_full_name $load]
+                        }
+                    }
+                } else {
+                    dict lappend repeated [$net getName] $pin
+                }
             } elseif {![dict exists $resized [$driver getName]]} {
                 dict set resized [$driver getName] [list $driver $master $pin]
             }
+        }
+        dict for {net_name pins} $repeated {
+            dict set repeated $net_name [lsort -unique $pins]
         }
         remove_fillers
         global_route -start_incremental
