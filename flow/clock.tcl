@@ -127,6 +127,13 @@ foreach channel $channels {
         }
     }
 }
+# The net through a gap may use only Metal4, the one clock layer that runs along it, as in the
+# routed stage. Left free, its global route went round the line-buffer stack (2,059 um against a
+# bound of 626 um) and the channel's registers read 0.5 ns late on these estimates.
+set gap_nets [lmap inst [$block getInsts] {
+    expr {[string match clkbuf_door_* [$inst getName]] ? [[$inst findITerm X] getNet] : [continue]}
+}]
+keep_nets_to_layers $gap_nets Metal4
 detailed_placement
 
 # MACRO CLOCK PINS
