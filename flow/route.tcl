@@ -222,6 +222,79 @@ proc trim_macro_leads {first} {
     }
     return $changed
 }
+# GATED BRANCHES ON ROUTES
+# The tree builder does not balance a clock gate's tree against the free branches, and the global
+# routes read the deep line-buffer gate trees about 0.25 ns early: at seeds 1 and 3 their
+# registers were the latest, 0.52 ns after the earliest. While the skew over the registers is
+# over 0.42 ns and the latest 20 registers all hang below one clock gate, that gate moves up to
+# the net above its driver, one level a round and at most two rounds. The leads are set after it.
+proc trim_gated_branches {} {
+    global block route_drc
+    set changed 0
+    for {set round 0} {$round < 2} {incr round} {
+        extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+        set timed {}
+        foreach pin [all_registers -clock clk -clock_pins] {
+            if {[get_property $pin lib_pin_name] ne "CLK"} continue
+            set time [clock_arrival [get_full_name $pin] slow clk]
+            if {$time ne ""} {
+                lappend timed [list $time [get_full_name [get_cells -of_objects $pin]]]
+            }
+        }
+        set timed [lsort -real -index 0 $timed]
+        set skew [expr {[lindex $timed end 0] - [lindex $timed 0 0]}]
+        set gates {}
+        foreach entry [lrange $timed end-19 end] {
+            set register [$block findInst [lindex $entry 1]]
+            set gate [clock_driver [[$register findITerm CLK] getNet]]
+            dict set gates [expr {$gate eq "" ? "" : [$gate getName]}] $gate
+        }
+        puts [format "gated branches on routes, round %d: skew %.3f ns, latest registers below %s" $round $skew [dict keys $gates]]
+        if {$skew <= 0.42 || [dict size $gates] != 1} {
+            return $changed
+        }
+        set gate [lindex [dict values $gates] 0]
+        if {$gate eq "" || [$gate findITerm GCLK] eq "NULL"} {
+            return $changed
+        }
+        set input [$gate findITerm CLK]
+        set leaf [$input getNet]
+        set driver [clock_driver_cell $leaf]
+        if {![regexp {_buf_} [[$driver getMaster] getName]]} {
+            return $changed
+        }
+        set parent [[$driver findITerm A] getNet]
+        if {[llength [$parent getITerms]] > 8} {
+            puts "gated branches on routes: [$gate getName] has no room above its leaf"
+            return $changed
+        }
+        remove_fillers
+        global_route -start_incremental
+        $input disconnect
+        $input connect $parent
+        set nets [list $parent]
+        if {[llength [$leaf getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $leaf
+        } else {
+            lappend nets $leaf
+        }
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "gated branches on routes: [$gate getName] moved up to [$parent getName]"
+        global_route -end_incremental
+        filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
+        repair_routed
+        set changed 1
+    }
+    return $changed
+}
+trim_gated_branches
 trim_macro_leads 0
 
 # EDGES ON SIGN-OFF'S CAPACITANCE
