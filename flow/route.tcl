@@ -80,20 +80,9 @@ detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
 # stage's reading, so the hold margin is 0.11 ns. The scan controls are free, so that the nets
 # they hold constant are repaired too (setup.tcl).
 set hold_margin 0.11
-# The macros' data inputs keep 0.07 ns more, by a pin uncertainty that only the repair sees, as in
-# the clock stage. An SRAM input holds for 0.47 ns at the fast corner, and the edge check's sizing
-# after the last repair sped up a shared address path at seed 1 and left 0.04 ns at a line-buffer
-# macro.
 proc repair_routed {} {
     global hold_margin route_drc
-    set pins [lmap entry [macro_clock_pins] { get_pins "[[[lindex $entry 0] getInst] getName]/[lindex $entry 1]_CLK" }]
-    foreach pin $pins {
-        set_clock_uncertainty -hold 0.12 $pin
-    }
     with_scan_free {repair_on_routes $::env(RCX_RULES) 0.12 0.5 $hold_margin $route_drc}
-    foreach pin $pins {
-        unset_clock_uncertainty -hold $pin
-    }
 }
 via_resistance
 # Port budgets count from the mean clock arrival, which the constraints read when the stage was
@@ -514,9 +503,18 @@ proc fix_edges {} {
 # Each detailed route moves clock wires too, which shifted the line-buffer leads by up to 0.2 ns
 # between the lead check and the final stage in trials, so the leads are read again after the
 # edges, and the edges after any change of the leads, up to three times.
+# An edge fix sizes drivers up, which can take hold from a path after the last repair: at seed 1
+# it left 0.04 ns at a line-buffer macro's address input. So a pass whose edge fixes changed the
+# layout ends with the routed repair, and the next pass reads the edges again.
 for {set pass 0} {1} {incr pass} {
-    fix_edges
-    if {![trim_macro_leads [expr {3 * ($pass + 1)}]]} break
+    set edge_rounds [fix_edges]
+    set changed [trim_macro_leads [expr {3 * ($pass + 1)}]]
+    if {!$changed && $edge_rounds > 0} {
+        extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+        repair_routed
+        set changed 1
+    }
+    if {!$changed} break
     if {$pass == 2} {
         error "edges and leads: still changing after three passes"
     }
