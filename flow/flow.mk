@@ -95,7 +95,7 @@ pdn: scan
 	    $(PNR_CMD) flow/pdn.tcl
 
 place: pdn
-	@$(STAGE) 5_place "$(BUILD)/4_pdn.odb $(FLOW_TCL) $(PNR_HOOKS) flow/place.tcl flow/scan.tcl flow/spares.tcl" "$(LAYOUT_SETTINGS) seed $(PLACE_SEED)" -- \
+	@$(STAGE) 5_place "$(BUILD)/4_pdn.odb $(FLOW_TCL) $(PNR_HOOKS) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/reset_tree.tcl" "$(LAYOUT_SETTINGS) seed $(PLACE_SEED)" -- \
 	    $(PNR_CMD) flow/place.tcl
 	@$(STAGE) 5_shift "$(BUILD)/5_place.odb $(KIT_FILES) flow/setup.tcl flow/checks.tcl flow/modes.tcl $(SHIFT_SDC)" "" -- \
 	    env FLOW_SDC=$(SHIFT_SDC) $(PNR_CMD) flow/modes.tcl

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] reset_tree.tcl]
 source $::env(PNR_HOOKS)
 load_stage 4_pdn
 
@@ -100,6 +101,11 @@ place_spare_groups [lindex $room 0] $build/spare_groups.txt
 # SCAN CHAINS
 stitch_scan_chains $build/scan_chains.txt
 check_constraints
+
+# RESET TREES
+build_reset_trees {rst_n link_rst_n}
+hold_reset_trees {rst_n link_rst_n}
+global_connect
 
 # ELECTRICAL REPAIR
 # Buffer trees for scan_en, the resets and other wide nets, then legal places for all cells.
