@@ -276,7 +276,14 @@ proc fix_edges {} {
             }
             set master [next_drive [[$driver getMaster] getName]]
             if {[$net getSigType] eq "CLOCK" || $master eq ""} {
-                dict lappend repeated [$net getName] $pin
+                # An edge at the driver's own pin is taken off by a repeater for all of its loads.
+                if {[get_property [get_pins $pin] direction] eq "output"} {
+                    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"] {
+                        dict lappend repeated [$net getName] [get_full_name $load]
+                    }
+                } else {
+                    dict lappend repeated [$net getName] $pin
+                }
             } elseif {![dict exists $resized [$driver getName]]} {
                 dict set resized [$driver getName] [list $driver $master $pin]
             }
@@ -288,13 +295,19 @@ proc fix_edges {} {
             dict set places [$inst getName] [$inst getLocation]
         }
         set changed {}
+        # The reset trees are under dont_touch, which is lifted for the size and the repeater
+        # alone and then set again, on the repeater and its net too.
         dict for {name entry} $resized {
             lassign $entry driver master pin
             puts "edges: $name [[$driver getMaster] getName] to $master for $pin"
+            set held [$driver isDoNotTouch]
+            $driver setDoNotTouch 0
             $driver swapMaster [[ord::get_db] findMaster $master]
+            $driver setDoNotTouch $held
             lappend changed $driver
         }
         dict for {net_name pins} $repeated {
+            set pins [lsort -unique $pins]
             set net [$block findNet $net_name]
             set dbu [$block getDbUnitsPerMicron]
             foreach bterm [$net getBTerms] {
@@ -312,8 +325,11 @@ proc fix_edges {} {
             set x [expr {($dx + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu}]
             set y [expr {($dy + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu}]
             set kind [expr {[$net getSigType] eq "CLOCK" ? "clkbuf" : "buf"}]
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
             insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
                 -location [list $x $y] -buffer_name ${kind}_edge_$repeater_index -net_name ${kind}net_edge_$repeater_index
+            $net setDoNotTouch $held
             set repeater ""
             set load [get_pins [lindex $pins 0]]
             set load_iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
@@ -325,6 +341,8 @@ proc fix_edges {} {
             if {$repeater eq "" || [[$repeater getMaster] getName] ne "sg13g2_buf_8"} {
                 error "edges: no repeater drives [lindex $pins 0] after insert_buffer"
             }
+            $repeater setDoNotTouch $held
+            [$load_iterm getNet] setDoNotTouch $held
             puts "edges: [$repeater getName] halfway along $net_name for [join $pins {, }]"
             lappend changed $repeater
             incr repeater_index
