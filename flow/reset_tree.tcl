@@ -11,10 +11,12 @@ set mux_cells {sg13g2_mux2_1 sg13g2_mux2_2}
 # Edges at the slow corner on placement estimates. Every edge keeps within half the data limit, so
 # that the routed tree with sign-off's extra capacitance stays well inside it without the repairs.
 # The drivers above the leaves and along the pin's chain aim at sharper edges, since their delays
-# add up along the path of the shift mode. A sharper aim costs area: at 0.2 ns the trees took
-# 800 um2 more than at 0.4 ns, which the block's area bar does not leave.
+# add up along the path of the shift mode, and a group whose largest buffer still gives edges over
+# part_slew is parted in two. A sharper aim costs area: at 0.2 ns the trees took 500 um2 more
+# than at 0.3 ns, which the block's area bar does not leave.
 set reset_slew 0.5
-set trunk_slew 0.4
+set trunk_slew 0.3
+set part_slew 0.35
 set slew_aims {}
 set repeat_distance 600
 set macro_halo 6
@@ -202,10 +204,10 @@ proc part_at_gap {points} {
 }
 
 # One level of buffers over the points {pin x y}; returns its cells and the points of their
-# inputs. A group whose largest buffer still misses its aim is parted in two, as long as the
-# level keeps fewer buffers than points.
+# inputs. A group with edges over part_slew is parted in two, as long as the level keeps fewer
+# buffers than points.
 proc build_level {points port_name level} {
-    global reset_fanout reset_slew trunk_slew
+    global reset_fanout reset_slew trunk_slew part_slew
     set block [ord::get_db_block]
     set pending [reset_groups $points $reset_fanout 1]
     # The upper levels span macros anyway, and are grouped by count alone.
@@ -240,7 +242,8 @@ proc build_level {points port_name level} {
         set groups [expr {[dict size $built] + [dict size $passed] + [dict size $fresh]}]
         dict for {buffer entry} $fresh {
             lassign $entry group x y
-            if {[dict exists $over $buffer] && [llength $group] > 1 && $groups + 1 < [llength $points]} {
+            if {[dict exists $over $buffer] && [dict get $over $buffer] > $part_slew &&
+                [llength $group] > 1 && $groups + 1 < [llength $points]} {
                 incr groups
                 set net [[output_iterm $buffer] getNet]
                 foreach point $group {
@@ -254,7 +257,7 @@ proc build_level {points port_name level} {
             }
         }
         if {[llength $pending]} {
-            puts "reset tree $port_name: level $level parts groups that miss their aim, [llength $pending] parts"
+            puts "reset tree $port_name: level $level parts groups with edges over $part_slew ns, [llength $pending] parts"
         }
     }
     set cells [dict keys $built]
