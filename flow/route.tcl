@@ -212,15 +212,16 @@ proc trim_macro_leads {first} {
     return $changed
 }
 # GATED BRANCHES ON ROUTES
-# The tree builder does not balance a clock gate's tree against the free branches, and the global
-# routes read the deep line-buffer gate trees about 0.25 ns early: at seeds 1 and 3 their
-# registers were the latest, 0.52 ns after the earliest. While the skew over the registers is
-# over 0.42 ns and the latest 20 registers all hang below one clock gate, that gate moves up to
-# the net above its driver, one level a round and at most two rounds. The leads are set after it.
+# The tree builder balances the clock gates' trees against the free branches on placement
+# estimates, and the global routes read the deep line-buffer gate trees about 0.25 ns early. At
+# seeds 1 and 3 their registers were the latest, 0.52 ns after the earliest. While the skew over
+# the registers is over 0.42 ns and the latest 20 registers all hang below one clock gate, that
+# gate moves up to the net above its driver, one level a round and at most three rounds. The leads
+# are set after it.
 proc trim_gated_branches {} {
     global block route_drc
     set changed 0
-    for {set round 0} {$round < 2} {incr round} {
+    for {set round 0} {$round < 3} {incr round} {
         extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
         set timed {}
         foreach pin [all_registers -clock clk -clock_pins] {
@@ -463,9 +464,21 @@ proc fix_edges {} {
             set kind [expr {[$net getSigType] eq "CLOCK" ? "clkbuf" : "buf"}]
             set held [$net isDoNotTouch]
             $net setDoNotTouch 0
+            # The loads may be held buffers of a reset tree too.
+            set held_loads {}
+            foreach pin $pins {
+                set load [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+                if {[$load isDoNotTouch]} {
+                    $load setDoNotTouch 0
+                    lappend held_loads $load
+                }
+            }
             insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
                 -location [list $x $y] -buffer_name ${kind}_edge_$repeater_index -net_name ${kind}net_edge_$repeater_index
             $net setDoNotTouch $held
+            foreach load $held_loads {
+                $load setDoNotTouch 1
+            }
             set repeater ""
             set load [get_pins [lindex $pins 0]]
             set load_iterm [[$block findInst [get_full_name [get_cells -of_objects $load]]] findITerm [get_property $load lib_pin_name]]
