@@ -452,6 +452,9 @@ each side and 2 rows (7.56 um) at the top and bottom, so with a core of h rows t
   three rows of two macros (1,571 um wide). Rows 1 and 2 face one shared channel, and row 3
   stands back to back with row 2 and faces the open core. Each macro's chain registers sit at its
   own pin face, and the chains pass between rows at the east end of the stack only.
+* During global placement each macro's own registers, and the gates between its outputs and
+  them, are held in a region along its pin face, sized from their area. Gates left free were
+  pushed out of the full rate-buffer channel at one placement seed, over the upper macro row.
 * The rate buffer is a 2 x 2 block in the south-east corner, flush with the south and east edges.
   All four macros face one channel that holds the write and read capture registers, and the link
   reader sits at its east end next to the link pins, with space beside it for the change order.
@@ -474,12 +477,14 @@ kit's rules:
   reach the long edge opposite the pins. Facing lines over 0.39 um wide need 0.24 um (Mn.e).
   Metal1 and Metal2 stop 0.025 to 0.3 um inside the edge, so touching macros put them 0.05 to
   0.12 um apart, which broke M1.b and M2.b.
-* Each macro's Metal5 straps end 1 um beyond it, so in a 2.4 um gap the straps of two macros end
-  0.4 um apart, above the 0.24 um that wide Metal5 needs.
+* The macro grids' Metal5 straps end inside the macros, 4.3 um (VDD) and 7.9 um (VSS) from the
+  edges at the line-buffer gap, so they set no bound. Release 1.0 took them to end 1 um beyond
+  each macro, which the routed layout of release 1.5 showed to be wrong.
 
-The straps set the smallest gap, 2.24 um, rounded up to five placement sites. The
-gap holds no row, since rows within 2.6 um of a macro are cut. The router may cross it on Metal2
-to Metal5 at the usual spacing to the macros' obstructions. The channels keep their widths: the
+The gap is 2.4 um, five placement sites, above the 1.8 um of the wells. It holds no row, since
+rows within 2.6 um of a macro are cut. Four Metal2 and four Metal4 tracks run along it, and
+Metal5 crosses it, so a vertical wire there has those eight tracks or wrong-way Metal5 in the
+strip between the strap ends. The channels keep their widths: the
 shared line-buffer channel stays at 140 um for its chain nets (R7), and the rate-buffer channel
 at 100 um (R8).
 
@@ -533,7 +538,10 @@ at least 0.10 ns on global routes (and back, if a move lost lead). A pin that le
 pin left to move, each of its chain gates gets a delay buffer. Global routes read these leads up
 to 0.15 ns off their routed values, so the route stage reads them again on the extracted routes:
 a pin over 0.45 ns gets a buffer, and where one is under 0.05 ns the chain gates get a delay
-buffer; the changed clock nets are routed anew and timing is repaired again.
+buffer; the changed clock nets are routed anew and timing is repaired again. From release 1.5 the
+route stage moves a pin that leads by less than 0.10 ns one level up and buffers one over
+0.40 ns, and a chain delay buffer is used only where a line-buffer pin cannot move. Every lead
+then keeps 0.05 ns inside the window after the later reroutes.
 
 For the tree builder to balance what the router builds, no clock wire may have to go round a
 macro row. Metal4 and the lower layers cannot cross a macro, so a channel between facing rows is
@@ -543,10 +551,46 @@ between the die edge and a stack flush with the core edge). Before the tree is b
 net with loads in a channel and its driver outside hands those loads to a buffer inside the
 channel at the nearest entry, and at a gap a second buffer outside its far end drives the first.
 A 2.4 um gap carried one clock net on global routes, so the nets with the most loads in the
-channel take the gaps first, and a net of fewer than 16 loads stays whole. In release 1.3, whose
+channel take the gaps first, and a net of fewer than 16 loads stays whole. The net through a gap
+is held to Metal4, the one clock layer that runs along it, on global routes and in routing. Left
+free, it wove through the strap-free Metal5 strip over both macros, and the signals crossing
+there shorted at one placement seed. In release 1.3, whose
 tree builder priced the straight way across the macros, the line-buffer chain registers were
 clocked at 2.35 to 2.89 ns at the slow corner against a mean of 2.16 ns, and the skew over the
 registers was 0.86 ns.
+
+The line buffer's two clock gates drive the deepest trees of the block, along row 3 and into the
+channel. Global routes read them about 0.25 ns early, so their registers came out the latest once
+routed. The route stage therefore reads the skew over the registers on the extracted routes, and
+while it is over 0.42 ns with the latest registers all below one gate, it moves that gate one
+level up its tree, at most three times.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each reset pin drives a planned tree, built on the global placement and held under dont_touch
+so that no later repair rebuffers it (``flow/reset_tree.tcl``). The synchronizer and the
+scan-mode multiplexer stand at the root of the tree, and a chain of repeaters brings the pin to
+them. Behind the multiplexer, the loads are grouped by place into leaves of at most eight, level
+by level up to the multiplexer, with edges aimed at 0.5 ns at the leaves and 0.3 ns above them.
+The table gives the trees of the release's placement seed. In the shift mode the pin reaches every register's reset through this tree within the 7.0 ns
+bound. The functional mode times the same tree from the synchronizer as recovery and removal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Loads
+     - Pin to multiplexer
+     - Multiplexer to registers
+   * - ``rst_n``
+     - 7,840 (7,831 reset pins)
+     - 3 buffers
+     - 1,155 buffers, 988 leaves, 8 levels
+   * - ``link_rst_n``
+     - 176
+     - 1 buffer
+     - 26 buffers, 22 leaves, 3 levels
 
 The RTL is frozen from that commit on. A later RTL change needs a reason from a sign-off report,
 a review finding or a failing test, and its commit message gives it.

@@ -81,7 +81,9 @@ proc spare_reset_net {x y clock_port} {
     foreach inst [$block getInsts] {
         if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         set net [[$inst findITerm RESET_B] getNet]
-        if {$net eq "NULL"} continue
+        # A reset straight from a pin is a synchronizer's, and would bypass the synchronizer for
+        # the spare (sign-off's crossings found it when a group stood beside u_core_reset).
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
         set tied 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
