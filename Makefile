@@ -174,6 +174,7 @@ spread_table_fails:
 # Where each bank's read path stands after placement, for the release and the spread's seeds:
 # make read_path_table [READ_PATH_BUILDS="1=build/lyddite_enc 2=..."]
 READ_PATH_BUILDS ?= 1=$(BUILD) 2=build/seed2/$(DESIGN_TOP) 3=build/seed3/$(DESIGN_TOP)
+READ_PATH_SOURCE ?= the placed layouts of $(READ_PATH_BUILDS)
 .PHONY: read_path_table
 read_path_table:
 	for entry in $(READ_PATH_BUILDS); do \
@@ -182,7 +183,7 @@ read_path_table:
 	        $(PNR_CMD) flow/read_path.tcl > $$build/read_path.log 2>&1 || { tail -5 $$build/read_path.log; exit 1; }; \
 	done
 	python3 flow/read_path_table.py $(foreach entry,$(READ_PATH_BUILDS),$(lastword $(subst =, ,$(entry)))/read_path.txt) \
-	    --source "the placed layouts of $(READ_PATH_BUILDS)" > runs/read_path.rst
+	    --source "$(READ_PATH_SOURCE)" > runs/read_path.rst
 
 # RUN PICTURES
 # The layout pictures of the run records, cut to a 32-colour palette so that they stay small.

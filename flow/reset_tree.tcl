@@ -294,7 +294,7 @@ proc build_reset_tree {port_name} {
                 error "reset tree: $port_name reaches two multiplexers, [$mux getName] and [$inst getName]"
             }
             set mux $inst
-        } elseif {$pin eq "RESET_B"} {
+        } elseif {$pin eq "RESET_B" && [regexp {(^|\.)stage[12]\$} [$inst getName]]} {
             lappend synchronizers $iterm
         } else {
             error "reset tree: $port_name reaches [$inst getName]/$pin, neither a synchronizer nor the scan multiplexer"

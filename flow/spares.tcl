@@ -72,6 +72,26 @@ proc spare_tie {block prefix kind iterms} {
     return $ties
 }
 
+# Whether a net comes from a port through buffers and inverters alone.
+proc from_pin {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {_(buf|inv)_} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # The net on the reset pin of the register nearest to (x, y) in database units whose clock comes
 # from the port and whose reset is not tied: the reset of the group's region.
 proc spare_reset_net {x y clock_port} {
@@ -81,9 +101,10 @@ proc spare_reset_net {x y clock_port} {
     foreach inst [$block getInsts] {
         if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         set net [[$inst findITerm RESET_B] getNet]
-        # A reset straight from a pin is a synchronizer's, and would bypass the synchronizer for
-        # the spare (sign-off's crossings found it when a group stood beside u_core_reset).
-        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        # A reset that comes from a pin through buffers alone is a synchronizer's, and would
+        # bypass the synchronizer for the spare (sign-off's crossings found it when a group stood
+        # beside u_core_reset).
+        if {$net eq "NULL" || [from_pin $net]} continue
         set tied 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
