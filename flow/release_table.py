@@ -58,16 +58,19 @@ def table(out, title, header, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", nargs=2, required=True)
-    parser.add_argument("--after", nargs=2, required=True)
+    # The later release's revision may be missing, when its layout did not come to sign-off.
+    parser.add_argument("--after", nargs="+", required=True)
     parser.add_argument("--names", nargs=2, default=["before", "after"])
     parser.add_argument("--spares-um2", type=float, help="area of the spare cells in the later release")
     parser.add_argument("--out", required=True)
     parser.add_argument("--source", default="")
     parser.add_argument("--paths-out", help="also write the worst path of every slack check of the later release")
     args = parser.parse_args()
-    reports = [load(path) for path in args.before + args.after]  # base, eco, base, eco
+    if len(args.after) > 2:
+        fail("--after takes the base's report and, if it exists, the revision's")
+    reports = [load(path) for path in args.before + args.after]  # base, eco, base[, eco]
     labels = [f"{args.names[0]} base", f"{args.names[0]} revision", f"{args.names[1]} base",
-              f"{args.names[1]} revision"]
+              f"{args.names[1]} revision"][:len(reports)]
     header = ["Figure"] + labels
 
     def row(name, values, fmt):
@@ -79,7 +82,7 @@ def main():
         rows = [row("Placed cells", [figure(r, "placed_cells") for r in reports], "{:,}"),
                 row("Standard-cell area (um2)", [figure(r, "cell_area_um2") for r in reports], "{:,.0f}")]
         if args.spares_um2 is not None:
-            rows.append(["Spare cells (um2)", "0", "0", f"{args.spares_um2:,.0f}", f"{args.spares_um2:,.0f}"])
+            rows.append(["Spare cells (um2)", "0", "0"] + [f"{args.spares_um2:,.0f}"] * (len(reports) - 2))
             rows.append(["Area without the spares (um2)"] +
                         [f"{figure(r, 'cell_area_um2'):,.0f}" for r in reports[:2]] +
                         [f"{figure(r, 'cell_area_um2') - args.spares_um2:,.0f}" for r in reports[2:]])
