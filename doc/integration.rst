@@ -80,6 +80,10 @@ Clocks and resets
 * Both clocks must run while either reset is asserted, and each reset must stay asserted for at
   least 16 cycles of each clock (128 ns at the nominal clocks). Shorter resets leave the rate
   buffer's pointers in an undefined state.
+* Each reset pin drives a buffer tree inside the block (about 1,160 buffers for ``rst_n``, 27 for
+  ``link_rst_n``). In scan shift, where the pins reach every register directly, the last register
+  sees ``rst_n`` about 3.9 ns after the pin at the slow corner (2.8 ns inside the 7.0 ns bound at
+  the release's placement seed).
 * A core reset alone withdraws the word on the link and leaves the link side reading an empty
   buffer. A link reset alone makes the core side drop the rest of the current frame.
 
@@ -214,6 +218,11 @@ A new flop takes a spare flop: its data input leaves the tie cell for the new lo
 group's clock gate enable leaves the group's last spare flop for the new enable (or for a spare
 inverter with its input tied low, a constant high). The flop keeps its leaf, reset and chain,
 so the scan chains and the clock tree do not change.
+
+Release 1.5's revision did not come to a layout at the release's placement seed: the ECO stopped
+on 6 removed and 3 added shapes above Metal4 of one rewired net (run record ``release_1_5``). At
+seeds 2 and 3 the same scripts used three and two spares and changed the same seven masks. The
+figures below are release 1.4's.
 
 After the idle-word revision of release 1.4, 774 of the 776 spare cells remain: the revision uses
 one inverter (``spare_link_inv_1_0``) and one buffer (``spare_link_buf_2_3``) of the link group,

@@ -196,19 +196,30 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - 0 at no adjustment
      - 0 (main and extra rules, macros as black boxes)
      - 825,666 / 825,666
+   * - :doc:`release_1_5`
+     - 1bfc697, clean checkout; seeds 2 and 3 at a1629a6 (same placement)
+     - ``make signoff`` of the base at seed 1 with planned reset trees, the read path held in the
+       channel and the gap's clock net on Metal4, ``--release`` of the base, and ``make spread`` at
+       seeds 2 and 3; the revision's ECO stopped at seed 1
+     - +0.441 / +0.507 (seed 1, flow); +0.416 / +0.437 (seed 2); +0.397 / +0.459 (seed 3)
+     - 0
+     - +0.142 / +0.104 / +0.146
+     - 0 at every seed
+     - 0 (macros as black boxes)
+     - 822,083 / 829,682 / 835,892
 
 The records :doc:`timing`, :doc:`congestion` and :doc:`ir` give the worst paths, the congestion
 by layer and the drop by rail of both revisions of release 1.4 first, then of releases 1.3 and
 1.2. :doc:`area_power_1_1` to :doc:`area_power_1_4` are the tables of ``flow/area_power.py`` for
-releases 1.1 to 1.4. :doc:`release_1_3_tables`, :doc:`release_1_4_tables`,
-:doc:`timing_1_3_paths` and :doc:`timing_1_4_paths` are written by ``flow/release_table.py``,
+releases 1.1 to 1.4. :doc:`release_1_3_tables`, :doc:`release_1_4_tables`, :doc:`release_1_5_tables`,
+:doc:`timing_1_3_paths`, :doc:`timing_1_4_paths` and :doc:`timing_1_5_paths` are written by
+``flow/release_table.py``, :doc:`read_path` by ``make read_path_table``,
 :doc:`spares` by ``flow/spare_check.py``, :doc:`eco_masks` by ``flow/gds_layers.py``,
 :doc:`extra_drc_1_3` and :doc:`extra_drc_1_4` by ``flow/drc_markers.py``, and
-:doc:`stage_changes_1_3`, :doc:`stage_changes_1_4`, :doc:`wire_changes_1_3` and
+:doc:`stage_changes_1_3`, :doc:`stage_changes_1_4`, :doc:`stage_changes_1_5`, :doc:`wire_changes_1_3` and
 :doc:`wire_changes_1_4` by ``flow/stage_changes.py`` and ``flow/wire_changes.py``.
 
 Layout pictures: ``runs/placed.png``, ``runs/routed.png`` and ``runs/layout.png`` (with the spare
-groups and the signal pins marked) of the base layout of release 1.4 (run ``release_1_4``), and
-``runs/spares.png`` with its spare cells highlighted, the congestion maps
-``runs/line_buffer_congestion.png`` and ``runs/rate_buffer_congestion.png`` of the same layout, and
-``runs/eco_*_congestion.png`` of the idle-word revision on it.
+groups and the signal pins marked) and the congestion maps ``runs/line_buffer_congestion.png`` and
+``runs/rate_buffer_congestion.png`` are of the base layout of release 1.5 at seed 1 (run
+``release_1_5``). ``runs/spares.png`` and ``runs/eco_*_congestion.png`` are still release 1.4's.

@@ -1,6 +1,26 @@
 Congestion
 ==========
 
+Release 1.5
+-----------
+
+Base layout of the release 1.5 sign-off at seed 1 (record Release 1.5). The clock net through the
+line-buffer gap is now held to Metal4, and 15 nets cross the stack at the gap, where 21 did at
+seed 3 of release 1.4. The first two tries of the route stage left a few gcell edges over their
+adjusted capacity, all with free tracks, and the route went on with no adjustment; overflow is 0
+on every layer, at every seed:
+
+.. code-block:: text
+
+   global route try: 20 gcell edges over their adjusted capacity by 22 tracks, all with free tracks
+   global route try: 17 gcell edges over their adjusted capacity by 18 tracks, all with free tracks
+   global route: no overflow with adjustments 0.0 0.0 0.0 0.0 on Metal2 to Metal5
+
+The router left 0 markers at seeds 1 to 3. Wire length is 3,358,390, 3,404,385 and
+3,355,652 um (release 1.4: 3,337,599 um at seed 1). The congestion maps
+``runs/line_buffer_congestion.png`` and ``runs/rate_buffer_congestion.png`` are of the seed 1
+layout. The routed revision was not made at seed 1.
+
 Release 1.4
 -----------
 

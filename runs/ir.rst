@@ -10,6 +10,19 @@ Release 1.2 joins the Metal1 rails to the Metal5 straps through double-cut Via4,
 feed points as they were.
 The worst point and median of each rail come from sign-off's ``ir/RAIL.voltage.csv``.
 
+Release 1.5
+-----------
+
+Run ``full`` of the release 1.5 sign-off at seed 1 (record Release 1.5), with the same feed
+points; the revision has no run at that seed. The worst points:
+
+.. code-block:: text
+
+   drop/VDD 0.070083 % (at most 3), 0.841 mV at clkbuf_door_5 (15.317, 994.592)
+   drop/VSS 0.056417 % (at most 3), 0.677 mV at clkbuf_8_0__f_clk (1274.36, 990.662)
+
+At seeds 2 and 3 the worst rail reads 0.108% and 0.139% (sign-off runs ``seed2`` and ``seed3``).
+
 Release 1.4
 -----------
 

@@ -1,18 +1,18 @@
 name,figure,value
 lyddite_enc,bench_pixels_per_cycle,2
-lyddite_enc,cell_area_um2,825666
+lyddite_enc,cell_area_um2,822083
 lyddite_enc,core_area_um2,3.35625e+06
 lyddite_enc,die_area_um2,3.41196e+06
-lyddite_enc,excepted_endpoints,16152
+lyddite_enc,excepted_endpoints,16148
 lyddite_enc,exceptions,14
-lyddite_enc,hold_slack_ns,0.122475
+lyddite_enc,hold_slack_ns,0.141997
 lyddite_enc,max_delays_ns,7
 lyddite_enc,period_ns,7.142
-lyddite_enc,power_mw,59.2202
-lyddite_enc,setup_slack_ns,0.382739
+lyddite_enc,power_mw,59.7454
+lyddite_enc,setup_slack_ns,0.534815
 lyddite_enc,synth_cells,32090
-lyddite_enc,timed_endpoints,49668
-lyddite_enc,wire_length_um,3.3376e+06
+lyddite_enc,timed_endpoints,49658
+lyddite_enc,wire_length_um,3.35839e+06
 lyddite_enc_eco,bench_pixels_per_cycle,2
 lyddite_enc_eco,cell_area_um2,825666
 lyddite_enc_eco,core_area_um2,3.35625e+06

@@ -8,6 +8,22 @@ constraints hold transition limits of 1.0 ns for data and 0.5 ns for clocks, and
 configurations a goal of 0.10 ns of setup at the slow corner. Release 1.1's figures and paths are
 in the run records Release 1.1 and Release 1.2.
 
+Release 1.5
+-----------
+
+Run ``full`` of the release 1.5 sign-off at seed 1 (record Release 1.5), and runs ``seed2`` and
+``seed3`` of ``make spread``. Every check has positive slack in both modes at every corner. The
+worst path of each check of the base is in ``runs/timing_1_5_paths.rst``, and the slack of each
+mode and corner beside release 1.4's in ``runs/release_1_5_tables.rst``. At seed 1 the functional
+mode's worst setup is +0.535 ns on ``link_ready`` to ``link_data[8]``, and the flow's final
+reading per clock is +0.441 ns on ``clk`` and +0.507 ns on ``link_clk``. The shift mode's worst
+is now a clock gate's enable behind the reset tree (+2.866 ns, ``rst_n`` to
+``u_packer.u_s2_gate``), and the recovery to the registers keeps +2.822 ns (release 1.4:
++0.383 ns). Hold at the fast corner is +0.142 ns on ``u_front.u_line_buffer.address[3]`` to a
+line-buffer SRAM's address. The worst data edge is 0.913 ns at ``write_chain[332]/D``. Register
+skew is 0.441 ns at a mean insertion of 2.050 ns (project's report), and sign-off's skew figure
+0.439 ns. The revision has no run at seed 1.
+
 Release 1.4
 -----------
 
