@@ -12,129 +12,126 @@ database, on the base's spare cells.
 
 ![Layout of the base revision: SRAMs in green, cells in grey, spare groups in yellow, clock wires, and a marker at each signal pin](runs/layout.png)
 
-**Release 1.4** is commit 8ad1182; the commit after it only names it here. Its figures come from `make
-signoff` on a clean checkout of commit 9d4b1aa (run record `release_1_4`). Neither revision is signed
-off: the sign-off command gives SIGNOFF OPEN for both, with every check passing except the mutant
-bars and the area goal, which stay on their pending rows. With `--release`, which allows nothing
-open, both give SIGNOFF FAIL on these alone.
+**Release 1.5** is commit 91b133e; the commit after it only names it here. Its figures come
+from `make signoff` on a clean checkout of commit 1bfc697 at placement seed 1, and from `make
+spread` at seeds 2 and 3 (run record `release_1_5`). The base is not signed off: the sign-off command
+gives SIGNOFF OPEN, with every check passing except the mutant bars and the area goal, which stay
+on their pending rows. The idle-word revision is not laid out at the release's seed in this
+release: its ECO stopped on its own check of the layers above Metal4 (below, and a pending row).
+At seeds 2 and 3 the same ECO scripts made it with 0 cells added or moved and seven masks.
 
-Release 1.4 takes back the area and clock skew that release 1.3 gave away. Clock nets now reach
-the macro channels through their open ends and the gaps between macro columns, where release 1.3's
-clock tree was priced straight across the macro rows and routed round them; the skew over the
-registers fell from 0.86 to 0.48 ns and the cell area from 847,599 to 825,666 um2. The idle-word
-revision stays a metal-only change, now with Via4 and Metal5 unchanged and with `link_ready` kept
-at +0.380 ns (run record `release_1_4`).
+Release 1.5 makes the closure hold at every placement seed, at its causes: the rate buffer's
+read multiplexers are held with their registers in the channel, the clock net through the
+line-buffer gap is held to the gap's Metal4 tracks, each scan chain ends next to its output pin,
+and the reset pins drive planned trees. All three seeds reach a final layout, and the routed
+stage's first reading of setup is +0.534, +0.501 and +0.137 ns (release 1.4: +0.004, -1.455 and
+-0.329 ns, two seeds without a final layout).
 
-| Target | Specification | Base revision | Idle-word revision | Release 1.3 (base / revision) |
-|---|---|---|---|---|
-| Core clock, slow corner | 7.142 ns (140 MHz); goal of 0.10 ns setup | setup slack +0.494 ns | +0.494 ns | +0.450 / +0.450 ns |
-| Link clock, slow corner, its own worst path | 8.0 ns (125 MHz); goal of 0.10 ns | +0.490 ns | +0.380 ns | +0.444 / +0.280 ns |
-| Shift mode, `rst_n` recovery, slow | 7.0 ns bound | +0.383 ns | +0.383 ns | +0.418 / +0.418 ns |
-| Hold, fast corner | 0.05 ns uncertainty; kept at +0.080 ns | hold slack +0.122 ns | +0.122 ns | +0.134 / +0.134 ns |
-| `link_ready` to the reader, slow | 0.3 ns kept for the change order | +0.490 ns | +0.380 ns | +0.444 / +0.280 ns |
-| Data transition, slow | 1.0 ns; at most 0.95 ns at sign-off | 0.931 ns worst | 0.931 ns worst | 0.929 ns |
-| Clock transition, slow | 0.5 ns | none over | none over | none over |
-| Standard-cell area | goal of 801,000 um2; at most 825,947 um2 (release 1.4) | 825,666 um2, of which 11,632 spares (goal open) | the same | 847,599 um2 |
-| Power on the workload | goal of 61.3 mW | 59.22 mW | 59.23 mW | 60.08 / 60.09 mW |
-| Clock skew over the registers, slow | at most 0.50 ns (release 1.4), insertion at most 2.154 ns | 0.478 ns, mean insertion 1.974 ns | the same | 0.864 ns, 2.154 ns |
-| SRAM clock lead | 0 to 0.5 ns (derived from the SRAM Liberty) | 0.030 to 0.307 ns | the same | 0.014 to 0.216 ns |
-| Port skew, slow | 0.5 ns | 0.13 ns | 0.13 ns | 0.22 ns |
-| Spare cells | at most 2% of the cell area; every register within 250 um | 38 groups, 776 cells, 1.41%; farthest register 212 um | 2 spares used | 1 used |
-| ECO size | 0 cells added or moved | | 0 added, 0 moved, 0 resized; 10 nets rerouted | 0 added; 15 nets rerouted |
-| Masks changed by the revision | metal and via layers only; Via4 and Metal5 kept (release 1.4) | | Metal1 to Metal4, Via1 to Via3 | Metal1 to Metal5, Via1 to Via4 |
-| Scan shift | 25 MHz, 8 chains | passes, 1,431 bits, 0 wrong | passes, the same chains | the same |
-| Throughput | 2 pixels per cycle | 2.0 (bench run `workload`) | 2.0 | 2.0 |
-| Cells | about 31,000 | 41,530 placed, of which 776 spares | the base's | 43,263 placed |
-| Outline | 3:2 at 50% starting utilization, die fixed at freeze | 2262.24 x 1508.22 um | the same, frozen | the same |
-| Macros | no two touching | 2.4 um apart in a column; 0 markers of the kit's deck around them | frozen | the same |
-| Routing | no overflow, no marker | 0, 0; 3,337,599 um of wire | 0, 0 | 0, 0; 3,431,047 um |
-| Static IR drop | 3% per rail | 0.07% (0.84 mV, VSS) | 0.07% (0.84 mV, VSS) | 0.08% (0.90 mV) |
-| DRC and LVS | clean | 0 markers (main and extra rules, SRAMs as black boxes), LVS clean | the same | the same |
-| Mutants | 85% of all, 70% of control | 83% and 65% (open) | 83% and 65% (open) | the same |
+| Target | Specification | Base, seed 1 (release) | Seed 2 | Seed 3 | Release 1.4 (base / revision) |
+|---|---|---|---|---|---|
+| Core clock, slow corner | 7.142 ns (140 MHz); goal of 0.10 ns setup | +0.441 ns (flow); functional worst +0.535 ns at sign-off | +0.416 ns | +0.397 ns | +0.494 / +0.494 ns |
+| Link clock, slow corner | 8.0 ns (125 MHz); goal of 0.10 ns | +0.507 ns (flow), +0.535 ns at sign-off | +0.437 ns | +0.459 ns | +0.490 / +0.380 ns |
+| Shift mode, `rst_n` recovery, slow | 7.0 ns bound; kept at +1.0 ns (release 1.5) | +2.822 ns | +2.524 ns | +2.423 ns | +0.383 ns |
+| Hold, fast corner | 0.05 ns uncertainty; kept at +0.080 ns | +0.142 ns, 1,085 delay cells | +0.104 ns, 1,209 | +0.146 ns, 1,209 | +0.122 ns, 990 |
+| `link_ready` in the revision, slow | 0.3 ns kept for the change order | no revision layout | +0.352 ns | +0.447 ns or more | +0.380 ns |
+| Data transition, slow | 1.0 ns; at most 0.95 ns at sign-off | 0.913 ns worst | 0.932 ns | 0.930 ns | 0.931 ns |
+| Standard-cell area | goal of 801,000 um2; at most 825,947 um2 | 822,083 um2, of which 11,353 spares (goal open) | 829,682 um2 | 835,892 um2 | 825,666 um2 |
+| Power on the workload | goal of 61.3 mW | 59.75 mW | 59.28 mW | 59.93 mW | 59.22 / 59.23 mW |
+| Clock skew over the registers, slow | at most 0.50 ns, mean insertion at most 2.154 ns | 0.441 ns, mean 2.050 ns | 0.512 ns, 2.079 ns | 0.607 ns, 2.419 ns | 0.478 ns, 1.974 ns |
+| SRAM clock lead | 0 to 0.5 ns; kept 0.05 to 0.45 ns (release 1.5) | 0.102 to 0.326 ns | 0.108 to 0.389 ns | 0.086 to 0.348 ns | 0.030 to 0.307 ns |
+| Port skew, slow | 0.5 ns | 0.11 ns | 0.40 ns | 0.12 ns | 0.13 ns |
+| Cells added by the routed stage | at most 1,000 (release 1.5) | 565 | 640 | 1,853 | 752 |
+| Spare cells | at most 2% of the cell area; every register within 250 um | 37 groups, 758 cells, 1.38%; farthest register 201 um | the same rule | the same rule | 38 groups, 776 cells |
+| ECO size and masks | 0 cells added or moved; seven masks | ECO stopped (above Metal4) | 0, 0; seven | 0, 0; seven | 0, 0; seven |
+| Scan shift | 25 MHz, 8 chains | passes, 1,425 bits, 0 wrong | not run | not run | passes |
+| Throughput | 2 pixels per cycle | 2.0 (bench run `workload`) | 2.0 | 2.0 | 2.0 |
+| Outline | 3:2 at 50% starting utilization, die fixed at freeze | 2262.24 x 1508.22 um | the same | the same | the same |
+| Routing | no overflow, no marker | 0, 0; 3,358,390 um of wire | 0, 0 | 0, 0 | 0, 0 |
+| Static IR drop | 3% per rail | 0.07% | 0.11% | 0.14% | 0.07% |
+| DRC and LVS | clean | 0 markers (SRAMs as black boxes), LVS clean | the same | the same | the same |
+| Mutants | 85% of all, 70% of control | 83% and 65% (open) | the same | the same | the same |
 
-### Changes since release 1.3
+The seed 2 and 3 columns come from their whole sign-off runs (seed 3's `record` check fails on
+its endpoint count against release 1.4's record, run record `release_1_5`).
 
-- Clock tree (specification, Floorplan, Macro clocking): each clock net with loads in a channel
-  between macro rows hands them to a buffer inside the channel at an open end or at a gap
-  between columns, with a second buffer beyond a gap's far end, so that the tree builder prices
-  what the router builds. The macro leads are set on the built tree by moving pins up, without
-  chain delay buffers. The routed stage added 752 cells and resized 175 (release 1.3: 1,799 and
-  1,176; release 1.2: 620 and 218).
-- The final stage reports skew over the registers, with the SRAMs' leads apart.
-- The idle-word revision holds every net it does not rewire, keeps the start wiring of the nets it
-  does, routes its own wires on Metal2 to Metal4, and stops if a shape above Metal4 changes; a
-  spare buffer takes the slack-rich loads off the NAND2 on the `link_ready` path. Its sign-off
-  freezes Via4 and Metal5 too.
-- A layout picture with the spare groups and pins (`runs/layout.png`), a placement seed setting
-  (`PLACE_SEED`, `make spread`), `make extra_drc`, and the stage and wire change tables
-  (`make stage_changes wire_changes`).
+### Changes since release 1.4
+
+- Floorplan (specification, Floorplan): a macro's pin-face region holds the gates between its
+  outputs and its own registers too, sized from their area, so the rate buffer's read path stays
+  in the channel at every seed (`make read_path_table`, `runs/read_path.rst`).
+- Scan: each chain ends on its flop nearest the scan output pin.
+- Reset distribution (specification, Reset distribution): `rst_n` and `link_rst_n` drive planned
+  trees, built in the placement stage and held from the later repairs (`flow/reset_tree.tcl`).
+  The shift mode's recovery went from +0.383 to +2.822 ns, and spare flops no longer take a
+  synchronizer's reset.
+- Clock: the net through the line-buffer gap is held to Metal4 on global routes and in routing;
+  the routed stage moves a macro pin up where its lead is under 0.10 ns and a line-buffer clock
+  gate up where the register skew is over 0.42 ns; hold keeps 0.08 ns at the clock stage; a
+  routed pass whose edge fixes changed the layout ends with the routed repair.
+- `make spread` lays out and judges both revisions at another seed, `make eco_upper_shapes`
+  runs the ECO's stop above Metal4 on its own, with its failing control.
 
 ### Rebuilding earlier releases
 
-Release 1.3 (commit a10f8d0; its README at commit c83766b gives its changes since 1.2) stays
-buildable from its commit: `git checkout c83766b`, then `make signoff` (or `make gds` and `make
-eco_layout` for the layouts alone). Release 1.2 is commit 856cc58 (README at 5e1a393), release 1.1
-commit 41d780b and release 1.0 commit 332a103, each rebuilt the same way (run records
-`release_1_3` and `release_1_1`).
+Release 1.4 (commit 8ad1182; its README at commit c17e80e gives its changes since 1.3) stays
+buildable from its commit: `git checkout c17e80e`, then `make signoff` (or `make gds` and `make
+eco_layout` for the layouts alone). Release 1.3 is commit a10f8d0 (README at c83766b), release 1.2
+commit 856cc58 (README at 5e1a393), release 1.1 commit 41d780b and release 1.0 commit 332a103, each
+rebuilt the same way.
 
 ## What is closed and what is open
 
 Closed:
 - The specification, the reference model (encoder and decoder), the RTL and the self-checking
-  testbench, for both revisions. All bench runs pass on the RTL and on both netlists, and line
+  testbench, for both revisions. All bench runs pass on the RTL and on the base's netlist, and line
   and branch coverage pass their bars.
 - The RTL was frozen at commit 9bf70d8 for releases 1.0 and 1.1. Release 1.2 changes the
   packer's clocking alone, proved equal to release 1.1's packer at what the rate buffer reads
   (`make packer_equivalence`). The idle-word revision is a patch in `eco/` that make applies to a
   copy of the RTL.
-- Both layouts to GDS from one command. Timing, electrical rules, clocks, equivalence, crossings,
-  structure, routing, antennas, IR drop, DRC and LVS pass the sign-off command for both, and the
-  revision passes its frozen checks against the base's routed layout, including `base_layers`,
-  `placement` and the layers Via4, Metal5, TopVia1 and TopMetal1: it is a metal-only change of
-  seven masks.
-- Release 1.4's bars: cell area 825,666 um2 against 825,947 um2, skew over the registers 0.478 ns
-  against 0.50 ns at a mean insertion of 1.974 ns, hold +0.122 ns with 990 delay cells (release
-  1.3: 1,147), `link_ready` +0.380 ns in the revision against 0.30 ns, and the revision's
-  Via4 and Metal5 unchanged (run record `release_1_4`).
-- Spare cells: 38 groups, every register within 212 um of one, the link group beside the link
-  reader, 1.41% of the cell area (`make spare_check`, `runs/spares.rst`).
+- The base to GDS from one command at seeds 1 to 3. Timing, electrical rules, clocks, equivalence,
+  crossings, structure, routing, antennas, IR drop, DRC and LVS pass the sign-off command at every
+  seed.
+- At the release's seed every bar of release 1.4 and 1.5 holds for the base: area 822,083 um2,
+  skew 0.441 ns at a mean insertion of 2.050 ns, hold +0.142 ns with 1,085 delay cells, leads 0.102
+  to 0.326 ns, the shift mode's reset recovery +2.822 ns, 565 cells added by the routed stage.
+- At seeds 2 and 3 the revision is a metal-only change of seven masks, with 0 cells added or
+  moved, EQUIVALENT, its frozen layers unchanged and `link_ready` at +0.352 ns or more.
+- Spare cells: 37 groups at seed 1 (the plan's rule gives 37 to 38 by placement), every register within 201 um of one, the link group beside the link
+  reader (`make spare_check`, `runs/spares.rst`).
 - The SRAM macros stand 2.4 um apart. The kit's deck run on the merged layout around every macro
-  finds nothing (`make macro_drc`), where the touching layout gave 2,879 markers.
-- The macro clock leads hold after routing, between 0.030 and 0.307 ns.
-- Setup keeps +0.494 ns on `clk` and +0.490 ns on `link_clk` at the slow corner in the base
-  (+0.380 ns on `link_clk` in the revision), above the 0.10 ns goal; every data edge is under
-  0.95 ns (worst 0.931 ns) and every clock edge under 0.5 ns (`runs/timing_1_4_paths.rst`).
-- Power on the workload is 59.22 mW in the base and 59.23 mW in the revision, under the 61.3 mW goal.
-- The router's own check finds no marker in either revision.
-- Hand-off views of both revisions (`make views`, with their check and its failing control), the
-  committed pin order and its check, and the integration notes, which say how a later change is
-  made in metal.
-- Sign-off's drc with the kit's extra rules: it found nothing in the block's own layout of either revision of release 1.4 (run record `release_1_4`, `runs/extra_drc_1_4.rst`); its wells deck reports 1,032 NW.b1 markers, all inside the kit's line-buffer SRAMs, which sign-off reads as black boxes.
+  finds nothing (`make macro_drc`).
+- Hand-off views (`make views`, with their check and its failing control), the committed pin order
+  and its check, and the integration notes, which say how a later change is made in metal.
 
 Open:
-- Mutants: 25 of 30 and 13 of 20 caught, against bars of 26 and 14, in both revisions. Each
-  survivor was traced on the ports and leaves them unchanged under legal input (run record
-  `mutants`, and `signoff/pending`).
+- The idle-word revision at the release's seed: its ECO stopped because 6 shapes above Metal4 of
+  the rewired net `net3831` were removed and 3 added (the Metal5 start wiring that went with a
+  moved pin to the new net was not kept by the route), so the revision has no layout, no
+  sign-off run and no `--release` run at seed 1 (pending row, run record `release_1_5`). The
+  last idle-word revision laid out at a release's seed is release 1.4's, on release 1.4's base.
+- Seed 3: skew 0.607 ns, mean insertion 2.419 ns, 1,209 delay cells, 1,853 cells added by the
+  routed stage and 835,892 um2 miss their bars, after three attempts at the cause, the depth of
+  the line buffer's gated clock trees (run record `release_1_5`). Seed 2: skew 0.512 ns, 1,209
+  delay cells and 829,682 um2 miss theirs.
+- Mutants: 25 of 30 and 13 of 20 caught, against bars of 26 and 14 (run record `mutants`, and
+  `signoff/pending`).
 - Sign-off takes the kit's SRAM macros as black boxes for DRC and LVS, even with their GDS named
   (a `tool:` row in `signoff/pending`, tried again in this release with the same note). The kit's
   deck on clips of the merged layout stands in.
-- Standard-cell area: 825,666 um2 against the goal of 801,000 um2, of which 11,632 um2 are spare
-  cells; without them 814,034 um2, 283 um2 under release 1.2 (pending row).
-- The kit's density rules fail on both layouts, which carry no fill (run record `release_1_2`).
+- Standard-cell area: 822,083 um2 against the goal of 801,000 um2, of which 11,353 um2 are spare
+  cells (pending row).
+- The kit's density rules fail on the layouts, which carry no fill (run record `release_1_2`).
   Fill is left to the chip.
+- Sign-off's drc with the kit's extra rules was not run in this release.
 
 Known weaknesses:
-- The layout is not robust to the placement seed. Of two other seeds, neither reached a final
-  layout: seed 2 placed the rate buffer's read multiplexers across the macro row from their
-  capture registers, and seed 3's reroute after the edge check left a Metal5 short beside the
-  line-buffer column gap that a clock net crosses (run record `release_1_4`). The release's
-  figures are those of one draw, and their spread is known only up to the clock stage (cell area
-  within 0.7%, register skew 0.27 to 0.41 ns on global routes).
-- The shift mode's reset recovery keeps +0.383 ns: the trunk from `rst_n` to the scan-mode reset
-  multiplexer has 15 buffers (2.06 ns), where release 1.2's had 4 (0.87 ns); the clock stage's load
-  repair puts buffers there in pairs a few microns apart. It was not changed in this release.
-- Line-buffer macro 5 leads its chain registers by 0.030 ns, inside the 0 to 0.5 ns window with
-  little room.
+- The layout tool warns that 8 to 27 nets of the held reset trees could be flipped by switching
+  neighbours; its repairs cannot act on held nets, and the warning was not followed up.
+- Fifteen nets still cross the line-buffer stack at its gap against eight vertical tracks, so
+  another seed could crowd it again.
+- The line buffer's gated clock trees are the deepest of the block and set the skew and the mean
+  insertion at every seed; moving the gates up on routes costs hold buffers (seed 3).
 - Image quality at low bit rates is poor: the plan's greedy rate loop starves the coarsest
   subbands. The reset weights give 40.8 dB at 8 bits per pixel on the natural test picture, and
   far less below 4 bits per pixel (`model/quality.py`).
@@ -142,9 +139,8 @@ Known weaknesses:
   after it (run record `mutants`).
 - Sign-off's frozen table has no key for macros or the power grid. The ECO holds the TopMetal1
   straps by layer and stops on a moved macro, and the base's floorplan check stands in.
-- The layout tool's timer reads some edges far lower than sign-off (0.58 against 0.9855 ns at one
-  pin in release 1.3); the routed stage reads them with OpenROAD, but the repairs themselves still
-  work on the tool's timer.
+- The layout tool's timer reads some edges far lower than sign-off; the routed stage reads them
+  with OpenROAD, but the repairs themselves still work on the tool's timer.
 - The packer's gated stage registers hold their last step, so the output word, and with it the
   rate-buffer SRAMs' data pins, differ from release 1.1's in cycles without a write. The proof
   covers only what the rate buffer reads.
@@ -174,7 +170,8 @@ their versions and which of them runs each step are listed in [tools/README.rst]
 | `make edge_report` | edges of the final layout over 0.95 ns, read by OpenROAD's timer |
 | `make extra_drc` | sign-off's drc with the kit's extra rules (`EXTRA_CONFIG` names the revision's configuration) |
 | `make spread` | both revisions laid out with another placement seed (`SPREAD_SEED`) in `build/seedN/`, with the base's whole sign-off and the revision's layout checks |
-| `make spread_table` | the figures of both revisions at seeds 1 to 3 side by side, the release's seed marked (`runs/spread_1_5.rst`) |
+| `make spread_table` | the figures of both revisions at seeds 1 to 3 side by side, the release's seed marked (`runs/spread_1_5.rst`; it needs the revision at every seed) |
+| `make read_path_table` | where the rate buffer's read path stands after placement at seeds 1 to 3 (`runs/read_path.rst`) |
 | `make stage_changes`, `make wire_changes` | cells added and resized by the clock and routed stages, and routed wire by net class and layer, beside an earlier build (`CHANGES_BEFORE`) |
 | `make packer_equivalence` | the gated packer proved equal to release 1.1's at what the rate buffer reads |
 | `make run_pictures`, `make eco_pictures` | the layout pictures of the run records |
