@@ -1,7 +1,11 @@
 # CLOCKS
-create_clock -name clk -period 7.142 [get_ports clk]
+# The core period is set for each speed grade (specification, Speed grades): 7.142 ns for the
+# 140 MHz base and 6.666 ns for the 150 MHz grade. Setup uncertainty is 3% of it, rounded up to
+# the picosecond.
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name link_clk -period 8.0 [get_ports link_clk]
-set_clock_uncertainty -setup 0.215 [get_clocks clk]
+set_clock_uncertainty -setup [format %.3f [expr {ceil($core_period * 30.0 - 1e-6) / 1000.0}]] [get_clocks clk]
 set_clock_uncertainty -setup 0.24 [get_clocks link_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk link_clk}]
 
@@ -73,10 +77,11 @@ set_false_path -hold -from [get_ports {rst_n link_rst_n}]
 
 # CROSSINGS
 # Write pointer in Gray code and the core reset request, into link_clk synchronizers. The bound
-# keeps the bits of a pointer within one period of the faster clock.
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks clk] -to [get_clocks link_clk]
+# keeps the bits of a pointer within one period of the faster clock, which is clk in both grades.
+set crossing_bound [expr {min(7.0, $core_period)}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks link_clk]
 # Read pointer in Gray code and the link reset request, into clk synchronizers, bounded alike.
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks link_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks link_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so no hold check applies between them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks link_clk]
 # Likewise in the other direction.

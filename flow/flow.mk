@@ -1,5 +1,20 @@
 DESIGN_TOP ?= lyddite_enc
-BUILD ?= build/$(DESIGN_TOP)
+
+# SPEED GRADE
+# GRADE=150 builds the 150 MHz grade, the level lyddite_enc_150, in a folder of its own from the
+# same RTL. The default is the 140 MHz base. The functional constraints read the core period from
+# CORE_PERIOD.
+GRADE ?= 140
+ifeq ($(GRADE),140)
+CORE_PERIOD := 7.142
+LEVEL := $(DESIGN_TOP)
+else ifeq ($(GRADE),150)
+CORE_PERIOD := 6.666
+LEVEL := $(DESIGN_TOP)_150
+else
+$(error GRADE is 140 or 150, not $(GRADE))
+endif
+BUILD ?= build/$(LEVEL)
 FLOW_THREADS ?= 8
 # The release is laid out at placement seed 4. At seed 1 of release 1.7 the idle-word revision's
 # ECO stopped on a Via4 that the router's last cleanup added beside the link group.
@@ -66,7 +81,7 @@ SYNTH_OUT := $(BUILD)
 SYNTH_NETLIST := $(BUILD)/1_synth.v
 LAST_NETLIST := 5_place.v
 
-export DESIGN_TOP BUILD FLOW_THREADS PLACE_SEED RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS \
+export DESIGN_TOP CORE_PERIOD BUILD FLOW_THREADS PLACE_SEED RTL_FILES TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS \
        SYNTH_LIBS RC_FILE DONT_USE_CELLS LAYOUT_DONT_USE_CELLS SYNTH_SDC FLOW_SDC SYNTH_OUT \
        SYNTH_NETLIST CORE_WIDTH CORE_HEIGHT RCX_RULES
 

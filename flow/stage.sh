@@ -16,7 +16,8 @@ for file in $inputs; do
         exit 1
     fi
 done
-digest=$( { cat $inputs; echo "$settings"; echo "$*"; } | sha256sum | cut -d' ' -f1)
+# The core period of the speed grade reaches the tools through the environment.
+digest=$( { cat $inputs; echo "$settings"; echo "$*"; echo "core period ${CORE_PERIOD:-}"; } | sha256sum | cut -d' ' -f1)
 
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
     echo "$name: up to date"

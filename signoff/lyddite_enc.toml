@@ -9,6 +9,7 @@ gds = "build/lyddite_enc/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/lyddite_enc_func.sdc"]
+vars = { CORE_PERIOD = "7.142" }               # 140 MHz base (specification, Speed grades)
 
 [[mode]]
 name = "shift"

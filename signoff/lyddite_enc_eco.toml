@@ -48,6 +48,7 @@ max_slew_ns = 1.0              # the SDC's data limit (specification, Transition
 [[mode]]
 name = "func"
 sdc = ["constraints/lyddite_enc_func.sdc"]
+vars = { CORE_PERIOD = "7.142" }               # 140 MHz base (specification, Speed grades)
 
 [[mode]]
 name = "shift"
