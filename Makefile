@@ -14,7 +14,7 @@ include flow/records.mk
 # SIGN-OFF PREREQUISITES
 # The sign-off's LVS extractor crashes when HOME is unset, twenty minutes into a run, so the goals
 # that reach it stop at once when HOME or another thing that they need is missing.
-SIGNOFF_GOALS := signoff spread eco_signoff
+SIGNOFF_GOALS := signoff level_signoff spread eco_signoff
 ifneq ($(filter $(SIGNOFF_GOALS),$(MAKECMDGOALS)),)
 ifeq ($(strip $(HOME)),)
 $(error HOME is not set, and the sign-off's LVS extractor needs it: set HOME to a writable folder and run again)
@@ -30,7 +30,8 @@ $(error PDK_ROOT ($(PDK_ROOT)) does not hold the ihp-sg13g2 kit)
 endif
 endif
 
-SIGNOFF_CONFIG := signoff/lyddite_enc.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_OUT := build/signoff/$(if $(filter 150,$(GRADE)),full_150,full)
 SIGNOFF_CORES ?= 8
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv, which is then committed
 SIGNOFF_FLAGS ?=
@@ -43,7 +44,8 @@ help:
 	@echo "make cases    regenerate tests/cases from the reference model"
 	@echo "make place    synthesis, floorplan, scan, power grid and global placement"
 	@echo "make own_sims scan shift through every chain and reset from unknown values, on the netlist"
-	@echo "make signoff  both revisions to GDS and their whole sign-off"
+	@echo "make signoff  both revisions of the base and the 150 MHz grade to GDS, and their whole sign-off"
+	@echo "              (GRADE=150 before another target builds the grade in build/lyddite_enc_150)"
 
 # MODEL AND CASES
 model:
@@ -65,13 +67,20 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/early --early $(BUILD)/placed.def
 
-# The whole sign-off of both revisions: the base layout and the idle-word revision's ECO on it,
-# each with the project's own checks and simulations on its final netlist.
-signoff: gds power_sources check_floorplan macro_drc packer_equivalence
-	$(MAKE) own_sims SIM_NETLIST=$(BUILD)/final.v
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_FLAGS)
+# The whole sign-off of all three levels: the base layout, the idle-word revision's ECO on it and
+# the 150 MHz grade, each with the project's own checks and simulations on its final netlist.
+GRADE_150 := GRADE=150 BUILD=build/$(DESIGN_TOP)_150
+
+.PHONY: level_signoff
+signoff: level_signoff
 	$(MAKE) eco_signoff eco_equivalence ECO_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)
 	$(MAKE) spare_table eco_masks eco_masks_fails eco_upper_shapes eco_upper_shapes_fails eco_split eco_split_fails
+	$(MAKE) $(GRADE_150) level_signoff
+
+# One level: its layout, checks and simulations, and its sign-off run.
+level_signoff: gds power_sources check_floorplan macro_drc packer_equivalence
+	$(MAKE) own_sims SIM_NETLIST=$(BUILD)/final.v
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # EXTRA DRC
 # Sign-off's drc with the kit's extra rules, from a copy of a configuration with only that key
@@ -89,12 +98,13 @@ extra_drc:
 # ANOTHER PLACEMENT SEED
 # Both revisions laid out with another placement seed in folders of their own, with the base's
 # whole sign-off and the revision's layout checks: make spread [SPREAD_SEED=N]. A sign-off run
-# that fails stops make, and make -k spread still lays out and judges the revision.
+# that fails stops make, and make -k spread still lays out and judges the revision. With
+# GRADE=150 the grade is laid out and signed off alone.
 SPREAD_SEED ?= 3
 
 # Folders of a seed: base, revision, base sign-off, revision sign-off, mask table
-spread_build = build/seed$(1)/$(DESIGN_TOP)
-spread_folders = $(call spread_build,$(1)) $(call spread_build,$(1))_eco build/signoff/seed$(1) \
+spread_build = build/seed$(1)/$(LEVEL)
+spread_folders = $(call spread_build,$(1)) $(call spread_build,$(1))_eco build/signoff/seed$(1)$(LEVEL:$(DESIGN_TOP)%=%) \
     build/signoff/seed$(1)_eco $(call spread_build,$(1))_eco/eco_masks.rst
 
 SPREAD_BUILD = $(word 1,$(call spread_folders,$(SPREAD_SEED)))
@@ -113,7 +123,12 @@ spread_moved = test $$(grep -c '"$(3)/' $(2)) -gt 0 && test $$(grep -c '"$(4)/' 
 
 .PHONY: spread spread_layout spread_signoff spread_eco spread_eco_signoff spread_masks
 
+# The 150 MHz grade has no revision, so its spread is the layout and its sign-off.
+ifeq ($(GRADE),150)
+spread: spread_signoff
+else
 spread: spread_signoff spread_eco_signoff spread_masks
+endif
 
 # LAYOUT
 # The base to GDS, and what the signoff target builds beside it. Every call names the seed,
@@ -134,8 +149,8 @@ spread_masks: spread_eco
 # SIGN-OFF
 spread_signoff: spread_layout
 	@mkdir -p $(SPREAD_CFG)
-	sed 's|"build/$(DESIGN_TOP)/|"$(SPREAD_BUILD)/|' $(SIGNOFF_CONFIG) > $(SPREAD_CFG)/$(notdir $(SIGNOFF_CONFIG))
-	$(call spread_moved,$(SPREAD_CFG)/$(notdir $(SIGNOFF_CONFIG)),$(SIGNOFF_CONFIG),build/$(DESIGN_TOP),$(SPREAD_BUILD))
+	sed 's|"build/$(LEVEL)/|"$(SPREAD_BUILD)/|' $(SIGNOFF_CONFIG) > $(SPREAD_CFG)/$(notdir $(SIGNOFF_CONFIG))
+	$(call spread_moved,$(SPREAD_CFG)/$(notdir $(SIGNOFF_CONFIG)),$(SIGNOFF_CONFIG),build/$(LEVEL),$(SPREAD_BUILD))
 	grep -qx 'def = "$(SPREAD_BUILD)/final.def"' $(SPREAD_CFG)/$(notdir $(SIGNOFF_CONFIG))
 	grep -qx 'built = "$(SPREAD_BUILD)/sources.toml"' $(SPREAD_CFG)/$(notdir $(SIGNOFF_CONFIG))
 	signoff validate $(SPREAD_CFG)/$(notdir $(SIGNOFF_CONFIG))
