@@ -255,6 +255,20 @@ def contract():
     return run
 
 
+def contract_150():
+    # panel timing of the 150 MHz grade at the same frame rate: 1440 active and 782 blanking
+    # cycles a line, and its contract of 27 grants in 64; each frame starts the pattern elsewhere
+    run = Run("contract_150")
+    run.ready("window", 37, 27)
+    run.vsync(2222)
+    run.frame(0, 0, 4, hblank=782)
+    run.vsync(2241)
+    run.frame(6, 2, 4, hblank=782)
+    run.vsync(2260)
+    run.frame(0, 5, 4, hblank=782)
+    return run
+
+
 def overflow():
     run = Run("overflow")
     run.ready("high")
@@ -490,7 +504,7 @@ def gaps():
 
 def main():
     os.makedirs(CASES, exist_ok=True)
-    for build in (workload, contract, overflow, levels, narrow, config, core_reset, link_reset,
+    for build in (workload, contract, contract_150, overflow, levels, narrow, config, core_reset, link_reset,
                   reset_sweep, gaps):
         run = build()
         steps, changes = run.write()
