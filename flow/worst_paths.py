@@ -1,6 +1,6 @@
 """Groups the worst setup paths that flow/worst_paths.tcl wrote, by start and end region.
 
-usage: python3 flow/worst_paths.py FOLDER [--table FILE]
+usage: python3 flow/worst_paths.py FOLDER [--table FILE] [--below SLACK]
 
 Reads FOLDER/places.tsv and FOLDER/paths_CLOCK.rpt. For each path it takes from the report the
 largest net capacitance, the slowest edge, the number of stages, and how much of the data delay
@@ -40,6 +40,7 @@ REGIONS = [
     ('front', r'^u_front\.'),
     ('wavelet', r'^u_wavelet\.'),
     ('coder', r'^u_coder\.'),
+    ('spare cells', r'^spare_'),
 ]
 
 
@@ -101,9 +102,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('folder')
     parser.add_argument('--table', help='also write the groups as a reStructuredText list table')
+    parser.add_argument('--below', type=float, help='only the paths whose slack is below this, in ns')
     args = parser.parse_args()
 
     rows = list(csv.DictReader(open(f'{args.folder}/places.tsv'), delimiter='\t'))
+    if args.below is not None:
+        rows = [row for row in rows if float(row['slack']) < args.below]
     if not rows:
         raise SystemExit('worst_paths: places.tsv holds no path')
     reports = {}
