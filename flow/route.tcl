@@ -68,8 +68,29 @@ global_connect
 check_supplies
 
 # DETAILED ROUTE
+# A route that ends its rounds with markers left is called again from its own wires, up to two
+# more times. At seed 1 of the 150 MHz grade the route after an edge fix left four shorts on
+# Metal5 over a line-buffer macro, and the extraction after it stops on shorts.
+proc route_in_detail {} {
+    global route_drc
+    for {set call 0} {$call < 3} {incr call} {
+        file delete -force $route_drc
+        detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
+        if {![file exists $route_drc]} {
+            error "detailed route: no marker report written to $route_drc"
+        }
+        set channel [open $route_drc]
+        set markers [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+        if {$markers == 0} {
+            return
+        }
+        puts "detailed route: $markers markers left after call [expr {$call + 1}]"
+    }
+}
+
 set route_drc $build/7_route_drc.rpt
-detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
+route_in_detail
 
 # ROUTED TIMING
 # Setup, hold and the load limits are repaired again on extracted wires, with the changed nets
@@ -207,7 +228,7 @@ proc trim_macro_leads {first} {
         global_route -end_incremental
         filler_placement {sg13g2_fill_2 sg13g2_fill_1}
         global_connect
-        detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
+        route_in_detail
         repair_routed
     }
     return $changed
@@ -279,7 +300,7 @@ proc trim_gated_branches {} {
         global_route -end_incremental
         filler_placement {sg13g2_fill_2 sg13g2_fill_1}
         global_connect
-        detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
+        route_in_detail
         repair_routed
         set changed 1
     }
@@ -521,7 +542,7 @@ proc fix_edges {} {
         global_route -end_incremental
         filler_placement {sg13g2_fill_2 sg13g2_fill_1}
         global_connect
-        detailed_route -output_drc $route_drc -droute_end_iter 64 -verbose 1
+        route_in_detail
     }
 }
 
