@@ -29,9 +29,10 @@ views:
 	python3 flow/check_floorplan.py --pin-order $(PIN_ORDER) --pins $(VIEWS)/$(DESIGN_TOP).lef
 
 # The same checks on a copy of the views with link_valid taken out of the LEF, the min SPEF
-# emptied, the shift constraints removed and two link pins swapped. It passes only if the checks
-# find all four.
+# emptied, the shift constraints removed, two link pins swapped and the other grade's core period
+# in the functional constraints. It passes only if the checks find all five.
 BAD_VIEWS = $(BUILD)/bad_views
+OTHER_PERIOD = $(if $(filter 150,$(GRADE)),7.142,6.666)
 
 views_fails:
 	rm -rf $(BAD_VIEWS)
@@ -43,10 +44,14 @@ views_fails:
 	    $(VIEWS)/$(DESIGN_TOP).lef > $(BAD_VIEWS)/$(DESIGN_TOP).lef
 	: > $(BAD_VIEWS)/$(DESIGN_TOP)_min.spef
 	rm $(BAD_VIEWS)/$(notdir $(SHIFT_SDC))
+	sed 's/^create_clock -name clk -period [0-9.]* /create_clock -name clk -period $(OTHER_PERIOD) /' \
+	    $(VIEWS)/$(notdir $(FUNC_SDC)) > $(BAD_VIEWS)/$(notdir $(FUNC_SDC))
+	! cmp -s $(VIEWS)/$(notdir $(FUNC_SDC)) $(BAD_VIEWS)/$(notdir $(FUNC_SDC))
 	! tclsh flow/views_check.tcl $(DESIGN_TOP) $(subst $(VIEWS)/,$(BAD_VIEWS)/,$(VIEW_FILES)) > $(BAD_VIEWS)/check.txt
 	! python3 flow/check_floorplan.py --pin-order $(PIN_ORDER) --pins $(BAD_VIEWS)/$(DESIGN_TOP).lef >> $(BAD_VIEWS)/check.txt
 	grep -q 'MISS port link_valid of the netlist has no pin in' $(BAD_VIEWS)/check.txt
 	grep -q 'MISS .*_min.spef is empty' $(BAD_VIEWS)/check.txt
 	grep -q 'MISS .*_shift.sdc is missing' $(BAD_VIEWS)/check.txt
 	grep -q 'MISS pin link_data\[0\] is number [0-9]* from the south end of the east edge, the pin order has' $(BAD_VIEWS)/check.txt
+	grep -q 'MISS .*_func.sdc gives clk a period of $(OTHER_PERIOD) ns, the grade has $(CORE_PERIOD) ns' $(BAD_VIEWS)/check.txt
 	@echo "views check fails on the bad views, as it must"

@@ -85,6 +85,18 @@ foreach view $views {
     }
 }
 
+# CORE PERIOD
+# The functional constraints must carry the core period of the grade that was laid out.
+set period $::env(CORE_PERIOD)
+foreach view $views {
+    if {![string match *_func.sdc $view] || ![file isfile $view]} continue
+    if {![regexp -line {^create_clock -name clk -period (\S+) } [read_text $view] -> written]} {
+        lappend misses "$view creates no clock clk"
+    } elseif {abs($written - $period) > 0.0005} {
+        lappend misses "$view gives clk a period of $written ns, the grade has $period ns"
+    }
+}
+
 foreach miss $misses {
     puts "MISS $miss"
 }
