@@ -258,6 +258,9 @@ def main():
     parser.add_argument("--source", help="what the folders are; the folders themselves if not given")
     parser.add_argument("--stopped", nargs=2, action="append", default=[], metavar=("SEED", "REASON"),
                         help="a seed whose revision did not come to a layout; its revision folders are not read")
+    parser.add_argument("--no-revision", action="store_true",
+                        help="a level without an idle-word revision, whose revision folders are not read")
+    parser.add_argument("--title", default="Base revision", help="the heading of the layout's table")
     args = parser.parse_args()
     stopped = {seed: reason.replace("_", " ") for seed, reason in args.stopped}
     for seed in stopped:
@@ -273,7 +276,8 @@ def main():
     columns = []
     for seed, base, eco, signoff, eco_signoff, mask_table in args.seed:
         report = load(os.path.join(signoff, "report.json"))
-        eco_report = None if seed in stopped else load(os.path.join(eco_signoff, "report.json"))
+        no_revision = args.no_revision or seed in stopped
+        eco_report = None if no_revision else load(os.path.join(eco_signoff, "report.json"))
         flow = summary(base)
         earliest, latest, mean, skew = latency(base)
         lead_min, lead_max = macro_leads(base)
@@ -284,7 +288,7 @@ def main():
         shift, shift_path = shift_setup(report)
         edge, edge_pin = data_edge(report)
         if eco_report is None:
-            layers, placed, added, moved = None, stopped[seed], None, None
+            layers, placed, added, moved = None, stopped.get(seed), None, None
         else:
             layers, placed = masks(mask_table)
             added, moved = eco_changes(eco)
@@ -310,7 +314,7 @@ def main():
         }
         if eco_report is None:
             for key in ("link_ready", "link_ready_flow", "masks", "placed", "equiv", "eco_cells", "eco_verdict"):
-                column[key] = stopped[seed]
+                column[key] = stopped.get(seed, "none")
         else:
             column.update({
                 "link_ready": link_ready_signoff(eco_signoff, eco_report),
@@ -333,7 +337,7 @@ def main():
 
     source = args.source or "; ".join(f"seed {seed[0]}: {', '.join(seed[1:])}" for seed in args.seed)
     out = [f".. Written by flow/spread_table.py from {source}.", ""]
-    table(out, "Base revision", header, rows([
+    table(out, args.title, header, rows([
         ("Standard-cell area (um2)", "area"),
         ("Power on the workload (mW)", "power"),
         ("Setup, clk, func, slow, the flow's extraction (ns)", "clk"),
@@ -355,15 +359,16 @@ def main():
         ("Routed stage, cells added / resized", "routed"),
         ("Sign-off verdict", "verdict"),
     ]))
-    table(out, "Idle-word revision", header, rows([
-        ("link_ready to the reader, slow, sign-off (ns)", "link_ready"),
-        ("link_ready to the reader, slow, the flow's extraction (ns)", "link_ready_flow"),
-        ("Masks changed", "masks"),
-        ("Placed cells against the base", "placed"),
-        ("Equivalence, sign-off", "equiv"),
-        ("Cells added / moved", "eco_cells"),
-        ("Sign-off verdict", "eco_verdict"),
-    ]))
+    if not args.no_revision:
+        table(out, "Idle-word revision", header, rows([
+            ("link_ready to the reader, slow, sign-off (ns)", "link_ready"),
+            ("link_ready to the reader, slow, the flow's extraction (ns)", "link_ready_flow"),
+            ("Masks changed", "masks"),
+            ("Placed cells against the base", "placed"),
+            ("Equivalence, sign-off", "equiv"),
+            ("Cells added / moved", "eco_cells"),
+            ("Sign-off verdict", "eco_verdict"),
+        ]))
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
     print(f"spread table: wrote {args.out}")
