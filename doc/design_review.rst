@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work started, by re
 concrete cases: ordinary operation, limits and mode changes, and budgets. A second review of the
 plan added three cases (S1 to S3), a probe of the input timing one (S4) and the layouts two
 more (S5, S6). The planned line-buffer clock trees of release 1.6 were reviewed from the
-requirements and the specification alone before their layout (C1 to C7), and so were the ways to the line-buffer macro pins of release 1.7 (C8 to C17). Every fault below was shown on a worked case and the plan or the specification
+requirements and the specification alone before their layout (C1 to C7), and so were the ways to the line-buffer macro pins of release 1.7 (C8 to C17) and the budgets of the 150 MHz speed grade (G1 to G8). Every fault below was shown on a worked case and the plan or the specification
 now carries its fix. The last column names the test or run that covers it.
 
 .. list-table::
@@ -283,3 +283,55 @@ now carries its fix. The last column names the test or run that covers it.
      - minor
      - the pin's place is given from the macro's view (386.5 um from the west end of its face)
      - none
+   * - G1
+     - The grade's contract counted every grant of the odd line, but the buffer is empty when the
+       line starts and the first word needs at least four link cycles to reach ``link_valid``. At
+       26 grants in 64 with the high run over those cycles, 474 grants move words and the core
+       side sees 1,025 words of a 1,024-word buffer.
+     - serious
+     - the start-up cycles enter both derivations (the base keeps 20 whole windows), and the grade's
+       link layer must grant 27 cycles in 64, which leaves 17 words of room
+     - bench case ``contract_150`` at 6.666 ns with 37 idle and 27 ready cycles, from three phases of
+       the pattern
+   * - G2
+     - The base's contract gave 21.66 us for 2,708 core cycles, which is 19.34 us.
+     - moderate
+     - corrected, the link cycles were right
+     - none
+   * - G3
+     - The line buffer's read path had no budget at 6.666 ns: 0.36 ns is left for the load
+       multiplexer and its wire, against 0.82 ns in the base.
+     - moderate
+     - the budget is stated, and only the load multiplexer and its buffers may stand between
+       ``DOUT`` and the chain register
+     - sign-off's setup slack on the read-chain registers at every seed of the grade
+   * - G4
+     - The Gray bound equals the core period, so a launch skew between the pointer's bits could let
+       a newer change arrive before an older one.
+     - minor
+     - not changed: the bounded paths keep at least 5.1 ns of the 6.666 ns bound at seed 4, far
+       more than the skew bar of 0.50 ns, so no later change can overtake an earlier one
+     - sign-off's slack on the crossing bounds at every seed of the grade
+   * - G5
+     - The status outputs' 2.866 ns does not show the clock insertion that it carries.
+     - minor
+     - not changed: sign-off counts the port budgets from the mean clock arrival, which holds the
+       insertion
+     - sign-off's setup slack on the status outputs at every seed of the grade
+   * - G6
+     - Figures derived at 140 MHz were not restated for 6.666 ns: the edge limit's share, the
+       address paths' slack and the length of a line pair.
+     - minor
+     - the grade's values are given beside the base's
+     - none
+   * - G7
+     - The specification did not say whether the grade reuses the base's netlist, so its starting
+       utilization was open.
+     - minor
+     - the grade is synthesized anew, and its starting utilization is given (49.97%)
+     - ``make check_floorplan`` on the grade
+   * - G8
+     - The reset handshake takes five ``link_clk`` cycles, not four.
+     - minor
+     - corrected, with its length in each grade (97 and 94 ns), still under the 128 ns minimum
+     - bench runs ``core_reset``, ``link_reset`` and ``reset_sweep`` at both periods

@@ -2,8 +2,9 @@ Integration notes
 =================
 
 ``lyddite_enc`` is delivered as a hardened block in two revisions, the base and the idle-word
-revision, each with its GDS, LEF, Liberty views for the slow and fast corners, the final netlist,
-SPEF at the max and min RC corners and the SDC of both modes. It is placed once on the chip and
+revision, and in a 150 MHz speed grade of the base (section Speed grades), each with its GDS,
+LEF, Liberty views for the slow and fast corners, the final netlist, SPEF at the max and min RC
+corners and the SDC of both modes. It is placed once on the chip and
 needs two clocks, two resets and one supply pair.
 
 Hand-off views
@@ -90,7 +91,7 @@ Link-layer contract
 -------------------
 
 The link layer owns ``link_ready``. It must raise it in at least 26 cycles of every window of 64
-consecutive ``link_clk`` cycles, which is 40.6% of the link against the 40.2% that the densest
+consecutive ``link_clk`` cycles (27 with the 150 MHz grade, section Speed grades), which is 40.6% of the link against the 40.2% that the densest
 configuration needs on average. The contract assumes the video timing of the 2880x1080 panel at
 60 Hz with 2074 core cycles a line and 1125 lines a frame. Shorter blanking raises the share the
 link must give.
@@ -119,6 +120,50 @@ The two revisions differ only in what the link carries while the buffer is empty
 The link layer must drop idle words when it takes the idle-word revision. Note that
 ``link_valid`` is then high in every cycle outside a reset. The exact outcomes and the reset
 timing of that revision are in ``doc/interface.rst``, section Idle-word revision.
+
+Speed grades
+------------
+
+The block comes in two speed grades from the same RTL, each laid out and signed off on its own.
+A chip takes one of them, by the core clock that its video timing needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Level and build folder
+     - ``clk``
+     - Panel timing
+     - Link contract
+     - Revisions
+   * - base
+     - ``lyddite_enc``, ``build/lyddite_enc``
+     - 7.142 ns (140 MHz)
+     - 2,074 core cycles a line
+     - 26 of 64 link cycles
+     - base and idle-word revision
+   * - 150 MHz grade
+     - ``lyddite_enc_150``, ``build/lyddite_enc_150``
+     - 6.666 ns (150 MHz)
+     - 2,222 core cycles a line (782 blanking)
+     - 27 of 64 link cycles
+     - base only
+
+The grade's ports, pin places, outline, supplies, reset rules, ``link_clk`` and shift mode are the
+base's, and its views carry the same cell name, ``lyddite_enc``. What differs at the ports:
+
+* The video inputs and status outputs keep their budgets in nanoseconds, 3.2 ns and 3.6 ns
+  outside the block, which are 48% and 54% of the grade's period instead of 45% and 50%.
+* The budgets count from the mean clock arrival at the registers, which is 2.154 ns in the grade
+  at the release's seed against 2.025 ns in the base, so the grade's Liberty views give other
+  arcs at the same pins.
+* The link layer must raise ``link_ready`` in at least 27 cycles of every 64 (specification, Link
+  contract of the 150 MHz grade), because the odd line's words come in 1,200 link cycles instead
+  of 1,286.
+* The grade has no idle-word revision. A chip that needs the idle word takes the base.
+
+``make GRADE=150 views`` writes the grade's views into ``build/lyddite_enc_150/views``. Its check
+also refuses functional constraints whose core period is not the grade's.
 
 Video source
 ------------

@@ -323,7 +323,7 @@ link cycles. The contract assumes the video timing of the target panel:
 
 At the highest rate (8 bits per pixel) a line pair carries 3 x 15,360 = 46,080 stream bits, or
 1,486.5 link words. All of them are produced while the odd line is coded, which takes 1440 core
-cycles (10.29 us, 1,285.7 link cycles), and none in the remaining 2,708 core cycles (21.66 us,
+cycles (10.29 us, 1,285.7 link cycles), and none in the remaining 2,708 core cycles (19.34 us,
 2,418 link cycles) of the pair.
 
 * During the odd line the link takes at least 20 x 26 = 520 words, so the backlog grows by at
@@ -331,7 +331,10 @@ cycles (10.29 us, 1,285.7 link cycles), and none in the remaining 2,708 core cyc
 * In the rest of the pair the link takes at least 37 x 26 = 962 words plus 12 in the last 50
   cycles, 974 in all, so the backlog is gone before the next odd line.
 * The peak is therefore 967 words, plus one buffer word written at once and one word of lead
-  over the schedule, 975 of 1,024. The synchronizer delay of the read pointer hides at most four
+  over the schedule, 975 of 1,024. A grant moves nothing until the first word of the line has
+  passed the write pointer's synchronizer, the reader's occupancy register, the macro read and
+  the output register, at least four link cycles, but the remaining 1,281.7 cycles of the odd
+  line still hold 20 whole windows. The synchronizer delay of the read pointer hides at most four
   more words from the core side, which still leaves room.
 
 Black content gives no higher peak. The clamp lets a slice lag its schedule by at most 1,024
@@ -355,7 +358,7 @@ Clocks and resets
      - Period
      - Domain
    * - ``clk``
-     - 7.142 ns (140 MHz)
+     - 7.142 ns (140 MHz), 6.666 ns (150 MHz) in the 150 MHz grade
      - video input, transforms, coder, packer, rate buffer port A
    * - ``link_clk``
      - 8.0 ns (125 MHz), asynchronous to ``clk``
@@ -386,7 +389,9 @@ synchronizers: live, which is low while its own reset is asserted, and stop.
    leaves its stop once it sees that. Neither side waits for the other's stop to fall, so the
    handshake cannot hold itself. The cleared pointers crossed while the reset was asserted.
 
-The whole handshake takes at most four cycles of each clock, so every reset must stay asserted
+The whole handshake takes at most four cycles of ``clk`` and five of ``link_clk``, with the bounds
+on the reset pin and on the crossings about 97 ns in the base and 94 ns in the 150 MHz grade, so
+every reset must stay asserted
 for at least 16 cycles of ``clk`` and 16 cycles of ``link_clk`` (128 ns at the nominal clocks).
 Outcomes of each reset:
 
@@ -411,6 +416,103 @@ Outcomes of each reset:
 
 No port accepts a transfer while the logic behind it is in reset. Video is ignored, and
 ``link_valid`` is low, so ``link_ready`` has no effect.
+
+Speed grades
+~~~~~~~~~~~~
+
+The same RTL is laid out and signed off in two speed grades. The base runs ``clk`` at 140 MHz and
+is the level ``lyddite_enc``. The 150 MHz grade is the level ``lyddite_enc_150``, with its own
+build folder and sign-off configuration. Everything else is shared: the outline, the floorplan,
+the pins, ``link_clk``, the shift mode, the port delays in nanoseconds, the layers, IR drop and
+the cell ceiling. The idle-word revision exists only for the base.
+
+The functional constraints take the core period from the variable ``CORE_PERIOD`` of the mode,
+and derive the rest from it:
+
+.. list-table:: Core clock of each grade
+   :header-rows: 1
+
+   * - Figure
+     - 140 MHz base
+     - 150 MHz grade
+   * - ``clk`` period
+     - 7.142 ns
+     - 6.666 ns
+   * - Setup uncertainty (3%, rounded up to 1 ps)
+     - 0.215 ns
+     - 0.200 ns
+   * - Bound on the Gray pointers and reset requests between the clocks
+     - 7.0 ns
+     - 6.666 ns
+   * - Video input delay
+     - 3.2 ns, 44.8% of the period
+     - 3.2 ns, 48.0% of the period
+   * - Status output delay
+     - 3.6 ns, 50.4% of the period
+     - 3.6 ns, 54.0% of the period
+   * - Left inside the block for a video input, after uncertainty
+     - 3.727 ns
+     - 3.266 ns
+   * - Left inside the block for a status output, after uncertainty
+     - 3.327 ns
+     - 2.866 ns
+
+The grade is synthesized anew from the same RTL at its own period, then scanned, placed and
+repaired at that period in the base's floorplan. Its scan netlist and the macros take
+1,677,028 um2, a starting utilization of 49.97% (the base's take 1,679,550 um2, 50.04%).
+
+The line buffer's read path tightens most. From an SRAM's clock edge to its read-chain register
+it keeps 6.666 - 0.200 - 5.57 = 0.90 ns for the register's setup (0.49 ns at a 0.52 ns edge),
+the margin of 0.10 ns and the load multiplexer with its wire, which leaves 0.36 ns at the lowest
+lead of 0.05 ns (0.82 ns in the base). The read-chain registers therefore stand at the pin faces,
+as the floorplan places them, and nothing but the load multiplexer and its buffers may stand
+between ``DOUT`` and ``D``. The
+address paths keep about 4.5 ns of slack instead of 5 ns, and a data edge of 1.0 ns is 15% of
+the grade's period.
+
+The bound between the clocks must keep every bit of a Gray pointer within one period of the
+faster clock, which is ``clk`` in both grades, so it is the smaller of 7.0 ns and the core
+period. The reset pins keep their bound of 7.0 ns in both grades. The link port keeps 5.2 ns
+(65%) of the 8.0 ns link period, so ``link_ready`` leaves 2.56 ns for the reader after
+uncertainty in both grades.
+
+Both grades are held to the same margins: at least +0.10 ns of setup on each clock at the slow
+corner on sign-off's extraction, at least +0.080 ns of hold at the fast corner, clock skew and
+insertion as in Macro clocking, and the area goal. The power goal scales with the core clock,
+from 61.3 mW at 140 MHz to 65.7 mW at 150 MHz.
+
+Link contract of the 150 MHz grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 150 MHz grade serves panels with the same active line and frame rate and a longer
+horizontal blanking: 150 MHz / (1125 x 60) = 2,222 core cycles a line, of which 1440 are active
+and 782 are blanking. A line pair of 4,444 cycles lasts 29.62 us, or 3,703 link cycles, and the
+odd line is coded in 1440 x 6.666 ns = 9.60 us, 1,199.9 link cycles instead of 1,285.7. The base's
+26 grants in 64 cycles no longer fit:
+
+* 1,199 whole cycles hold 18 windows and 47 cycles of a nineteenth. The first four cycles can
+  move nothing, since the buffer is empty when the odd line starts, so the link takes at least
+  18 x 26 + (43 - 38) = 473 words while the line is coded.
+* The backlog then grows by 1,487 - 473 = 1,014 words, and the peak as the core side sees it is
+  1,014 + 4 + 4 + 4 = 1,026, over the 1,024 words of the buffer.
+
+The grade's link layer must therefore raise ``link_ready`` in at least 27 cycles of every window
+of 64 consecutive link cycles (42.2%, against the 40.2% that the average needs):
+
+* During the odd line the link takes at least 18 x 27 + (43 - 37) = 492 words, so the backlog
+  grows by at most 995 words.
+* In the remaining 2,503 link cycles of the pair the link takes at least 39 x 27 = 1,053 words,
+  so the backlog is gone before the next odd line.
+* The peak is 995 words, plus one buffer word written at once and one word of lead, 1,003 of
+  1,024, and 1,007 as the core side sees it, which leaves 17 words of room (45 in the base).
+
+The testbench checks this contract at the grade's period with that panel timing, and with the
+ready pattern that grants the least (37 cycles low, then 27 high). A pair lasts 55 link cycles
+more than a whole number of windows, and the case starts its three frames at different points of
+the pattern, so its six line pairs meet the pattern at six phases. The base's own contract case
+does not apply to the grade: at 6.666 ns its 2,074-cycle lines make a 64.3 Hz frame, whose 1,487
+words a pair cannot pass through 26 of 64 of the 3,456 link cycles that the pair then lasts
+(1,404 words at least), so the buffer must fill.
 
 Modes and scan
 --------------
@@ -884,7 +986,8 @@ The figures come from the slow Liberty files:
   0.52 ns, 0.57 ns at 1.0 ns, 0.61 ns at 1.26 ns and 0.74 ns at 2.51 ns (sg13g2_sdfrbpq_1,
   rising data, fast clock edge). Every cell that a slow edge drives is slower too.
 * The SRAMs' tables reach 1.0 ns, and each input pin of both SRAMs is limited to 0.5952 ns.
-* A limit of 1.0 ns is 14% of the ``clk`` period (7.142 ns) and 12.5% of the ``link_clk`` period.
+* A limit of 1.0 ns is 14% of the ``clk`` period (7.142 ns), 15% of the 150 MHz grade's 6.666 ns,
+  and 12.5% of the ``link_clk`` period.
   At that edge a flop's setup time is 0.08 ns above its value at 0.5 ns. Release 1.0's worst
   path ended in a 1.67 ns edge, which took 0.64 ns of setup.
 
