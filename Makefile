@@ -180,16 +180,20 @@ spread_eco_signoff: spread_eco
 SPREAD_TABLE_SEEDS ?= 1 2 3 4
 SPREAD_RELEASE_SEED ?= $(PLACE_SEED)
 SPREAD_TABLE ?= runs/spread_1_7.rst
+# The grade's table has no revision rows.
+SPREAD_LEVEL_FLAGS = $(if $(filter 150,$(GRADE)),--no-revision --title "150 MHz grade")
 # Seeds whose revision did not come to a layout, as SEED:REASON with underscores for spaces (the
 # reason stands in the revision's rows)
 SPREAD_STOPPED ?=
-SPREAD_FOLDERS_$(SPREAD_RELEASE_SEED) ?= $(BUILD) $(ECO_BUILD) build/signoff/full $(ECO_FULL_OUT) $(ECO_MASKS_RST)
+SPREAD_FOLDERS_$(SPREAD_RELEASE_SEED) ?= $(if $(filter 150,$(GRADE)),$(BUILD) none $(SIGNOFF_OUT) none none,\
+    $(BUILD) $(ECO_BUILD) $(SIGNOFF_OUT) $(ECO_FULL_OUT) $(ECO_MASKS_RST))
 spread_table_folders = $(or $(SPREAD_FOLDERS_$(1)),$(call spread_folders,$(1)))
 
 .PHONY: spread_table spread_table_fails
 spread_table:
 	python3 flow/spread_table.py $(foreach seed,$(SPREAD_TABLE_SEEDS),--seed $(seed) $(call spread_table_folders,$(seed))) \
-	    --release $(SPREAD_RELEASE_SEED) $(foreach entry,$(SPREAD_STOPPED),--stopped $(subst :, ,$(entry))) --out $(SPREAD_TABLE)
+	    --release $(SPREAD_RELEASE_SEED) $(foreach entry,$(SPREAD_STOPPED),--stopped $(subst :, ,$(entry))) $(SPREAD_LEVEL_FLAGS) \
+	    --out $(SPREAD_TABLE)
 
 # The release's base report without its cell area must stop the table, which then names it.
 SPREAD_BAD = build/spread_table_bad

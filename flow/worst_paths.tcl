@@ -2,8 +2,9 @@
 # Environment: PATHS_ODB (database, or a DEF with TECH_LEF, CELL_LEF and MACRO_LEFS), PATHS_SPEF, PATHS_LIBS (the corner's Liberty files), PATHS_SDC,
 # PATHS_COUNT (paths for each clock) and PATHS_OUT (folder). Only one corner is loaded, as in
 # sign-off, so that no delay of another corner mixes in.
-# Writes OUT/paths_CLOCK.rpt (the full reports, with capacitance and edges) and OUT/places.tsv, a
-# row for each path: clock, slack, start and end, and their places in um. flow/worst_paths.py
+# Writes OUT/paths_CLOCK.rpt (the full reports, with capacitance and edges), OUT/paths_crossings.rpt
+# for the bounded paths between the clocks, and OUT/places.tsv, a row for each path: clock (or
+# crossings), slack, start and end, and their places in um. flow/worst_paths.py
 # groups them.
 set out $::env(PATHS_OUT)
 file mkdir $out
@@ -56,6 +57,24 @@ foreach clock {clk link_clk} {
         puts $table [join [list $clock [format %.4f [get_property $path slack]] [get_full_name $start] \
             [get_full_name $end] [place_of $start] [place_of $end]] \t]
     }
+}
+
+# CROSSINGS
+# The bounded paths between the clocks, in both directions, as the group crossings. Each search
+# is written out before the next one, which frees its paths.
+set report [open $out/paths_crossings.rpt w]
+close $report
+foreach {from to} {clk link_clk link_clk clk} {
+    set paths [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+        -group_path_count $count -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path $paths {
+        set start [get_property [lindex [get_property $path points] 0] pin]
+        set end [$path pin]
+        puts $table [join [list crossings [format %.4f [get_property $path slack]] [get_full_name $start] \
+            [get_full_name $end] [place_of $start] [place_of $end]] \t]
+    }
+    report_checks -path_delay max -from [get_clocks $from] -to [get_clocks $to] -group_path_count $count \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -fields {cap slew fanout input_pin} -digits 4 >> $out/paths_crossings.rpt
 }
 close $table
 
