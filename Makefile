@@ -226,12 +226,14 @@ read_path_table:
 	    --source "$(READ_PATH_SOURCE)" > runs/read_path.rst
 
 # RUN PICTURES
-# The layout pictures of the run records, cut to a 32-colour palette so that they stay small.
+# The layout pictures of the run records, cut to a 32-colour palette so that they stay small. The
+# 150 MHz grade's carry the suffix _150.
 RUN_PICTURES := placed routed layout line_buffer_congestion rate_buffer_congestion
+PICTURE_SUFFIX = $(if $(filter 150,$(GRADE)),_150)
 
 run_pictures: picture pictures
 	for name in $(RUN_PICTURES); do \
-	    convert $(BUILD)/$$name.png -resize '700x>' -colors 32 -strip PNG8:runs/$$name.png || exit 1; \
+	    convert $(BUILD)/$$name.png -resize '700x>' -colors 32 -strip PNG8:runs/$${name}$(PICTURE_SUFFIX).png || exit 1; \
 	done
 
 # CONTINUOUS INTEGRATION
