@@ -23,7 +23,7 @@ Ports
      - 1
      -
      - west
-     - core clock, 140 MHz
+     - core clock, 140 MHz (150 MHz in the 150 MHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -141,11 +141,11 @@ mode. Every input is driven by sg13g2_buf_2 and every output drives 15 fF.
      - Input delay
      - Output delay
    * - ``vid_*``
-     - ``clk``, 7.142 ns
+     - ``clk``, 7.142 ns (6.666 ns in the 150 MHz grade)
      - 3.2 ns
      -
    * - ``status_*``
-     - ``clk``, 7.142 ns
+     - ``clk``, 7.142 ns (6.666 ns in the 150 MHz grade)
      -
      - 3.6 ns
    * - ``link_ready``
@@ -245,8 +245,10 @@ Link-layer contract
 The link layer must raise ``link_ready`` in at least 26 cycles of every window of 64 consecutive
 ``link_clk`` cycles. With the video timing of the target panel (2074 core cycles a line, 1125
 lines a frame at 60 Hz) the rate buffer then never overflows at any legal configuration, for
-busy and for black content. The derivation is in the specification, under Link contract. A word
-offered on the link is withdrawn only by a reset.
+busy and for black content. The derivation is in the specification, under Link contract. The
+150 MHz grade needs 27 cycles of every 64, with its panel timing of 2222 core cycles a line
+(specification, Link contract of the 150 MHz grade). A word offered on the link is withdrawn only
+by a reset.
 
 Idle-word revision
 ------------------
