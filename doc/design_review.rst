@@ -291,8 +291,8 @@ now carries its fix. The last column names the test or run that covers it.
      - serious
      - the start-up cycles enter both derivations (the base keeps 20 whole windows), and the grade's
        link layer must grant 27 cycles in 64, which leaves 17 words of room
-     - bench case ``contract_150`` at 6.666 ns with 37 idle and 27 ready cycles, from three phases of
-       the pattern
+     - bench case ``contract_150`` at 6.666 ns with 37 idle and 27 ready cycles, three frames that
+       start at different phases of the pattern
    * - G2
      - The base's contract gave 21.66 us for 2,708 core cycles, which is 19.34 us.
      - moderate

@@ -466,9 +466,8 @@ it keeps 6.666 - 0.200 - 5.57 = 0.90 ns for the register's setup (0.49 ns at a 0
 the margin of 0.10 ns and the load multiplexer with its wire, which leaves 0.36 ns at the lowest
 lead of 0.05 ns (0.82 ns in the base). The read-chain registers therefore stand at the pin faces,
 as the floorplan places them, and nothing but the load multiplexer and its buffers may stand
-between ``DOUT`` and ``D``. The
-address paths keep about 4.5 ns of slack instead of 5 ns, and a data edge of 1.0 ns is 15% of
-the grade's period.
+between ``DOUT`` and ``D``. The address paths keep about 4.5 ns of slack instead of 5 ns, and a
+data edge of 1.0 ns is 15% of the grade's period.
 
 The bound between the clocks must keep every bit of a Gray pointer within one period of the
 faster clock, which is ``clk`` in both grades, so it is the smaller of 7.0 ns and the core
@@ -509,7 +508,7 @@ of 64 consecutive link cycles (42.2%, against the 40.2% that the average needs):
 The testbench checks this contract at the grade's period with that panel timing, and with the
 ready pattern that grants the least (37 cycles low, then 27 high). A pair lasts 55 link cycles
 more than a whole number of windows, and the case starts its three frames at different points of
-the pattern, so its six line pairs meet the pattern at six phases. The base's own contract case
+the pattern, so its six line pairs meet the pattern at different phases. The base's own contract case
 does not apply to the grade: at 6.666 ns its 2,074-cycle lines make a 64.3 Hz frame, whose 1,487
 words a pair cannot pass through 26 of 64 of the 3,456 link cycles that the pair then lasts
 (1,404 words at least), so the buffer must fill.
