@@ -232,21 +232,48 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - 0 (macros as black boxes)
      - 821,491 / 821,549 / 823,843 / 821,762
 
+   * - :doc:`grade_150`
+     - release 1.7's layout at seed 4 timed at 6.666 ns; the grade at seeds 2 and 3 with the flow
+       of e6e1ad0 (seed 2's route stage ran before the router's retry was added, which no route of
+       seeds 2 to 4 needs), seed 1 at e6e1ad0
+     - release 1.7's layout with the grade's constraints (sign-off timing), the grade laid out and
+       signed off at seeds 1 to 4 (seed 1's route stage stops), the plan judged at placement and at
+       the clock stage
+     - -0.037 (1.7 at 6.666 ns, sign-off); +0.336 / +0.413 (grade, seed 4, flow); +0.335 / +0.505
+       (seed 2); +0.302 / +0.548 (seed 3)
+     - 0 in the grade
+     - +0.126 / +0.095 / +0.142 (seeds 4, 2, 3)
+     - 0 at seeds 2 to 4
+     - 0 (macros as black boxes); seed 1 stopped with 1 marker
+     - 825,423 / 827,332 / 821,959
+   * - :doc:`release_1_8`
+     - e6e1ad0 clean checkout for all three levels at seed 4
+     - ``make signoff`` of the base, the revision and the 150 MHz grade, ``--release`` of each, the
+       grade's views, extra-rule DRC of the grade
+     - +0.380 / +0.550 (base, flow); +0.336 / +0.413 (grade, flow)
+     - 0
+     - +0.131 (base) / +0.126 (grade)
+     - 0
+     - 0 (macros as black boxes)
+     - 821,491 (base) / 825,423 (grade)
+
 The records :doc:`timing`, :doc:`congestion` and :doc:`ir` give the worst paths, the congestion
 by layer and the drop by rail of each release, the latest first. :doc:`reset_coupling` lists the
 reset-tree nets that the layout tool warns on and their noise simulation, whose tables
 :doc:`reset_noise_1_7_seed1` to :doc:`reset_noise_1_7_seed4` are written by ``flow/reset_noise.py``.
-:doc:`area_power_1_1` to :doc:`area_power_1_4` and :doc:`area_power_1_7` are the tables of ``flow/area_power.py`` for
-those releases. :doc:`release_1_3_tables`, :doc:`release_1_4_tables`, :doc:`release_1_5_tables`,
+:doc:`area_power_1_1` to :doc:`area_power_1_4`, :doc:`area_power_1_7` and :doc:`area_power_1_8` (the 150 MHz
+grade) are the tables of ``flow/area_power.py`` for those releases. :doc:`timing_1_8_paths` is written by
+``flow/path_families.py`` and :doc:`spread_1_8` (the grade) by ``flow/spread_table.py``. :doc:`release_1_3_tables`, :doc:`release_1_4_tables`, :doc:`release_1_5_tables`,
 :doc:`release_1_6_tables`, :doc:`release_1_7_tables`, :doc:`timing_1_3_paths`, :doc:`timing_1_4_paths`, :doc:`timing_1_5_paths`
 and :doc:`timing_1_6_paths` and :doc:`timing_1_7_paths` are written by ``flow/release_table.py``, :doc:`spread_1_6` and :doc:`spread_1_7` by
 ``flow/spread_table.py``, :doc:`read_path` by ``make read_path_table``,
 :doc:`spares` by ``flow/spare_check.py``, :doc:`eco_masks` by ``flow/gds_layers.py``,
 :doc:`extra_drc_1_3`, :doc:`extra_drc_1_4`, :doc:`extra_drc_1_6` and :doc:`extra_drc_1_7` by ``flow/drc_markers.py``, and
-:doc:`stage_changes_1_3`, :doc:`stage_changes_1_4`, :doc:`stage_changes_1_5`, :doc:`stage_changes_1_6`, :doc:`stage_changes_1_7`,
+:doc:`stage_changes_1_3`, :doc:`stage_changes_1_4`, :doc:`stage_changes_1_5`, :doc:`stage_changes_1_6`, :doc:`stage_changes_1_7`, :doc:`stage_changes_1_8`,
 :doc:`wire_changes_1_3`, :doc:`wire_changes_1_4` and :doc:`wire_changes_1_7` by ``flow/stage_changes.py`` and ``flow/wire_changes.py``.
 
 Layout pictures: ``runs/placed.png``, ``runs/routed.png`` and ``runs/layout.png`` (with the spare
 groups and the signal pins marked), the congestion maps ``runs/line_buffer_congestion.png`` and
 ``runs/rate_buffer_congestion.png`` and ``runs/spares.png`` are of the base layout of release 1.7
-at seed 4, and ``runs/eco_*_congestion.png`` of its revision (run ``release_1_7``).
+at seed 4, and ``runs/eco_*_congestion.png`` of its revision (run ``release_1_7``). The pictures
+whose names end in ``_150`` are of the 150 MHz grade at seed 4 of release 1.8 (run ``release_1_8``).

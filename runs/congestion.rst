@@ -1,6 +1,23 @@
 Congestion
 ==========
 
+Release 1.8
+-----------
+
+The 150 MHz grade at seed 4 (record Release 1.8). Its route stage's global route has no overflow
+at seeds 2 to 4, and the router left 0 markers there:
+
+.. code-block:: text
+
+   global route: no overflow with adjustments 0.0 0.0 0.0 0.0 on Metal2 to Metal5
+
+Wire length is 3,361,708, 3,332,629 and 3,354,086 um at seeds 2 to 4. Nine, 12 and 10 nets cross
+the line-buffer stack at its gap at seeds 2 to 4, against 5 tracks of each vertical layer
+(``make gap_crossings``). At seed 1 the router left shorts in that gap after an edge fix and the
+route stage stopped (record 150 MHz grade). The grade's congestion maps are
+``runs/line_buffer_congestion_150.png`` and ``runs/rate_buffer_congestion_150.png``. The base and
+its revision are release 1.7's.
+
 Release 1.7
 -----------
 
