@@ -39,7 +39,8 @@ SIGNOFF_FLAGS ?=
 .PHONY: help model cases power_sources function early signoff run_pictures ci
 
 help:
-	@echo "make ci       checks of every landing: model, bench, coverage, mutants, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make ci       checks of every landing: model, bench, coverage, mutants, flow to placement, equivalence, early sign-off, floorplan check,"
+	@echo "              and the 150 MHz grade's bench and early sign-off"
 	@echo "make model    reference model self-test and decoding of every expected stream"
 	@echo "make cases    regenerate tests/cases from the reference model"
 	@echo "make place    synthesis, floorplan, scan, power grid and global placement"
@@ -65,7 +66,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/function --only lock,design,bench,coverage,mutants
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/early --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/early$(LEVEL:$(DESIGN_TOP)%=%) --early $(BUILD)/placed.def
 
 # The whole sign-off of all three levels: the base layout, the idle-word revision's ECO on it and
 # the 150 MHz grade, each with the project's own checks and simulations on its final netlist.
@@ -237,6 +238,13 @@ run_pictures: picture pictures
 	done
 
 # CONTINUOUS INTEGRATION
+# The 150 MHz grade is a level of its own: its bench at 6.666 ns and its early sign-off on its
+# placed layout. Coverage and mutants are the base's, on the same RTL.
+.PHONY: grade_ci
+grade_ci:
+	signoff run signoff/$(DESIGN_TOP)_150.toml -j $(SIGNOFF_CORES) --out build/signoff/function_150 --only lock,design,bench
+	$(MAKE) $(GRADE_150) early
+
 ci: ECO_CORES = $(SIGNOFF_CORES)
 ci: tools_present model function eco_function place equivalence early check_floorplan check_floorplan_fails spare_check spare_check_fails own_sims \
-    packer_equivalence packer_equivalence_fails
+    packer_equivalence packer_equivalence_fails grade_ci
