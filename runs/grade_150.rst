@@ -125,7 +125,10 @@ The plan was judged at placement and at the clock stage before the first route:
      - 1,080
 
 Both figures before routing were positive with the clock built, so the layout went on to routing
-unchanged.
+unchanged. The plan and the specification's section on speed grades were reviewed by one reviewer
+with only the requirements and the specification (design review G1 to G8) while this first layout
+ran. The review changed the grade's link contract and some of the specification's figures but no
+layout setting, so the release's layout at seed 4 is this one, byte for byte.
 
 Closure attempts
 ----------------
