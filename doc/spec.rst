@@ -6,7 +6,8 @@ pixels per core clock, compresses every slice of two lines to an exact number of
 reversible color transform, a vertical Haar step, a three-level horizontal 5/3 wavelet and a
 bit-plane coder, and hands the result to the link layer as 32-bit words on its own clock. It is
 built as one flat block, ``lyddite_enc``, in IHP SG13G2 and closes at 140 MHz at the slow corner
-(1.08 V, 125 C). It must carry a 2880x1080 panel at 60 Hz.
+(1.08 V, 125 C), and in a 150 MHz speed grade (Speed grades). It must carry a 2880x1080 panel at
+60 Hz.
 
 This document is the reference for the RTL, the reference model (``model/``) and the testbench.
 Ports and their timing are listed in the interface notes. Every number that a test depends on is

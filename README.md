@@ -8,79 +8,88 @@ clock. It is one flat block, `lyddite_enc`, in IHP SG13G2 with ten SRAM macros, 
 2880x1080 panel at 60 Hz. It is delivered in two revisions: the base, which lowers `link_valid`
 when its rate buffer runs empty, and the idle-word revision, which sends the idle word
 0x00000000 with `link_valid` high instead, laid out as a metal-only change of the base's routed
-database, on the base's spare cells.
+database, on the base's spare cells. The base also comes in a 150 MHz speed grade, the same RTL
+laid out and signed off with a 6.666 ns core clock as the level `lyddite_enc_150`, for panels with
+longer blanking.
 
 ![Layout of the base revision: SRAMs in green, cells in grey, spare groups in yellow, clock wires, and a marker at each signal pin](runs/layout.png)
 
-**Release 1.7** is commit 87105cb; the commits after it only name it here. Both revisions were
+**Release 1.8** is commit @RELEASE@; the commits after it only name it here. All three levels were
 laid out and signed off by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-0578c39 with `build/` empty, at placement seed 4, which `make signoff` now takes (seed 1 before).
-Seeds 1 to 3 come from `make spread` at the same flow (run record `release_1_7`).
+e6e1ad0 with `build/` empty, at placement seed 4, without a stop (run record `release_1_8`). The
+grade's seeds 1 to 3 come from `make GRADE=150 spread` with the same flow (seed 2's route stage ran
+before the router's retry was added, which it did not need), the base's from release 1.7
+(`runs/spread_1_7.rst`).
 
-Release 1.7 reaches the line-buffer macros' clock pins only by ways that the router can take,
-stands two spare buffers beside `link_ready`'s first gates, and judges the reset nets that the
-layout tool warns on by a transistor-level noise simulation. Both revisions are signed off with
-every check passing except the mutant bars and the area goal, which stay on their pending rows:
-SIGNOFF OPEN for the base and for the revision. The revision is a metal-only change of seven masks
-with 0 cells added or moved, EQUIVALENT to the patched RTL, and its `link_ready` paths keep
-+0.426 ns at sign-off's slow corner. At seed 1 the revision's ECO stops, and seed 2 misses the mean
-insertion bar by 0.012 ns (open items below).
+Release 1.8 adds the 150 MHz grade. Its constraints take the core period as a variable of the
+mode, its synthesis, placement and repairs run at 6.666 ns, and its link contract is 27 grants in
+64 link cycles (specification, Speed grades). The base and its revision are release 1.7's, rebuilt
+to the same final DEF. The grade is signed off with every check passing except the mutant bars and
+the area goal, which stay on pending rows as for the base: SIGNOFF OPEN for all three levels, and
+with `--release` SIGNOFF FAIL on those two checks alone, with `record` passing. The
+grade keeps +0.333 ns of setup at sign-off's slow corner at seed 4. At seed 1 its route stage
+stops, and seed 2 misses the area bar, the mean insertion bar and the delay-cell bar (open items
+below). The idle-word revision of the grade is not part of this release.
 
-| Target | Specification | Base, seed 4 (release) | Revision, seed 4 | Seed 1 | Seed 2 | Seed 3 | Release 1.6, seed 1 |
+| Target | Specification | Base, seed 4 | Revision, seed 4 | 150 MHz grade, seed 4 (release) | Grade, seed 1 | Grade, seed 2 | Grade, seed 3 |
 |---|---|---|---|---|---|---|---|
-| Core clock, slow corner | 7.142 ns (140 MHz); goal of 0.10 ns setup | +0.380 ns (flow); functional worst +0.424 ns at sign-off | +0.380 ns (flow) | +0.418 ns | +0.434 ns | +0.441 ns | +0.441 ns |
-| Link clock, slow corner | 8.0 ns (125 MHz); goal of 0.10 ns | +0.550 ns (flow) | +0.410 ns (flow) | +0.500 ns | +0.541 ns | +0.432 ns | +0.416 ns |
-| Shift mode, `rst_n` recovery, slow | 7.0 ns bound; kept at +1.0 ns | +3.003 ns | the base's | +3.135 ns | +2.990 ns | +2.578 ns | +3.034 ns |
-| Hold, fast corner | 0.05 ns uncertainty; kept at +0.080 ns | +0.131 ns, 1,124 delay cells | +0.131 ns | +0.137 ns, 913 | +0.142 ns, 1,083 | +0.088 ns, 1,034 | +0.141 ns, 1,003 |
-| `link_ready` in the revision, slow | 0.3 ns kept for the change order | | +0.426 ns at sign-off (+0.470 ns flow) | ECO stopped (open) | +0.526 ns | +0.361 ns | +0.161 ns |
-| Data transition, slow | 1.0 ns; at most 0.95 ns at sign-off | 0.926 ns worst | the same | 0.931 ns | 0.942 ns | 0.931 ns | 0.917 ns |
-| Standard-cell area | goal of 801,000 um2; at most 825,947 um2 | 821,491 um2, of which 11,380 spares (goal open) | 821,491 um2 | 821,549 um2 | 823,843 um2 | 821,762 um2 | 823,605 um2 |
-| Power on the workload | goal of 61.3 mW | 59.08 mW | 59.09 mW | 59.11 mW | 59.49 mW | 58.87 mW | 59.22 mW |
-| Clock skew over the registers, slow | at most 0.50 ns, mean insertion at most 2.154 ns | 0.358 ns, mean 2.025 ns | the base's | 0.375 ns, 2.109 ns | 0.475 ns, 2.166 ns (open) | 0.414 ns, 2.118 ns | 0.497 ns, 2.041 ns |
-| SRAM clock lead | 0 to 0.5 ns; kept 0.05 to 0.45 ns; no chain delay at the clock stage | 0.152 to 0.261 ns, none | the base's | 0.105 to 0.270 ns, none | 0.123 to 0.268 ns, none | 0.143 to 0.304 ns, none | 0.193 to 0.355 ns |
-| Port skew, slow | 0.5 ns | 0.14 ns | 0.14 ns | 0.14 ns | 0.08 ns | 0.12 ns | 0.14 ns |
-| Cells added by the routed stage | at most 1,000 | 602 | | 717 | 563 | 604 | 820 |
-| Reset nets, lowest `RESET_B` in a noise simulation | above 0.70 of the supply | 0.765 | | 0.878 | 0.761 | 0.777 | 0.786 at seed 2 |
-| Spare cells | at most 2% of the cell area; every register within 250 um | 38 groups, 761 cells, 1.39%; farthest register 199 um | 4 used | the same rule | the same rule | the same rule | 37 groups, 758 cells |
-| ECO size and masks | 0 cells added or moved; seven masks | | 0, 0; seven | ECO stopped | 0, 0; seven | 0, 0; seven | 0, 0; seven |
-| Scan shift | 25 MHz, 8 chains | passes, 1,425 bits, 0 wrong | passes | passes | passes | passes | passes |
-| Throughput | 2 pixels per cycle | 2.0 (bench run `workload`) | 2.0 | 2.0 | 2.0 | 2.0 | 2.0 |
-| Outline | 3:2 at 50% starting utilization, die fixed at freeze | 2262.24 x 1508.22 um | the same | the same | the same | the same | the same |
-| Routing | no overflow, no marker | 0, 0; 3,360,145 um of wire | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| Static IR drop | 3% per rail | 0.06% | 0.06% | 0.05% | 0.06% | 0.10% | 0.06% |
-| DRC and LVS | clean | 0 markers (SRAMs as black boxes), LVS clean | the same | the same | the same | the same | the same |
-| Mutants | 85% of all, 70% of control | 83% and 65% (open) | the same | the same | the same | the same | the same |
+| Core clock, slow corner | 7.142 ns (140 MHz), grade 6.666 ns (150 MHz); goal of 0.10 ns setup | +0.380 ns (flow); functional worst +0.424 ns at sign-off | +0.380 ns (flow) | +0.336 ns (flow); functional worst +0.333 ns at sign-off | route stopped; +0.130 ns after the clock stage | +0.335 ns; +0.329 ns at sign-off | +0.302 ns; +0.359 ns at sign-off |
+| Link clock, slow corner | 8.0 ns (125 MHz); goal of 0.10 ns | +0.550 ns (flow) | +0.410 ns (flow) | +0.413 ns (flow) | route stopped | +0.505 ns | +0.548 ns |
+| Shift mode, `rst_n` recovery, slow | 7.0 ns bound; kept at +1.0 ns | +3.003 ns | the base's | +2.933 ns | route stopped | +2.574 ns | +2.408 ns |
+| Hold, fast corner | 0.05 ns uncertainty; kept at +0.080 ns, at most 1,147 delay cells | +0.131 ns, 1,124 delay cells | +0.131 ns | +0.126 ns, 1,000 delay cells | route stopped | +0.095 ns, 1,211 (over) | +0.142 ns, 1,073 |
+| `link_ready` in the revision, slow | 0.3 ns kept for the change order | | +0.426 ns at sign-off (+0.470 ns flow) | no revision | | | |
+| Data transition, slow | 1.0 ns; at most 0.95 ns at sign-off | 0.926 ns worst | the same | 0.933 ns | route stopped | 0.923 ns | 0.932 ns |
+| Standard-cell area | goal of 801,000 um2; at most 825,947 um2 | 821,491 um2, of which 11,380 spares (goal open) | 821,491 um2 | 825,423 um2, of which 11,378 spares (goal open) | route stopped | 827,332 um2 (over) | 821,959 um2 |
+| Power on the workload | goal of 61.3 mW, grade 65.7 mW | 59.08 mW | 59.09 mW | 63.87 mW | route stopped | 63.85 mW | 63.03 mW |
+| Clock skew over the registers, slow | at most 0.50 ns, mean insertion at most 2.154 ns | 0.358 ns, mean 2.025 ns | the base's | 0.361 ns, mean 2.154 ns | 0.286 ns, 1.914 ns after the clock stage | 0.495 ns, 2.289 ns (over) | 0.410 ns, 1.871 ns |
+| SRAM clock lead | 0 to 0.5 ns; kept 0.05 to 0.45 ns; no chain delay at the clock stage | 0.152 to 0.261 ns, none | the base's | 0.151 to 0.403 ns, none | route stopped | 0.096 to 0.392 ns, none | 0.148 to 0.309 ns, none |
+| Port skew, slow | 0.5 ns | 0.14 ns | 0.14 ns | 0.11 ns | route stopped | 0.10 ns | 0.09 ns |
+| Cells added by the routed stage | at most 1,000 | 602 | | 847 | route stopped | 700 | 572 |
+| Reset nets, lowest `RESET_B` in a noise simulation | above 0.70 of the supply | 0.765 | | not simulated | | | |
+| Spare cells | at most 2% of the cell area; every register within 250 um | 38 groups, 761 cells, 1.39%; farthest register 199 um | 4 used | 38 groups, 761 cells, 1.38%; farthest register 200 um | | | |
+| ECO size and masks | 0 cells added or moved; seven masks | | 0, 0; seven | no revision | | | |
+| Scan shift | 25 MHz, 8 chains | passes, 1,425 bits, 0 wrong | passes | passes | route stopped | passes | passes |
+| Throughput | 2 pixels per cycle | 2.0 (bench run `workload`) | 2.0 | 2.0 at 6.666 ns | | | |
+| Outline | 3:2 at 50% starting utilization, die fixed at freeze | 2262.24 x 1508.22 um | the same | the same, 49.97% starting utilization | the same | the same | the same |
+| Routing | no overflow, no marker | 0, 0; 3,360,145 um of wire | 0, 0 | 0, 0; 3,354,086 um | 1 marker left (stopped) | 0, 0 | 0, 0 |
+| Static IR drop | 3% per rail | 0.06% | 0.06% | 0.07% | route stopped | 0.07% | 0.08% |
+| DRC and LVS | clean | 0 markers (SRAMs as black boxes), LVS clean | the same | the same | route stopped | the same | the same |
+| Mutants | 85% of all, 70% of control | 83% and 65% (open) | the same | the same (open) | | the same | the same |
 
-The seed 1 to 3 columns come from the base's whole sign-off run and the revision's layout checks
-at each seed (run record `release_1_7`, spread table `runs/spread_1_7.rst`). The flow figures
-(setup, hold, skew, leads, cells) are the final stage's, the others sign-off's.
+The grade's layout is pictured in `runs/layout_150.png`. The grade's seed 2 and 3 columns come
+from its whole sign-off run at each seed (spread table
+`runs/spread_1_8.rst`, run record `grade_150`), and seed 1's from its clock stage. The flow figures
+(setup, hold, skew, leads, cells) are the final stage's, the others sign-off's. The base's seeds 1
+to 3 are in `runs/spread_1_7.rst`.
 
-### Changes since release 1.6
+### Changes since release 1.7
 
-- Clock (specification, Macro clocking): the line-buffer macros' clock pins that face the channel
-  count as channel loads and enter at the channel's ends, the channel's open east end gets a door
-  beyond the stack, and the clock stage stops on any clock net that joins pins on both sides of a
-  line-buffer row (`make stack_crossings_fails`). The design was reviewed before its layout
-  (design review C8 to C17). No chain delay round was needed at any seed, and seed 4 now reaches a
-  layout.
-- Spares (specification, Spare cells): a ready pair of two buffers 30 um inside the `link_ready`
-  pin, for the loads that the idle-word rule hangs on the first nets of `link_ready`'s path.
-- The route stage's macro lead rule no longer crashes when two pins of one leaf both move.
-- `make signoff` stops at its start when `HOME`, the `signoff` command or the kit is missing.
-- Records: `make reset_noise` simulates every warned reset net with the kit's transistor models
-  (`runs/reset_coupling.rst`), `make gap_crossings` counts the nets through the line buffer's gap,
-  `make link_ready_nets` gives the nets of `link_ready`'s worst path in both revisions.
-- The release is laid out at placement seed 4.
+- The 150 MHz grade (specification, Speed grades): the functional constraints read the core
+  period from `CORE_PERIOD` and derive the setup uncertainty and the crossing bound from it,
+  `make GRADE=150` builds the grade in `build/lyddite_enc_150`, and its sign-off configuration
+  `signoff/lyddite_enc_150.toml` carries the locked limits of the level, the setup margin, the area
+  goal and a power goal of 65.7 mW. The plan was reviewed before its layout (design review G1 to
+  G8).
+- The grade's link contract is 27 grants in 64 link cycles, and the bench runs its own contract
+  case (`contract_150`) at 6.666 ns. The start-up cycles of the reader now enter both contracts.
+- `make signoff` builds and signs off all three levels. `make GRADE=150 spread`,
+  `spread_table` and `views` serve the grade, and the views check refuses functional constraints
+  of the other grade's period.
+- The route stage calls the router again, up to twice, when a detailed route ends with markers.
+- Records: `make worst_paths` lists the bounded crossings as well, and `flow/path_families.py`
+  gives the worst path of each family of paths side by side (`runs/timing_1_8_paths.rst`).
 
 ### Rebuilding earlier releases
 
-Release 1.6 (commit 6852137; its README at commit 0f520d4) and release 1.5 (commit 91b133e; README
-at 5717102) stay buildable from their commits: `git checkout 0f520d4` (or `5717102`), then `make
-signoff` (or `make gds` and `make eco_layout` for the layouts alone), with `HOME` set. Both lay
-out at seed 1, and release 1.5's revision does not come to a layout there. Release 1.4 is commit
-8ad1182 (README at c17e80e), release 1.3 commit a10f8d0 (README at c83766b), release 1.2 commit
-856cc58 (README at 5e1a393), release 1.1 commit 41d780b and release 1.0 commit 332a103, each
-rebuilt the same way.
+Release 1.7 (commit 87105cb; its README at commit e655022) is rebuilt by `git checkout e655022`,
+then `make signoff` with `HOME` set, at seed 4. Release 1.8's `make signoff` gives the same base and
+revision: the base's final DEF of the release 1.8 run equals release 1.7's, and both levels' figures
+lie within the record check's 2% of release 1.7's rows of `runs/signoff.csv`. Release 1.6 (commit
+6852137; its README at commit 0f520d4) and release 1.5 (commit 91b133e; README at 5717102) stay
+buildable the same way, both at seed 1, where release 1.5's revision does not come to a layout.
+Release 1.4 is commit 8ad1182 (README at c17e80e), release 1.3 commit a10f8d0 (README at c83766b),
+release 1.2 commit 856cc58 (README at 5e1a393), release 1.1 commit 41d780b and release 1.0 commit
+332a103, each rebuilt the same way.
 
 ## What is closed and what is open
 
@@ -95,6 +104,15 @@ Closed:
 - The base to GDS from one command at seeds 1 to 4. Timing, electrical rules, clocks, equivalence,
   crossings, structure, routing, antennas, IR drop, DRC and LVS pass the sign-off command at every
   seed, and so do the revision's at seed 4.
+- The 150 MHz grade (release 1.8): signed off at seed 4 with every check passing but the pending
+  mutant bars and area goal, and every bar of the grade met there: setup +0.333 ns at sign-off
+  (+0.336 ns on `clk` and +0.413 ns on `link_clk` in the flow), hold +0.126 ns with 1,000 delay
+  cells, shift-mode recovery +2.933 ns, worst data edge 0.933 ns, skew 0.361 ns at a mean insertion
+  of 2.154 ns, leads 0.151 to 0.403 ns with no chain delay, 847 cells added by the routed stage,
+  825,423 um2 of cells, 63.87 mW, IR 0.07%, and its own bench at 6.666 ns with the grade's contract.
+  Release 1.7's layout missed +0.10 ns on the write pointer's path to its Gray copy at 150 MHz
+  (-0.037 ns), and one attempt (synthesis, placement and repairs at the grade's period) closed it
+  (run record `grade_150`). The grade's views pass their check.
 - At the release's seed both revisions pass every check of sign-off but the pending mutant bars
   and area goal, and both meet every bar of releases 1.6 and 1.7: area 821,491 um2, skew 0.358 ns
   at a mean insertion of 2.025 ns, hold +0.131 ns with 1,124 delay cells, leads 0.152 to
@@ -124,6 +142,16 @@ Closed:
   change is made in metal.
 
 Open:
+- The 150 MHz grade at seed 1: the route stage stops. After an edge fix the router leaves four
+  shorts on Metal5 and Metal2 in the gap between the line-buffer columns, and the two further
+  calls of the router leave one. A try that routes the marked nets anew cleared them but left an
+  edge over 0.93 ns after the stage's three edge rounds, and was not kept (run record `grade_150`).
+- The 150 MHz grade at seed 2: area 827,332 um2 against the bar of 825,947 um2, mean insertion
+  2.289 ns against 2.154 ns and 1,211 delay cells against 1,147. The line-buffer gates' registers
+  come late there, as at the base's seed 2.
+- The 150 MHz grade's mean insertion at seed 4 is 2.154 ns, at the bar, and its area 825,423 um2
+  is 524 um2 under its bar.
+- The idle-word revision of the 150 MHz grade is not part of release 1.8.
 - Seed 1: the revision's ECO stops on its own check of the layers above Metal4. The update's loads
   on `link_ready`'s path go to a buffer inside the link group there, the routes of two tie nets
   cleared at its pins leave the group's room over its tracks, and the router's last cleanup adds a
@@ -133,13 +161,13 @@ Open:
   is not reached at 0.416 ns. Four attempts are recorded (run record `release_1_7`).
 - The macro pins' lead is the outcome of the tree builder's balance and not a delay built for it
   (design review C8).
-- Mutants: 25 of 30 and 13 of 20 caught, against bars of 26 and 14 (run record `mutants`, and
-  `signoff/pending`).
+- Mutants: 25 of 30 and 13 of 20 caught, against bars of 26 and 14, at every level (run record
+  `mutants`, and `signoff/pending`).
 - Sign-off takes the kit's SRAM macros as black boxes for DRC and LVS, even with their GDS named
-  (a `tool:` row in `signoff/pending`, tried again in this release with the same note). The kit's
-  deck on clips of the merged layout stands in.
+  (a `tool:` row in `signoff/pending` for each level, tried again in this release with the same
+  note). The kit's deck on clips of the merged layout stands in.
 - Standard-cell area: 821,491 um2 against the goal of 801,000 um2, of which 11,380 um2 are spare
-  cells (pending row).
+  cells, and 825,423 um2 in the 150 MHz grade (pending rows).
 - The kit's density rules fail on the layouts, which carry no fill (run record `release_1_2`).
   Fill is left to the chip.
 
@@ -180,13 +208,14 @@ their versions and which of them runs each step are listed in [tools/README.rst]
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (calls `make ci`) | the test command: model self-test, both revisions' benches with coverage and mutants, flow to global placement, equivalence proof, early sign-off, floorplan and scan check, the packer's proof and its failing control |
+| `.ci/run` (calls `make ci`) | the test command: model self-test, both revisions' benches with coverage and mutants, flow to global placement, equivalence proof, early sign-off, floorplan and scan check, the packer's proof and its failing control, and the 150 MHz grade's bench at 6.666 ns and early sign-off on its placed layout |
 | `make model` | reference model self-test and decoding of every expected stream |
 | `make place` | synthesis, floorplan, scan, power grid, global placement |
 | `make gds` | the base revision's whole flow to GDS |
 | `make eco_layout` | the idle-word revision as a metal-only change of the base's routed database, to GDS |
-| `make signoff` | both revisions to GDS, their own checks and simulations, and both sign-off runs |
-| `make views` | hand-off views of a revision (`BUILD=build/lyddite_enc` or `build/lyddite_enc_eco`) |
+| `make signoff` | both revisions and the 150 MHz grade to GDS, their own checks and simulations, and the three sign-off runs |
+| `make GRADE=150 ...` | any target below for the 150 MHz grade, in `build/lyddite_enc_150` |
+| `make views` | hand-off views of a revision (`BUILD=build/lyddite_enc` or `build/lyddite_enc_eco`) or of the grade (`GRADE=150`) |
 | `make macro_drc` | the kit's deck around every macro of the merged layout |
 | `make spare_check`, `make spare_table`, `make spares_picture` | the spare groups checked on the placed (or `SPARE_DEF`) layout, their table and picture |
 | `make eco_masks` | the layers on which the revision's GDS differs from the base's |
@@ -200,7 +229,8 @@ their versions and which of them runs each step are listed in [tools/README.rst]
 | `make edge_report` | edges of the final layout over 0.95 ns, read by OpenROAD's timer |
 | `make extra_drc` | sign-off's drc with the kit's extra rules (`EXTRA_CONFIG` names the revision's configuration) |
 | `make spread` | both revisions laid out with another placement seed (`SPREAD_SEED`) in `build/seedN/`, with the base's whole sign-off and the revision's layout checks |
-| `make spread_table` | the figures of both revisions at seeds 1 to 4 side by side, the release's seed marked (`runs/spread_1_7.rst`; `SPREAD_STOPPED` names a seed without a revision) |
+| `make spread_table` | the figures of both revisions (or of the grade) at seeds 1 to 4 side by side, the release's seed marked (`SPREAD_TABLE`; `SPREAD_STOPPED` names a seed without a revision) |
+| `make worst_paths` | the worst setup paths of each clock and the bounded crossings on the final layout, grouped by region (`flow/path_families.py` groups them by family) |
 | `make read_path_table` | where the rate buffer's read path stands after placement at seeds 1 to 3 (`runs/read_path.rst`) |
 | `make stage_changes`, `make wire_changes` | cells added and resized by the clock and routed stages, and routed wire by net class and layer, beside an earlier build (`CHANGES_BEFORE`) |
 | `make packer_equivalence` | the gated packer proved equal to release 1.1's at what the rate buffer reads |
