@@ -260,7 +260,8 @@ are ideal. Area is the standard-cell area after the stage, without macros.
 The records :doc:`timing`, :doc:`congestion` and :doc:`ir` give the worst paths, the congestion
 by layer and the drop by rail of each release, the latest first. :doc:`reset_coupling` lists the
 reset-tree nets that the layout tool warns on and their noise simulation, whose tables
-:doc:`reset_noise_1_7_seed1` to :doc:`reset_noise_1_7_seed4` are written by ``flow/reset_noise.py``.
+:doc:`reset_noise_1_7_seed1` to :doc:`reset_noise_1_7_seed4` and :doc:`reset_noise_1_8_150_seed4` (the 150 MHz
+grade) are written by ``flow/reset_noise.py``.
 :doc:`area_power_1_1` to :doc:`area_power_1_4`, :doc:`area_power_1_7` and :doc:`area_power_1_8` (the 150 MHz
 grade) are the tables of ``flow/area_power.py`` for those releases. :doc:`timing_1_8_paths` is written by
 ``flow/path_families.py`` and :doc:`spread_1_8` (the grade) by ``flow/spread_table.py``. :doc:`release_1_3_tables`, :doc:`release_1_4_tables`, :doc:`release_1_5_tables`,

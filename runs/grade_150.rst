@@ -294,8 +294,11 @@ faster clock.
 What was not run
 ----------------
 
-- The transistor-level noise simulation of the reset nets (``make reset_noise``) was not run on the
-  grade.
+- The transistor-level noise simulation of the reset nets (``make GRADE=150 reset_noise``) ran at
+  seed 4 only: nine warned nets, receivers down to 0.755 of the supply, at least 0.871 after the
+  first buffer and ``RESET_B`` down to 0.817 (``link_rst_n_3_0``, fast corner), against the bar of
+  0.70. The weak-driver control crosses the trip level (0.333), and ``make reset_noise_fails``
+  passes (``runs/reset_noise_1_8_150_seed4.rst``). Seeds 2 and 3 were not simulated.
 - No second or third closure attempt was made, since the first met every bar at the release's
   seed.
 - The grade's mutants are the base's draw on the grade's bench, which catches the same mutants

@@ -45,7 +45,7 @@ below). The idle-word revision of the grade is not part of this release.
 | SRAM clock lead | 0 to 0.5 ns; kept 0.05 to 0.45 ns; no chain delay at the clock stage | 0.152 to 0.261 ns, none | the base's | 0.151 to 0.403 ns, none | route stopped | 0.096 to 0.392 ns, none | 0.148 to 0.309 ns, none |
 | Port skew, slow | 0.5 ns | 0.14 ns | 0.14 ns | 0.11 ns | route stopped | 0.10 ns | 0.09 ns |
 | Cells added by the routed stage | at most 1,000 | 602 | | 847 | route stopped | 700 | 572 |
-| Reset nets, lowest `RESET_B` in a noise simulation | above 0.70 of the supply | 0.765 | | not simulated | | | |
+| Reset nets, lowest `RESET_B` in a noise simulation | above 0.70 of the supply | 0.765 | | 0.817 (9 warned nets) | not simulated | not simulated | not simulated |
 | Spare cells | at most 2% of the cell area; every register within 250 um | 38 groups, 761 cells, 1.39%; farthest register 199 um | 4 used | 38 groups, 761 cells, 1.38%; farthest register 200 um | | | |
 | ECO size and masks | 0 cells added or moved; seven masks | | 0, 0; seven | no revision | | | |
 | Scan shift | 25 MHz, 8 chains | passes, 1,425 bits, 0 wrong | passes | passes | route stopped | passes | passes |
@@ -151,7 +151,8 @@ Open:
   come late there, as at the base's seed 2.
 - The 150 MHz grade's mean insertion at seed 4 is 2.154 ns, at the bar, and its area 825,423 um2
   is 524 um2 under its bar.
-- The idle-word revision of the 150 MHz grade is not part of release 1.8.
+- The idle-word revision of the 150 MHz grade is not part of release 1.8, and the grade's reset nets
+  were simulated at seed 4 only.
 - Seed 1: the revision's ECO stops on its own check of the layers above Metal4. The update's loads
   on `link_ready`'s path go to a buffer inside the link group there, the routes of two tie nets
   cleared at its pins leave the group's room over its tracks, and the router's last cleanup adds a
