@@ -11,8 +11,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the routed layout in ``BUILD`` into ``BUILD/views``. It runs
-with ``BUILD=build/lyddite_enc`` for the base and ``BUILD=build/lyddite_enc_eco`` for the
-idle-word revision. It reads only the revision's final database, netlist and GDS and rebuilds
+with ``BUILD=build/lyddite_enc`` for the base, ``BUILD=build/lyddite_enc_eco`` for the idle-word
+revision and ``GRADE=150`` for the 150 MHz grade. It reads only the revision's final database, netlist and GDS and rebuilds
 nothing, so the GDS step must have run on the same route. On the base layout it took 20 seconds with ``FLOW_THREADS=2``.
 
 .. list-table::
