@@ -96,7 +96,8 @@ release 1.2 commit 856cc58 (README at 5e1a393), release 1.1 commit 41d780b and r
 Closed:
 - The specification, the reference model (encoder and decoder), the RTL and the self-checking
   testbench, for both revisions. All bench runs pass on the RTL and on the base's netlist, and line
-  and branch coverage pass their bars.
+  and branch coverage pass their bars. The grade's bench, the base's runs at 6.666 ns with the
+  grade's contract case, passes on the RTL and on the grade's netlists.
 - The RTL was frozen at commit 9bf70d8 for releases 1.0 and 1.1. Release 1.2 changes the
   packer's clocking alone, proved equal to release 1.1's packer at what the rate buffer reads
   (`make packer_equivalence`). The idle-word revision is a patch in `eco/` that make applies to a
@@ -138,7 +139,7 @@ Closed:
 - The SRAM macros stand 2.4 um apart. The kit's deck run on the merged layout around every macro
   finds nothing (`make macro_drc`).
 - Hand-off views (`make views`, with their check and its failing control) of both revisions at
-  seed 4, the committed pin order and its check, and the integration notes, which say how a later
+  seed 4 (written in release 1.7 from the same layouts) and of the 150 MHz grade, the committed pin order and its check, and the integration notes, which say how a later
   change is made in metal.
 
 Open:
@@ -153,11 +154,11 @@ Open:
   is 524 um2 under its bar.
 - The idle-word revision of the 150 MHz grade is not part of release 1.8, and the grade's reset nets
   were simulated at seed 4 only.
-- Seed 1: the revision's ECO stops on its own check of the layers above Metal4. The update's loads
+- Base seed 1: the revision's ECO stops on its own check of the layers above Metal4. The update's loads
   on `link_ready`'s path go to a buffer inside the link group there, the routes of two tie nets
   cleared at its pins leave the group's room over its tracks, and the router's last cleanup adds a
   Via4. The ECO scripts are kept as in release 1.6 (run record `release_1_7`).
-- Seed 2: mean insertion 2.166 ns against 2.154 ns. The line-buffer gates' 768 registers come
+- Base seed 2: mean insertion 2.166 ns against 2.154 ns. The line-buffer gates' 768 registers come
   0.16 to 0.18 ns after the mean, and the route stage's trigger for a gate move (skew over 0.42 ns)
   is not reached at 0.416 ns. Four attempts are recorded (run record `release_1_7`).
 - The macro pins' lead is the outcome of the tree builder's balance and not a delay built for it
