@@ -64,8 +64,9 @@ little higher:
 
 Every other path of the 140 MHz layout moves by the period's 0.476 ns less the uncertainty's
 0.015 ns. The rate loop and the cost evaluator are logic: their worst paths hold 33 and 23 stages
-with almost no wire, so they keep +0.14 ns, which is the margin that release 1.7's synthesis and
-repairs left at 140 MHz. The read chain is the SRAM's 5.6 ns clock-to-output.
+with almost no wire, so they keep +0.14 ns, the +0.60 ns that release 1.7's synthesis and repairs
+left at 140 MHz less 0.461 ns. The read chain is bound by the SRAM's clock-to-output of up to
+5.6 ns.
 
 The write pointer's path to its Gray copy is the one that misses. It runs from
 ``write_pointer[7]`` through the full comparison against the synchronized read pointer, the accept
@@ -75,17 +76,17 @@ term, the increment and the Gray conversion:
 
    u_buffer.write_pointer[7]$_DFF_P_/Q (sg13g2_sdfrbpq_1)   at (1883.5, 412.0) um, above the rate buffer
    rebuffer1818/Y (sg13g2_inv_2)      145 fF   0.353 ns
-   remap10393/X (sg13g2_and2_2)       242 fF   0.558 ns   the accept term
+   remap10393/X (sg13g2_and2_2)       242 fF   0.558 ns
    remap10906/X (sg13g2_or2_2)         94 fF   0.634 ns
    rebuffer10605/X (sg13g2_buf_2)     220 fF   0.663 ns   plus 0.136 ns of wire
    u_buffer.write_gray[2]$_DFF_P_/D   at (1803.4, 207.9) um, in the rate buffer's channel
    clock network delay 2.179 ns at launch, 2.023 ns at capture
 
-The cause is the placement of the pointer's cone. Its registers stand above the rate buffer, the
-Gray copy stands in the channel beside the link side's synchronizer (``u_write_gray_sync.stage1``
-at y = 207.9 um), and the accept term also drives the write enables along the macros' pin faces.
-The four nets that span the macros are left on drivers of size 2, because at 7.142 ns the path
-kept +0.42 ns and no repair looked at it, and the capture clock comes 0.156 ns before the launch
+The cause is the placement of the pointer's cone. Its registers stand above the rate buffer, and
+the Gray copy stands 204 um lower in the channel, beside the link side's synchronizer
+(``u_write_gray_sync.stage1`` at y = 207.9 um) that it feeds. The cone's nets span that distance,
+and four of them, of 94 to 242 fF, are left on drivers of size 2, because at 7.142 ns the path
+kept +0.42 ns and no repair looked at it. The capture clock also comes 0.156 ns before the launch
 clock. Four drivers take 2.21 ns of the 6.15 ns, against 0.29 ns of wire delay proper.
 
 Plan
@@ -117,7 +118,7 @@ The plan was judged at placement and at the clock stage before the first route:
    * - Placement, worst setup on ``clk`` / ``link_clk``
      - +0.226 / +0.316 ns
      - +0.093 / +0.403 ns
-   * - Clock stage, worst setup after its repair
+   * - Clock stage, the repair's last reading of the worst setup
      - +0.446 ns
      - +0.224 ns, at a line-buffer read-chain register
    * - Clock stage, hold buffers added
