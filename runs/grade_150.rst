@@ -251,9 +251,13 @@ The spread
 
 Seed 4 meets every bar of the grade. Seed 3 meets every bar too. Seed 2 misses three: its area is
 1,385 um2 over the bar of 825,947 um2, its mean insertion is 2.289 ns against 2.154 ns and it has
-1,211 delay cells against 1,147. Its latest registers are the line buffer's write chain
-(``write_chain[127]`` at 2.672 ns), as at the base's seed 2, where the line-buffer gates' trees come
-late, and the hold repair that follows adds the delay cells and the area. Seed 2's sign-off verdict
+1,211 delay cells against 1,147. ``make gate_trees`` on the final layouts shows a deeper tree at
+seed 2: its free branches have 11 to 13 levels and a mean of 2.280 ns, against 10 to 11 levels and
+2.149 ns at seed 4, and the line buffer's write and read gates reach their registers at 2.434 and
+2.363 ns on average (2.173 and 2.200 ns at seed 4), with the latest register, ``write_chain[127]``,
+at 2.672 ns. The later clock costs hold repair, which adds the delay cells and the area. At seed 4
+the grade's mean of 2.154 ns is also 0.129 ns above the base's 2.025 ns at the same seed, since the
+grade's own netlist places its registers differently. Seed 2's sign-off verdict
 reads FAIL because it ran before the grade's pending rows and ``runs/signoff.csv`` rows existed,
 seed 3's only on ``record`` for the second reason; both fail nothing else.
 
