@@ -148,8 +148,9 @@ Open:
   calls of the router leave one. A try that routes the marked nets anew cleared them but left an
   edge over 0.93 ns after the stage's three edge rounds, and was not kept (run record `grade_150`).
 - The 150 MHz grade at seed 2: area 827,332 um2 against the bar of 825,947 um2, mean insertion
-  2.289 ns against 2.154 ns and 1,211 delay cells against 1,147. The line-buffer gates' registers
-  come late there, as at the base's seed 2.
+  2.289 ns against 2.154 ns and 1,211 delay cells against 1,147. Its clock tree has one or two
+  levels more than at seed 4 (free branches at a mean of 2.280 ns), the line-buffer gates'
+  registers come later still, and the hold repair adds the cells.
 - The 150 MHz grade's mean insertion at seed 4 is 2.154 ns, at the bar, and its area 825,423 um2
   is 524 um2 under its bar.
 - The idle-word revision of the 150 MHz grade is not part of release 1.8, and the grade's reset nets
