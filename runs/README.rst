@@ -269,7 +269,7 @@ grade) are the tables of ``flow/area_power.py`` for those releases. :doc:`timing
 and :doc:`timing_1_6_paths` and :doc:`timing_1_7_paths` are written by ``flow/release_table.py``, :doc:`spread_1_6` and :doc:`spread_1_7` by
 ``flow/spread_table.py``, :doc:`read_path` by ``make read_path_table``,
 :doc:`spares` by ``flow/spare_check.py``, :doc:`eco_masks` by ``flow/gds_layers.py``,
-:doc:`extra_drc_1_3`, :doc:`extra_drc_1_4`, :doc:`extra_drc_1_6` and :doc:`extra_drc_1_7` by ``flow/drc_markers.py``, and
+:doc:`extra_drc_1_3`, :doc:`extra_drc_1_4`, :doc:`extra_drc_1_6`, :doc:`extra_drc_1_7` and :doc:`extra_drc_1_8` by ``flow/drc_markers.py``, and
 :doc:`stage_changes_1_3`, :doc:`stage_changes_1_4`, :doc:`stage_changes_1_5`, :doc:`stage_changes_1_6`, :doc:`stage_changes_1_7`, :doc:`stage_changes_1_8`,
 :doc:`wire_changes_1_3`, :doc:`wire_changes_1_4` and :doc:`wire_changes_1_7` by ``flow/stage_changes.py`` and ``flow/wire_changes.py``.
 

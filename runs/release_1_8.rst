@@ -87,7 +87,20 @@ constraints with the base's period:
    PIN ORDER CHECK PASS
    views check fails on the bad views, as it must
 
-EXTRA_DRC
+Extra-rule DRC
+--------------
+
+``make GRADE=150 extra_drc`` ran sign-off's drc with the kit's extra rules on the grade's GDS of
+this run, at three cores in 145 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8695 s
+
+Its only markers are the 1,032 NW.b1 inside the line-buffer SRAMs that every release since 1.3
+shows, and no deck marks anything outside or touching a macro (``runs/extra_drc_1_8.rst``, written
+by ``flow/drc_markers.py``). The base and its revision were not run again, since their layouts are
+release 1.7's.
 
 What stays open
 ---------------

@@ -130,9 +130,9 @@ Closed:
   its driver, extraction, neighbours, buffers and flops at the fast and slow corners. The lowest
   `RESET_B` is 0.761 of the supply (bar 0.70), and each seed's weak-driver control crosses the
   trip level (`runs/reset_coupling.rst`).
-- Sign-off's drc with the kit's extra rules passes on both revisions at seed 4; its only markers,
-  1,032 NW.b1, lie inside the line-buffer SRAMs, as in every release since 1.3
-  (`runs/extra_drc_1_7.rst`).
+- Sign-off's drc with the kit's extra rules passes on both revisions at seed 4 and on the 150 MHz
+  grade; its only markers, 1,032 NW.b1, lie inside the line-buffer SRAMs, as in every release
+  since 1.3 (`runs/extra_drc_1_7.rst`, `runs/extra_drc_1_8.rst`).
 - Spare cells: 38 groups at seed 4, every register within 199 um of one, the link group beside
   the link reader and the ready pair beside the `link_ready` pin (`make spare_check`,
   `runs/spares.rst`).
