@@ -14,7 +14,7 @@ longer blanking.
 
 ![Layout of the base revision: SRAMs in green, cells in grey, spare groups in yellow, clock wires, and a marker at each signal pin](runs/layout.png)
 
-**Release 1.8** is commit @RELEASE@; the commits after it only name it here. All three levels were
+**Release 1.8** is commit 4d08807; the commits after it only name it here. All three levels were
 laid out and signed off by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
 e6e1ad0 with `build/` empty, at placement seed 4, without a stop (run record `release_1_8`). The
 grade's seeds 1 to 3 come from `make GRADE=150 spread` with the same flow (seed 2's route stage ran
