@@ -107,7 +107,7 @@ now carries its fix. The last column names the test or run that covers it.
        pointer assertion
    * - S4
      - A probe of the input timing found that ``vid_vs`` could rise as late as 64 cycles before the
-       next frame's first line. The frame end, 258 cycles after the rise, then came after the next
+       next frame's first line. The frame end, 257 cycles after the rise, then came after the next
        frame start, which cleared the last partial word (28 of 32 words arrived).
      - moderate
      - the specification requires ``vid_vs`` to rise at least 320 cycles before the next frame's

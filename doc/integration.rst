@@ -78,7 +78,7 @@ Clocks and resets
 
 * ``link_clk`` comes from the link layer. The two clocks are asynchronous, and the block makes no
   assumption about their phase.
-* Both clocks must run while either reset is asserted, and each reset must stay asserted for at
+* Both clocks must run continuously, in and out of reset, and each reset must stay asserted for at
   least 16 cycles of each clock (128 ns at the nominal clocks). Shorter resets leave the rate
   buffer's pointers in an undefined state.
 * Each reset pin drives a buffer tree inside the block (about 1,160 buffers for ``rst_n``, 27 for

@@ -65,7 +65,7 @@ Ports
      - 1
      - ``clk``
      - east
-     - high from the first dropped buffer word to the next frame start
+     - high from the first buffer word dropped for a full buffer to the next frame start
    * - ``status_cfg_error``
      - out
      - 1
@@ -184,7 +184,7 @@ blanking, and they act as the registers below. The packet layout is in the speci
    * - line width
      - 12
      - 2880
-     - a multiple of the slice width, at most 2880
+     - a multiple of the slice width W from W to 2880
    * - slice width
      - 10
      - 960
@@ -195,7 +195,7 @@ blanking, and they act as the registers below. The packet layout is in the speci
      - 2 x slice width to 16 x slice width
    * - weight k (k = 0 to 7)
      - 3
-     - 0
+     - 0, 1, 3, 5, 2, 3, 5, 7 for k = 0 to 7
      - 0 to 7, added to the level of subband k
 
 A packet that breaks any rule is rejected as a whole. The active configuration changes only at
@@ -221,7 +221,8 @@ Simultaneous events
    * - buffer word while the buffer is full
      - the word is dropped, ``status_overflow`` rises, the rest of the frame is dropped
    * - frame start while ``status_overflow`` is high
-     - ``status_overflow`` falls and the header is written, if there is room
+     - ``status_overflow`` falls three cycles after the first pixel pair of the next frame is on
+       the port, and the header is written, if there is room
    * - buffer empty
      - ``link_valid`` low. ``link_ready`` has no effect
    * - ``link_ready`` low with ``link_valid`` high
@@ -229,15 +230,18 @@ Simultaneous events
    * - ``rst_n`` during a transfer on the link
      - the word on the link is withdrawn (``link_valid`` falls) and the buffer is emptied
    * - ``link_rst_n`` during a frame
-     - the buffer is emptied and the core side drops the rest of the frame. The next frame is sent
-       whole, with the configuration and frame number running on
+     - the buffer is emptied and the core side drops the rest of the frame. ``status_overflow``
+       does not rise. A frame that starts within 40 ns after ``link_rst_n`` rises (three
+       ``link_clk`` and two ``clk`` cycles) may be dropped whole. Every later frame is sent whole,
+       with the configuration and frame number running on
    * - both resets, in any order and overlap
      - as ``rst_n`` on the core side and ``link_rst_n`` on the link side
    * - video or ``link_ready`` while its side is in reset
      - ignored
    * - first cycle after a reset ends
-     - ``link_valid`` is low and stays low until data arrives. Video is ignored until ``vid_vs`` has
-       been high once
+     - ``link_valid`` is low and stays low until data arrives. After ``rst_n`` rises, the video
+       port ignores its inputs on the first two rising edges of ``clk`` and takes them from the
+       third. Video is ignored until ``vid_vs`` has been high once
 
 Link-layer contract
 -------------------

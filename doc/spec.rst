@@ -30,15 +30,19 @@ with ``vid_de`` high and ``vid_vs`` low carries two pixels. Pixel 0 (the left on
 * Vertical blanking lasts at least 512 cycles from the end of the last line of a frame to the
   first line of the next one, and ``vid_vs`` stays high for at least 64 of them.
 * ``vid_vs`` rises at least 320 cycles before the first line of the next frame. The frame ends
-  258 cycles after the rise, and a frame start before that would discard the frame's last
-  partial word.
+  257 cycles after the rise, so a first line that starts at most 256 cycles after the rise
+  discards the frame's last partial word.
+* ``vid_vs`` may be high more than once between two frames. Each period pairs its own packet
+  words, and the frame end and the 320 cycles count from the first rise.
+* Blanking and frames have no upper bound on their length.
 * ``vid_hs`` is not used. Lines are delimited by ``vid_de`` alone.
 
-The frame starts with the first pixel pair of line 0 (frame start). The frame ends 258 cycles
+The frame starts with the first pixel pair of line 0 (frame start). The frame ends 257 cycles
 after ``vid_vs`` rises (frame end), which leaves the coding pipeline empty. Both events are
 taken two cycles after the port, once the inputs are registered, so ``status_frame_active``
 rises two cycles after the first pixel pair of a frame is on the port and falls two cycles after
-``vid_vs`` rises. ``status_cfg_error`` also changes two cycles after the word that decides it.
+``vid_vs`` rises. ``status_cfg_error`` also changes two cycles after the word that decides it,
+and for a word left unpaired two cycles after the first cycle with ``vid_vs`` low.
 Video that arrives after a reset is ignored until ``vid_vs`` has been high once.
 
 Configuration packets
@@ -80,7 +84,7 @@ A packet is accepted only if all of the following hold, with W the slice width:
 
 * the marker is 0xC0F,
 * W is a multiple of 32 from 32 to 960,
-* the line width is a multiple of W and at most 2880,
+* the line width is a multiple of W from W to 2880,
 * the bits per slice lie from 2W to 16W.
 
 The lower bound is the floor cost of four bits for each of the slice's W/2 steps. The upper
@@ -311,6 +315,9 @@ The link reader keeps a prefetch FIFO and an output register on ``link_clk``. ``
 ``link_valid`` and ``link_ready`` high. Once ``link_valid`` is high it stays high with the same
 word until the transfer, unless a reset intervenes. When the buffer is empty, ``link_valid`` is
 low. With ``link_ready`` held high and data waiting, one word leaves in every link cycle.
+The prefetch FIFO holds four link words. With ``link_ready`` held low from an empty buffer, 257
+buffer words are written before one is dropped, since the reader's registers take one buffer word
+out of the macros.
 
 Link contract
 ~~~~~~~~~~~~~
@@ -370,7 +377,9 @@ Clocks and resets
 
 Each domain has its own active-low reset, ``rst_n`` for ``clk`` and ``link_rst_n`` for
 ``link_clk``. Each is asserted asynchronously and released through a two-flop synchronizer on
-its own clock. Both clocks must run while either reset is asserted.
+its own clock. Both clocks must run continuously, in and out of reset. After ``rst_n`` rises, the
+video port ignores its inputs on the first two rising edges of ``clk`` and takes them from the
+third.
 
 The pointers of the rate buffer must never jump while the other side samples them, because a
 Gray pointer that changes several bits at once can be captured as a false value. The pointers
@@ -409,7 +418,8 @@ Outcomes of each reset:
        and the link side then reads an empty buffer.
    * - ``link_rst_n`` alone
      - the buffer is flushed. The packer drops the rest of the current frame and resumes with the
-       header at the next frame start. The configuration and the frame number are kept.
+       header at a frame start, at the latest at the first one more than 40 ns after ``link_rst_n``
+       rises. ``status_overflow`` does not rise. The configuration and the frame number are kept.
      - everything returns to its reset state, ``link_valid`` is low.
    * - both
      - as ``rst_n`` alone
