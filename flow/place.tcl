@@ -87,7 +87,7 @@ foreach name {u_front.u_line_buffer.u_write_gate.u_cell u_front.u_line_buffer.u_
 }
 
 # GLOBAL PLACEMENT
-# The placer's draw follows PLACE_SEED, which the release keeps at 1; another seed gives the
+# The placer's draw follows PLACE_SEED, which the release keeps at 4; another seed gives the
 # spread of the figures.
 set placement_density 0.62
 # Timed placement and setup repair give the slack beyond their targets back for area and power.
