@@ -76,10 +76,12 @@ GRADE_150 := GRADE=150 BUILD=build/$(DESIGN_TOP)_150
 signoff: level_signoff
 	$(MAKE) eco_signoff eco_equivalence ECO_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)
 	$(MAKE) spare_table eco_masks eco_masks_fails eco_upper_shapes eco_upper_shapes_fails eco_split eco_split_fails
+	$(MAKE) edge_report BUILD=$(ECO_BUILD)
 	$(MAKE) $(GRADE_150) level_signoff
 
 # One level: its layout, checks and simulations, and its sign-off run.
 level_signoff: gds power_sources check_floorplan macro_drc packer_equivalence
+	$(MAKE) edge_report edge_check_fails
 	$(MAKE) own_sims SIM_NETLIST=$(BUILD)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 

@@ -207,7 +207,24 @@ edge_report:
 	    openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) flow/edge_check.tcl > $(BUILD)/edges.log 2>&1 \
 	    || { tail -5 $(BUILD)/edges.log; exit 1; }
 	grep -q '^pins over: [0-9]*$$' $(BUILD)/edges.rpt
+	grep -q '^clock pins over 0.50 ns: [0-9]*$$' $(BUILD)/edges.rpt
 	cat $(BUILD)/edges.rpt
+
+# The same check on a copy of the final layout whose clock tree leaves are all sg13g2_buf_1 must
+# count clock pins over 0.5 ns: the timer itself applies the constraints' clock limit to no pin of
+# a propagated clock, and the check judges them (flow/edge_check.tcl).
+.PHONY: edge_check_fails
+edge_check_fails:
+	sed -E 's/^(    - clkbuf_leaf_[^ ]+ )sg13g2_buf_[0-9]+ /\1sg13g2_buf_1 /' $(BUILD)/final.def > $(BUILD)/bad_edges.def
+	test $$(grep -c '^    - clkbuf_leaf_[^ ]* sg13g2_buf_1 ' $(BUILD)/bad_edges.def) -gt 100
+	env EDGE_DEF=$(BUILD)/bad_edges.def EDGE_SPEF=$(BUILD)/8_final_slow.spef EDGE_SDC=$(FUNC_SDC) \
+	    EDGE_DATA_LIMIT=$(EDGE_DATA_LIMIT) EDGE_CLOCK_LIMIT=0.5 EDGE_OUT=$(BUILD)/bad_edges.rpt \
+	    openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) flow/edge_check.tcl > $(BUILD)/bad_edges.log 2>&1 \
+	    || { tail -5 $(BUILD)/bad_edges.log; exit 1; }
+	grep '^clock pins' $(BUILD)/bad_edges.rpt
+	grep -q '^clock pins over 0.50 ns: [1-9][0-9]*$$' $(BUILD)/bad_edges.rpt
+	! grep -q '^pins over: 0$$' $(BUILD)/bad_edges.rpt
+	@echo "edge check fails on the layout with weak clock leaves, as it must"
 
 # DRC MARKERS
 # The markers of sign-off's drc runs by deck and rule, inside and outside the SRAM macros:

@@ -320,7 +320,8 @@ trim_macro_leads 0
 # edges are therefore read by OpenROAD (flow/edge_check.tcl) on an exact extraction (hook
 # extract_exactly) with the capacitance raised as sign-off raises it, data edges against 93% of
 # their limit (0.93 ns), so that sign-off finds none over 0.95 ns, and clock edges against their
-# limit.
+# limit. OpenROAD's timer applies the constraints' clock limit to no pin of a propagated clock, so
+# the check judges the clock pins itself.
 set data_share 0.93
 set clock_share 1.0
 proc sdc_transition_limits {} {
