@@ -154,7 +154,7 @@ base's, and its views carry the same cell name, ``lyddite_enc``. What differs at
 
 * The video inputs and status outputs keep their budgets in nanoseconds, 3.2 ns and 3.6 ns
   outside the block, which are 48% and 54% of the grade's period instead of 45% and 50%.
-* The budgets count from the mean clock arrival at the registers, which is 2.154 ns in the grade
+* The budgets count from the mean clock arrival at the registers, which is 2.148 ns in the grade
   at the release's seed against 2.025 ns in the base, so the grade's Liberty views give other
   arcs at the same pins.
 * The link layer must raise ``link_ready`` in at least 27 cycles of every 64 (specification, Link

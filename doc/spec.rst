@@ -775,6 +775,12 @@ The trees are therefore planned from the floorplan:
 * The tree builder builds everything else: a buffer beside each gate (it put an sg13g2_buf_4 to
   sg13g2_buf_16 there at every seed), the repeaters on the read gate's ways, the levels below the
   channel and half-row buffers, and the delay that balances the branches of a gate.
+* The tree builder may drive a gate's two half-row buffers, about 780 um apart, from one
+  sg13g2_buf_2, whose edge at their inputs then comes close to the clock limit of 0.5 ns once
+  routed, or over it (Transition limits). The routed stage's edge check puts a repeater behind
+  such a buffer: in the 150 MHz grade behind the read gate's at seeds 1 to 4 and the write gate's
+  at seeds 2 and 4. The base takes none: its worst clock edges, 0.446 to 0.464 ns at seeds 1 to 3,
+  are at half-row buffer inputs.
 
 The sizes follow from the kit's fanout limit of 8. A half row of 64 registers takes 8 leaves,
 which its buffer drives directly, and a channel half of 128 registers 16 leaves and two middle
@@ -1013,7 +1019,12 @@ corner reads 12% more wire capacitance than the flow's extraction. From release 
 stage also reads every edge as sign-off does, with OpenROAD's timer on an exact extraction with
 the capacitance raised by 12%, and acts on data edges over 0.93 ns, so that no data edge at
 sign-off exceeds 0.95 ns: the layout tool's own timer read 0.58 ns at a pin where sign-off read
-0.9855 ns.
+0.9855 ns. It acts on clock edges over 0.5 ns as well, with a repeater halfway along the net.
+OpenROAD's timer applies the constraints' clock limit to no pin of a propagated clock, and
+sign-off's electrical check does not hold clock pins to the clock limit, so the stage's check
+reads every pin of the clock network against the clock limit itself (``make edge_report`` on a
+final layout, with the failing control ``make edge_check_fails``). It is the project's only check
+of the clock limit after the tree is routed.
 
 Microarchitecture
 -----------------
