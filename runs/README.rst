@@ -256,15 +256,27 @@ are ideal. Area is the standard-cell area after the stage, without macros.
      - 0
      - 0 (macros as black boxes)
      - 821,491 (base) / 825,423 (grade)
+   * - :doc:`release_1_9`
+     - d7c668c clean checkout for all three levels at seed 4; the grade at seeds 1 to 3 and the
+       base at seeds 1 to 3 laid out with the same flow
+     - ``make signoff`` of the base, the revision and the 150 MHz grade, ``--release`` of each, the
+       grade's views and reset noise, extra-rule DRC of the grade (timed out), clock edges of every
+       layout
+     - +0.380 / +0.550 (base, flow); +0.334 / +0.413 (grade, flow)
+     - 0
+     - +0.131 (base) / +0.125 (grade)
+     - 0
+     - 0 (macros as black boxes); grade seed 1 stopped with 1 marker
+     - 821,491 (base) / 825,456 (grade)
 
 The records :doc:`timing`, :doc:`congestion` and :doc:`ir` give the worst paths, the congestion
 by layer and the drop by rail of each release, the latest first. :doc:`reset_coupling` lists the
 reset-tree nets that the layout tool warns on and their noise simulation, whose tables
-:doc:`reset_noise_1_7_seed1` to :doc:`reset_noise_1_7_seed4` and :doc:`reset_noise_1_8_150_seed4` (the 150 MHz
-grade) are written by ``flow/reset_noise.py``.
+:doc:`reset_noise_1_7_seed1` to :doc:`reset_noise_1_7_seed4`, :doc:`reset_noise_1_8_150_seed4` and
+:doc:`reset_noise_1_9_150_seed4` (the 150 MHz grade) are written by ``flow/reset_noise.py``.
 :doc:`area_power_1_1` to :doc:`area_power_1_4`, :doc:`area_power_1_7` and :doc:`area_power_1_8` (the 150 MHz
 grade) are the tables of ``flow/area_power.py`` for those releases. :doc:`timing_1_8_paths` is written by
-``flow/path_families.py`` and :doc:`spread_1_8` (the grade) by ``flow/spread_table.py``. :doc:`release_1_3_tables`, :doc:`release_1_4_tables`, :doc:`release_1_5_tables`,
+``flow/path_families.py`` and :doc:`spread_1_8` and :doc:`spread_1_9` (the grade) by ``flow/spread_table.py``. :doc:`release_1_3_tables`, :doc:`release_1_4_tables`, :doc:`release_1_5_tables`,
 :doc:`release_1_6_tables`, :doc:`release_1_7_tables`, :doc:`timing_1_3_paths`, :doc:`timing_1_4_paths`, :doc:`timing_1_5_paths`
 and :doc:`timing_1_6_paths` and :doc:`timing_1_7_paths` are written by ``flow/release_table.py``, :doc:`spread_1_6` and :doc:`spread_1_7` by
 ``flow/spread_table.py``, :doc:`read_path` by ``make read_path_table``,
@@ -277,4 +289,6 @@ Layout pictures: ``runs/placed.png``, ``runs/routed.png`` and ``runs/layout.png`
 groups and the signal pins marked), the congestion maps ``runs/line_buffer_congestion.png`` and
 ``runs/rate_buffer_congestion.png`` and ``runs/spares.png`` are of the base layout of release 1.7
 at seed 4, and ``runs/eco_*_congestion.png`` of its revision (run ``release_1_7``). The pictures
-whose names end in ``_150`` are of the 150 MHz grade at seed 4 of release 1.8 (run ``release_1_8``).
+whose names end in ``_150`` are of the 150 MHz grade at seed 4 of release 1.9 (run ``release_1_9``);
+``placed_150.png`` and the two congestion maps are the same as release 1.8's, since the grade's
+layout changes only in its route stage.

@@ -1,6 +1,14 @@
 Congestion
 ==========
 
+Release 1.9
+-----------
+
+The grade's placement, clock stage and first global route are release 1.8's; only its route stage's
+edge rounds differ (record Release 1.9). The router left 0 markers at seeds 2 to 4, with
+3,360,563, 3,333,769 and 3,354,665 um of wire, and at seed 1 one short in the line-buffer column
+gap, where the route stage stopped. The base and its revision are release 1.7's.
+
 Release 1.8
 -----------
 

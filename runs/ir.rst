@@ -10,6 +10,19 @@ Release 1.2 joins the Metal1 rails to the Metal5 straps through double-cut Via4,
 feed points as they were.
 The worst point and median of each rail come from sign-off's ``ir/RAIL.voltage.csv``.
 
+Release 1.9
+-----------
+
+Run ``full_150`` of the release 1.9 sign-off, the 150 MHz grade at seed 4:
+
+.. code-block:: text
+
+   drop/VDD | 0.069667 % (at most 3), 0.836 mV at u_front.u_line_buffer.odd_delay[12]$_DFF_PP0_ (1597.01, 1091.93)
+   drop/VSS | 0.0595 % (at most 3), 0.714 mV at u_front.u_haar.low_luma[1]$_DFF_PP0_ (710.823, 930.182)
+
+At seeds 2 and 3 the worst rail reads 0.068% and 0.077%. The base and its revision are release
+1.7's.
+
 Release 1.8
 -----------
 

@@ -14,19 +14,19 @@ lyddite_enc,synth_cells,32090
 lyddite_enc,timed_endpoints,49658
 lyddite_enc,wire_length_um,3.36015e+06
 lyddite_enc_150,bench_pixels_per_cycle,2
-lyddite_enc_150,cell_area_um2,825423
+lyddite_enc_150,cell_area_um2,825456
 lyddite_enc_150,core_area_um2,3.35625e+06
 lyddite_enc_150,die_area_um2,3.41196e+06
 lyddite_enc_150,excepted_endpoints,16148
 lyddite_enc_150,exceptions,14
-lyddite_enc_150,hold_slack_ns,0.12642
+lyddite_enc_150,hold_slack_ns,0.124797
 lyddite_enc_150,max_delays_ns,13.666
 lyddite_enc_150,period_ns,6.666
-lyddite_enc_150,power_mw,63.8668
-lyddite_enc_150,setup_slack_ns,0.333231
+lyddite_enc_150,power_mw,63.8683
+lyddite_enc_150,setup_slack_ns,0.326109
 lyddite_enc_150,synth_cells,31534
 lyddite_enc_150,timed_endpoints,49658
-lyddite_enc_150,wire_length_um,3.35409e+06
+lyddite_enc_150,wire_length_um,3.35467e+06
 lyddite_enc_eco,bench_pixels_per_cycle,2
 lyddite_enc_eco,cell_area_um2,821491
 lyddite_enc_eco,core_area_um2,3.35625e+06

@@ -8,6 +8,21 @@ constraints hold transition limits of 1.0 ns for data and 0.5 ns for clocks, and
 configurations a goal of 0.10 ns of setup at the slow corner. Release 1.1's figures and paths are
 in the run records Release 1.1 and Release 1.2.
 
+Release 1.9
+-----------
+
+Run ``full_150`` of the release 1.9 sign-off at seed 4 (record Release 1.9), and the grade's runs
+``seed2_150`` and ``seed3_150`` of ``make GRADE=150 spread``. The base and its revision are release
+1.7's layouts, with the figures below. In the 150 MHz grade every check has positive slack in both
+modes at every corner. At seed 4 its functional setup is +0.326 ns on the same line-buffer read as
+in release 1.8 (``g_macro[0]``'s ``A_DOUT[44]`` to ``read_chain[44]``), and the flow's final reading
+is +0.334 ns on ``clk`` and +0.413 ns on ``link_clk``. The shift mode's worst is the packer's clock
+gate enable behind the reset tree (+2.436 ns), and the recovery to the registers keeps +2.933 ns.
+Hold at the fast corner is +0.125 ns on ``vid_data[30]`` to its input register. The worst data
+edge is 0.933 ns at ``stream_word[100]/D`` and the worst clock edge 0.288 ns in the flow's reading.
+Register skew is 0.351 ns at a mean insertion of 2.148 ns, and port skew 0.10 ns. The seeds side
+by side are in ``runs/spread_1_9.rst``.
+
 Release 1.8
 -----------
 
