@@ -14,53 +14,70 @@ longer blanking.
 
 ![Layout of the base revision: SRAMs in green, cells in grey, spare groups in yellow, clock wires, and a marker at each signal pin](runs/layout.png)
 
-**Release 1.8** is commit 4d08807; the commits after it only name it here. All three levels were
+**Release 1.9** is commit 58f0499; the commits after it only name it here. All three levels were
 laid out and signed off by one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-e6e1ad0 with `build/` empty, at placement seed 4, without a stop (run record `release_1_8`). The
-grade's seeds 1 to 3 come from `make GRADE=150 spread` with the same flow (seed 2's route stage ran
-before the router's retry was added, which it did not need), the base's from release 1.7
-(`runs/spread_1_7.rst`).
+d7c668c with `build/` empty, at placement seed 4, without a stop (run record `release_1_9`). The
+grade's seeds 1 to 3 come from `make GRADE=150 spread` with the same flow, the base's from release
+1.7 (`runs/spread_1_7.rst`), whose layouts this flow rebuilds with the same figures.
 
-Release 1.8 adds the 150 MHz grade. Its constraints take the core period as a variable of the
-mode, its synthesis, placement and repairs run at 6.666 ns, and its link contract is 27 grants in
-64 link cycles (specification, Speed grades). The base and its revision are release 1.7's, rebuilt
-to the same final DEF. The grade is signed off with every check passing except the mutant bars and
-the area goal, which stay on pending rows as for the base: SIGNOFF OPEN for all three levels, and
-with `--release` SIGNOFF FAIL on those two checks alone, with `record` passing. The
-grade keeps +0.333 ns of setup at sign-off's slow corner at seed 4. At seed 1 its route stage
-stops, and seed 2 misses the area bar, the mean insertion bar and the delay-cell bar (open items
-below). The idle-word revision of the grade is not part of this release.
+Release 1.9 holds every clock edge of the grade under the constraints' limit of 0.5 ns at the slow
+corner. The route stage's edge check now judges each pin of the clock network against that limit
+itself, since OpenROAD's timer applies it to no pin of a propagated clock, and sign-off's
+electrical check does not hold clock pins to it either. In the grade at seed 4 the stage put a
+repeater behind the buffer that drives each line-buffer gate's two half-row buffers, and its worst
+clock edge is now 0.288 ns (`make edge_report`). The base at seeds 1 to 4 and its revision at seed
+4 have no clock edge over the limit (at most 0.464 ns) and are release 1.7's layouts, rebuilt with
+the same flow and sign-off figures. All three levels are signed off with every check passing except the mutant bars and the area
+goal, which stay on pending rows: SIGNOFF OPEN for all three levels, and with `--release` SIGNOFF
+FAIL on those two checks alone, with `record` passing. The grade keeps +0.326 ns of setup at
+sign-off's slow corner at seed 4. At seed 1 its route stage stops, and seed 2 misses the area bar,
+the mean insertion bar and the delay-cell bar (open items below). The idle-word revision of the
+grade is not part of this release.
 
 | Target | Specification | Base, seed 4 | Revision, seed 4 | 150 MHz grade, seed 4 (release) | Grade, seed 1 | Grade, seed 2 | Grade, seed 3 |
 |---|---|---|---|---|---|---|---|
-| Core clock, slow corner | 7.142 ns (140 MHz), grade 6.666 ns (150 MHz); goal of 0.10 ns setup | +0.380 ns (flow); functional worst +0.424 ns at sign-off | +0.380 ns (flow) | +0.336 ns (flow); functional worst +0.333 ns at sign-off | route stopped; +0.130 ns after the clock stage | +0.335 ns; +0.329 ns at sign-off | +0.302 ns; +0.359 ns at sign-off |
+| Core clock, slow corner | 7.142 ns (140 MHz), grade 6.666 ns (150 MHz); goal of 0.10 ns setup | +0.380 ns (flow); functional worst +0.424 ns at sign-off | +0.380 ns (flow) | +0.334 ns (flow); functional worst +0.326 ns at sign-off | route stopped; +0.130 ns after the clock stage | +0.339 ns; +0.327 ns at sign-off | +0.303 ns; +0.361 ns at sign-off |
 | Link clock, slow corner | 8.0 ns (125 MHz); goal of 0.10 ns | +0.550 ns (flow) | +0.410 ns (flow) | +0.413 ns (flow) | route stopped | +0.505 ns | +0.548 ns |
-| Shift mode, `rst_n` recovery, slow | 7.0 ns bound; kept at +1.0 ns | +3.003 ns | the base's | +2.933 ns | route stopped | +2.574 ns | +2.408 ns |
-| Hold, fast corner | 0.05 ns uncertainty; kept at +0.080 ns, at most 1,147 delay cells | +0.131 ns, 1,124 delay cells | +0.131 ns | +0.126 ns, 1,000 delay cells | route stopped | +0.095 ns, 1,211 (over) | +0.142 ns, 1,073 |
+| Shift mode, `rst_n` recovery, slow | 7.0 ns bound; kept at +1.0 ns | +3.003 ns | the base's | +2.933 ns | route stopped | +2.574 ns | +2.492 ns |
+| Hold, fast corner | 0.05 ns uncertainty; kept at +0.080 ns, at most 1,147 delay cells | +0.131 ns, 1,124 delay cells | +0.131 ns | +0.125 ns, 1,000 delay cells | route stopped | +0.119 ns, 1,211 (over) | +0.142 ns, 1,073 |
 | `link_ready` in the revision, slow | 0.3 ns kept for the change order | | +0.426 ns at sign-off (+0.470 ns flow) | no revision | | | |
-| Data transition, slow | 1.0 ns; at most 0.95 ns at sign-off | 0.926 ns worst | the same | 0.933 ns | route stopped | 0.923 ns | 0.932 ns |
-| Standard-cell area | goal of 801,000 um2; at most 825,947 um2 | 821,491 um2, of which 11,380 spares (goal open) | 821,491 um2 | 825,423 um2, of which 11,378 spares (goal open) | route stopped | 827,332 um2 (over) | 821,959 um2 |
-| Power on the workload | goal of 61.3 mW, grade 65.7 mW | 59.08 mW | 59.09 mW | 63.87 mW | route stopped | 63.85 mW | 63.03 mW |
-| Clock skew over the registers, slow | at most 0.50 ns, mean insertion at most 2.154 ns | 0.358 ns, mean 2.025 ns | the base's | 0.361 ns, mean 2.154 ns | 0.286 ns, 1.914 ns after the clock stage | 0.495 ns, 2.289 ns (over) | 0.410 ns, 1.871 ns |
-| SRAM clock lead | 0 to 0.5 ns; kept 0.05 to 0.45 ns; no chain delay at the clock stage | 0.152 to 0.261 ns, none | the base's | 0.151 to 0.403 ns, none | route stopped | 0.096 to 0.392 ns, none | 0.148 to 0.309 ns, none |
-| Port skew, slow | 0.5 ns | 0.14 ns | 0.14 ns | 0.11 ns | route stopped | 0.10 ns | 0.09 ns |
-| Cells added by the routed stage | at most 1,000 | 602 | | 847 | route stopped | 700 | 572 |
-| Reset nets, lowest `RESET_B` in a noise simulation | above 0.70 of the supply | 0.765 | | 0.817 (9 warned nets) | not simulated | not simulated | not simulated |
+| Data transition, slow | 1.0 ns; at most 0.95 ns at sign-off | 0.926 ns worst | the same | 0.933 ns | route stopped | 0.917 ns | 0.933 ns |
+| Clock transition, slow | 0.5 ns (flow's reading, `make edge_report`) | 0.303 ns worst, 0 pins over | 0.303 ns, 0 over | 0.288 ns, 0 over | route stopped | 0.463 ns, 0 over | 0.271 ns, 0 over |
+| Standard-cell area | goal of 801,000 um2; at most 825,947 um2 | 821,491 um2, of which 11,380 spares (goal open) | 821,491 um2 | 825,456 um2, of which 11,378 spares (goal open) | route stopped | 827,394 um2 (over) | 821,979 um2 |
+| Power on the workload | goal of 61.3 mW, grade 65.7 mW | 59.08 mW | 59.09 mW | 63.87 mW | route stopped | 63.86 mW | 63.03 mW |
+| Clock skew over the registers, slow | at most 0.50 ns, mean insertion at most 2.154 ns | 0.358 ns, mean 2.025 ns | the base's | 0.351 ns, mean 2.148 ns | 0.286 ns, 1.914 ns after the clock stage | 0.262 ns, 2.281 ns (over) | 0.300 ns, 1.867 ns |
+| SRAM clock lead | 0 to 0.5 ns; kept 0.05 to 0.45 ns; no chain delay at the clock stage | 0.152 to 0.261 ns, none | the base's | 0.129 to 0.402 ns, none | route stopped | 0.095 to 0.223 ns, none | 0.148 to 0.230 ns, none |
+| Port skew, slow | 0.5 ns | 0.14 ns | 0.14 ns | 0.10 ns | route stopped | 0.10 ns | 0.09 ns |
+| Cells added by the routed stage | at most 1,000 | 602 | | 849 | route stopped | 702 | 574 |
+| Reset nets, lowest `RESET_B` in a noise simulation | above 0.70 of the supply | 0.765 | | 0.819 (9 warned nets) | not simulated | not simulated | not simulated |
 | Spare cells | at most 2% of the cell area; every register within 250 um | 38 groups, 761 cells, 1.39%; farthest register 199 um | 4 used | 38 groups, 761 cells, 1.38%; farthest register 200 um | | | |
 | ECO size and masks | 0 cells added or moved; seven masks | | 0, 0; seven | no revision | | | |
 | Scan shift | 25 MHz, 8 chains | passes, 1,425 bits, 0 wrong | passes | passes | route stopped | passes | passes |
 | Throughput | 2 pixels per cycle | 2.0 (bench run `workload`) | 2.0 | 2.0 at 6.666 ns | | | |
 | Outline | 3:2 at 50% starting utilization, die fixed at freeze | 2262.24 x 1508.22 um | the same | the same, 49.97% starting utilization | the same | the same | the same |
-| Routing | no overflow, no marker | 0, 0; 3,360,145 um of wire | 0, 0 | 0, 0; 3,354,086 um | 1 marker left (stopped) | 0, 0 | 0, 0 |
+| Routing | no overflow, no marker | 0, 0; 3,360,145 um of wire | 0, 0 | 0, 0; 3,354,665 um | 1 marker left (stopped) | 0, 0 | 0, 0 |
 | Static IR drop | 3% per rail | 0.06% | 0.06% | 0.07% | route stopped | 0.07% | 0.08% |
 | DRC and LVS | clean | 0 markers (SRAMs as black boxes), LVS clean | the same | the same | route stopped | the same | the same |
 | Mutants | 85% of all, 70% of control | 83% and 65% (open) | the same | the same (open) | | the same | the same |
 
 The grade's layout is pictured in `runs/layout_150.png`. The grade's seed 2 and 3 columns come
-from its whole sign-off run at each seed (spread table
-`runs/spread_1_8.rst`, run record `grade_150`), and seed 1's from its clock stage. The flow figures
-(setup, hold, skew, leads, cells) are the final stage's, the others sign-off's. The base's seeds 1
-to 3 are in `runs/spread_1_7.rst`.
+from its whole sign-off run at each seed (spread table `runs/spread_1_9.rst`, run record
+`release_1_9`), and seed 1's from its clock stage. The flow figures (setup, skew, leads, cells)
+are the final stage's, the clock transitions the flow's edge report on the final layout, and the
+others sign-off's. The base's seeds 1 to 3 are in `runs/spread_1_7.rst`.
+
+### Changes since release 1.8
+
+- The route stage's edge check (`flow/edge_check.tcl`) judges every pin of the clock network against
+  the constraints' clock limit of 0.5 ns and counts those over it with the data edges, so that the
+  stage's edge rounds put a repeater on their nets. `make edge_report` lists the worst clock pin
+  as well, `make edge_check_fails` runs the check on a copy of the final layout whose clock tree
+  leaves are all sg13g2_buf_1 (65 clock pins over in the base, 86 in the grade), and `make signoff`
+  runs both on every level and the report on the revision (specification, Transition limits).
+- The 150 MHz grade's layout changes with it: a repeater behind the buffer that drives the read
+  gate's half-row buffers at seeds 1 to 4, another for the write gate's at seeds 2 and 4, and one
+  for two rate-buffer SRAM clock pins at seed 2. Seed 1's route stage still stops. The base's
+  layouts at seeds 1 to 4 have no clock pin over the limit and do not change.
 
 ### Changes since release 1.7
 
@@ -81,10 +98,13 @@ to 3 are in `runs/spread_1_7.rst`.
 
 ### Rebuilding earlier releases
 
-Release 1.7 (commit 87105cb; its README at commit e655022) is rebuilt by `git checkout e655022`,
-then `make signoff` with `HOME` set, at seed 4. Release 1.8's `make signoff` gives the same base and
-revision: the base's final DEF of the release 1.8 run equals release 1.7's, and both levels' figures
-lie within the record check's 2% of release 1.7's rows of `runs/signoff.csv`. Release 1.6 (commit
+Release 1.8 (commit 4d08807; its README at commit 0f9bd23) is rebuilt by `git checkout 0f9bd23`,
+then `make signoff` with `HOME` set, at seed 4; its grade differs from release 1.9's only in the
+route stage. Release 1.7 (commit 87105cb; its README at commit e655022) is rebuilt the same way
+from e655022. Release 1.8's and 1.9's `make signoff` give release 1.7's base and revision: the
+base's final DEF of the release 1.8 run equals release 1.7's, release 1.9's base has the same flow
+and sign-off figures, and both levels' figures lie within the record check's 2% of release 1.7's
+rows of `runs/signoff.csv`, which the release 1.9 record left as they were. Release 1.6 (commit
 6852137; its README at commit 0f520d4) and release 1.5 (commit 91b133e; README at 5717102) stay
 buildable the same way, both at seed 1, where release 1.5's revision does not come to a layout.
 Release 1.4 is commit 8ad1182 (README at c17e80e), release 1.3 commit a10f8d0 (README at c83766b),
@@ -105,15 +125,21 @@ Closed:
 - The base to GDS from one command at seeds 1 to 4. Timing, electrical rules, clocks, equivalence,
   crossings, structure, routing, antennas, IR drop, DRC and LVS pass the sign-off command at every
   seed, and so do the revision's at seed 4.
-- The 150 MHz grade (release 1.8): signed off at seed 4 with every check passing but the pending
-  mutant bars and area goal, and every bar of the grade met there: setup +0.333 ns at sign-off
-  (+0.336 ns on `clk` and +0.413 ns on `link_clk` in the flow), hold +0.126 ns with 1,000 delay
-  cells, shift-mode recovery +2.933 ns, worst data edge 0.933 ns, skew 0.361 ns at a mean insertion
-  of 2.154 ns, leads 0.151 to 0.403 ns with no chain delay, 847 cells added by the routed stage,
-  825,423 um2 of cells, 63.87 mW, IR 0.07%, and its own bench at 6.666 ns with the grade's contract.
+- Clock edges: no clock pin is over the constraints' 0.5 ns at the slow corner, as the flow's edge
+  check reads it on the final layouts, in the base at seeds 1 to 4 (worst 0.446 to 0.464 ns at
+  seeds 1 to 3, 0.303 ns at seed 4), the revision at seed 4 (0.303 ns) and the grade at seeds 2 to
+  4 (0.463, 0.271 and 0.288 ns); `make edge_check_fails` shows the check counting them.
+- The 150 MHz grade (release 1.9): signed off at seed 4 with every check passing but the pending
+  mutant bars and area goal, and every bar of the grade met there: setup +0.326 ns at sign-off
+  (+0.334 ns on `clk` and +0.413 ns on `link_clk` in the flow), hold +0.125 ns with 1,000 delay
+  cells, shift-mode recovery +2.933 ns, worst data edge 0.933 ns, worst clock edge 0.288 ns, skew
+  0.351 ns at a mean insertion of 2.148 ns, leads 0.129 to 0.402 ns with no chain delay, 849 cells
+  added by the routed stage, 825,456 um2 of cells, 63.87 mW, IR 0.07%, and its own bench at
+  6.666 ns with the grade's contract.
   Release 1.7's layout missed +0.10 ns on the write pointer's path to its Gray copy at 150 MHz
   (-0.037 ns), and one attempt (synthesis, placement and repairs at the grade's period) closed it
-  (run record `grade_150`). The grade's views pass their check.
+  (run record `grade_150`). The grade's views, written again from release 1.9's layout, pass their
+  check.
 - At the release's seed both revisions pass every check of sign-off but the pending mutant bars
   and area goal, and both meet every bar of releases 1.6 and 1.7: area 821,491 um2, skew 0.358 ns
   at a mean insertion of 2.025 ns, hold +0.131 ns with 1,124 delay cells, leads 0.152 to
@@ -131,8 +157,8 @@ Closed:
   `RESET_B` is 0.761 of the supply (bar 0.70), and each seed's weak-driver control crosses the
   trip level (`runs/reset_coupling.rst`).
 - Sign-off's drc with the kit's extra rules passes on both revisions at seed 4 and on the 150 MHz
-  grade; its only markers, 1,032 NW.b1, lie inside the line-buffer SRAMs, as in every release
-  since 1.3 (`runs/extra_drc_1_7.rst`, `runs/extra_drc_1_8.rst`).
+  grade's release 1.8 layout; its only markers, 1,032 NW.b1, lie inside the line-buffer SRAMs, as
+  in every release since 1.3 (`runs/extra_drc_1_7.rst`, `runs/extra_drc_1_8.rst`).
 - Spare cells: 38 groups at seed 4, every register within 199 um of one, the link group beside
   the link reader and the ready pair beside the `link_ready` pin (`make spare_check`,
   `runs/spares.rst`).
@@ -143,17 +169,21 @@ Closed:
   change is made in metal.
 
 Open:
-- The 150 MHz grade at seed 1: the route stage stops. After an edge fix the router leaves four
-  shorts on Metal5 and Metal2 in the gap between the line-buffer columns, and the two further
-  calls of the router leave one. A try that routes the marked nets anew cleared them but left an
-  edge over 0.93 ns after the stage's three edge rounds, and was not kept (run record `grade_150`).
-- The 150 MHz grade at seed 2: area 827,332 um2 against the bar of 825,947 um2, mean insertion
-  2.289 ns against 2.154 ns and 1,211 delay cells against 1,147. Its clock tree has one or two
+- The 150 MHz grade at seed 1: the route stage stops. After the third edge round (a data driver
+  sized up) the router leaves one short on Metal5 in the gap between the line-buffer columns, and
+  its two further calls do not clear it (run record `release_1_9`). In release 1.8 the same stop
+  came after an edge fix, and a try that routed the marked nets anew left an edge over 0.93 ns and
+  was not kept (run record `grade_150`).
+- Sign-off's drc with the kit's extra rules on the grade's release 1.9 layout: its run timed out
+  after 180 minutes on the latch-up deck while other runs shared the machine (run record
+  `release_1_9`). The main rules pass in the grade's sign-off.
+- The 150 MHz grade at seed 2: area 827,394 um2 against the bar of 825,947 um2, mean insertion
+  2.281 ns against 2.154 ns and 1,211 delay cells against 1,147. Its clock tree has one or two
   levels more than at seed 4 (free branches at a mean of 2.280 ns), the line-buffer gates'
   registers come later still, and the hold repair adds the cells.
-- The 150 MHz grade's mean insertion at seed 4 is 2.154 ns, at the bar, and its area 825,423 um2
-  is 524 um2 under its bar.
-- The idle-word revision of the 150 MHz grade is not part of release 1.8, and the grade's reset nets
+- The 150 MHz grade's mean insertion at seed 4 is 2.148 ns, 0.006 ns under the bar, and its area
+  825,456 um2 is 491 um2 under its bar.
+- The idle-word revision of the 150 MHz grade is not part of release 1.9, and the grade's reset nets
   were simulated at seed 4 only.
 - Base seed 1: the revision's ECO stops on its own check of the layers above Metal4. The update's loads
   on `link_ready`'s path go to a buffer inside the link group there, the routes of two tie nets
@@ -170,7 +200,7 @@ Open:
   (a `tool:` row in `signoff/pending` for each level, tried again in this release with the same
   note). The kit's deck on clips of the merged layout stands in.
 - Standard-cell area: 821,491 um2 against the goal of 801,000 um2, of which 11,380 um2 are spare
-  cells, and 825,423 um2 in the 150 MHz grade (pending rows).
+  cells, and 825,456 um2 in the 150 MHz grade (pending rows).
 - The kit's density rules fail on the layouts, which carry no fill (run record `release_1_2`).
   Fill is left to the chip.
 
@@ -195,6 +225,13 @@ Known weaknesses:
   straps by layer and stops on a moved macro, and the base's floorplan check stands in.
 - The layout tool's timer reads some edges far lower than sign-off; the routed stage reads them
   with OpenROAD, but the repairs themselves still work on the tool's timer.
+- Sign-off's electrical check does not hold clock pins to the constraints' clock limit of 0.5 ns,
+  and OpenROAD's timer applies it to no pin of a propagated clock. The route stage's own check
+  (`flow/edge_check.tcl`) is the only one that judges clock edges on the routed layout, and it
+  reads the flow's extraction with the capacitance raised by 12%, not sign-off's.
+- The base's worst clock edges at seeds 1 to 3 come within 0.04 to 0.05 ns of the limit (0.446 to
+  0.464 ns, at inputs of the line-buffer trees' half-row buffers, which the tree builder drives
+  through sg13g2_buf_2 leaves).
 - The packer's gated stage registers hold their last step, so the output word, and with it the
   rate-buffer SRAMs' data pins, differ from release 1.1's in cycles without a write. The proof
   covers only what the rate buffer reads.
@@ -229,7 +266,7 @@ their versions and which of them runs each step are listed in [tools/README.rst]
 | `make gap_crossings` | the nets that cross the line-buffer stack at its gap, by layer |
 | `make reset_noise`, `make reset_noise_fails` | the warned reset nets simulated with the kit's transistor models, and the failing control |
 | `make link_ready_nets` | the nets of `link_ready`'s worst path in both revisions |
-| `make edge_report` | edges of the final layout over 0.95 ns, read by OpenROAD's timer |
+| `make edge_report`, `make edge_check_fails` | data edges of the final layout over 0.95 ns and clock edges over 0.5 ns, read by OpenROAD's timer, with the worst clock pin; the control on a copy with weak clock leaves |
 | `make extra_drc` | sign-off's drc with the kit's extra rules (`EXTRA_CONFIG` names the revision's configuration) |
 | `make spread` | both revisions laid out with another placement seed (`SPREAD_SEED`) in `build/seedN/`, with the base's whole sign-off and the revision's layout checks |
 | `make spread_table` | the figures of both revisions (or of the grade) at seeds 1 to 4 side by side, the release's seed marked (`SPREAD_TABLE`; `SPREAD_STOPPED` names a seed without a revision) |
