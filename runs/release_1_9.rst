@@ -135,7 +135,12 @@ The grade's electrical check on this layout, as sign-off prints it:
    slew/func/slow_1p08V_125C | 0 pins over; worst u_packer.stream_word[100]$_DFF_PP0_/D 0.9326 ns (at most 1)
    slew/shift/slow_1p08V_125C | 0 pins over; worst u_packer.stream_word[100]$_DFF_PP0_/D 0.9326 ns (at most 1)
 
-Its limit is the data limit on every pin; the clock edges stand on the flow's check above.
+Its limit is the data limit on every pin; the clock edges stand on the flow's check above. The
+route stage's check reads the functional constraints. Run by hand with the shift mode's
+constraints (``EDGE_SDC=constraints/lyddite_enc_shift.sdc``) on the same final layouts, it reads
+the same clock pins: 0 over the limit on this release's grade (worst 0.2884 ns at
+``u_buffer.g_bank[3].u_bank.u_macro/B_CLK``), and 6 on the release 1.8 layout above (worst
+0.5633 ns at ``clkbuf_write_row3_east/A``).
 
 The runs with ``--release``, each with its own ``--out``, on the same layouts and the new
 ``runs/signoff.csv``:
